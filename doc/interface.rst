@@ -120,9 +120,11 @@ bucket fills, the hash spreads the buckets over the slices, and the dispatcher
 returns credits in time. Merging partial buckets uses no east cycle of its
 own; only the merged wave itself does.
 
-Latency. A quad that completes a bucket, taken at the west port at rising edge
-0 with nothing else in the block, has the first beat of its wave on `wave_*`
-after rising edge 10 (ten cycles, within the bound of eleven).
+Latency. With nothing else in the block, a quad that completes a bucket is
+taken at the west port at rising edge 1 (it is then in the input register) and
+the first beat of its wave is launched onto `wave_*` at rising edge 10. The
+latency counts the rising edges from the one that takes the quad to the one
+that launches the first beat, both included: ten, within the bound of eleven.
 
 Credits. The assembler keeps a count of dispatcher credits, zero after reset.
 Each `wave_credit` pulse adds one; the dispatcher must send one pulse for each
