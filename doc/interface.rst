@@ -1,3 +1,5 @@
+.. _interface:
+
 Interface of the wave merger
 ============================
 

@@ -1,3 +1,5 @@
+.. _partitions:
+
 Partition boundaries
 ====================
 
