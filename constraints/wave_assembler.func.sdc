@@ -1,0 +1,77 @@
+# Wave assembler, functional mode (ps, fF)
+
+# Core clock
+set period 943
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory has one typical view for every corner, so it takes 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Scan shift off in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+# The driver is left out while the flow writes the partition's Liberty view,
+# because write_timing_model would add its delay to every arc of the view.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets
+# Every partition port is a flop at the pin on both sides. At SS a hop costs
+# about 120 ps on the driving side (clock to QN and the port buffer), a few
+# ps of channel, and 100 ps on the receiving side (port buffer, setup and the
+# hold buffers that the margin below asks for). Of the 915 ps left after
+# uncertainty, each side gets 395 ps and the channel 125 ps, so the outside
+# delay of a port is 520 ps in both directions. The receiving side's -min
+# counts nothing from the driver and carries 30 ps for the skew and OCV
+# between two trees built apart, so hold is repaired at the assembler's own
+# port registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget 520
+set hold_margin 30
+
+# Drains from the four slices: 1 and 2 west, 0 north, 3 south
+set drain_inputs [get_ports {drain*_request drain*_loaded drain*_partial drain*_shader drain*_count
+    drain*_valid drain*_first drain*_last drain*_data drain*_flush}]
+set_input_delay {*}$outside -max $port_budget $drain_inputs
+set_input_delay {*}$outside -min -$hold_margin $drain_inputs
+set_output_delay {*}$outside -max $port_budget [get_ports drain*_grant]
+set_output_delay {*}$outside -min 0 [get_ports drain*_grant]
+
+# West, configuration and reset from the top, flush and counters back
+set_input_delay {*}$outside -max $port_budget [get_ports {cfg_merge_timeout rst_n}]
+set_input_delay {*}$outside -min -$hold_margin [get_ports {cfg_merge_timeout rst_n}]
+set_output_delay {*}$outside -max $port_budget [get_ports {flush_done count_*}]
+set_output_delay {*}$outside -min 0 [get_ports {flush_done count_*}]
+
+# East, waves to the dispatcher and credits back
+# These ports reach the block's own east pins, whose budget is 380 ps. The
+# top adds its port buffer and a short run, about 50 ps at SS, which we
+# count as 70 ps, so 450 ps lie outside the assembler.
+set east_budget 450
+set_input_delay {*}$outside -max $east_budget [get_ports wave_credit]
+set_input_delay {*}$outside -min -$hold_margin [get_ports wave_credit]
+set_output_delay {*}$outside -max $east_budget [get_ports {wave_valid wave_first wave_last wave_data wave_header}]
+set_output_delay {*}$outside -min 0 [get_ports {wave_valid wave_first wave_last wave_data wave_header}]
+
+# South, scan at 40% of the period
+set scan_budget [expr {0.4 * $period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,104 @@
+.. _constraints:
+
+Timing constraints
+==================
+
+Every level has one SDC file for each mode, `func` and `shift`, under
+`constraints/`. The same files drive the flow and sign-off. Before the clock
+tree is built, clocks are ideal and port delays count from the clock edge.
+Once the flow sets `::clock_tree_built` to 1 and reads the file again, clocks
+are propagated and port delays count from the register nearest the mean
+clock arrival, which is how sign-off reads them. Times are in ps and loads in
+fF.
+
+Modes and clocks
+----------------
+
+======= ================================ ========== =================================
+mode    clocks                           period     case analysis
+======= ================================ ========== =================================
+`func`  `clk`                            943 ps     `scan_en` and `scan_mode` low
+`func`  `hclk`, at the top only          2000 ps    as above
+`shift` `clk`, and `hclk` at the top     10 ns      `scan_en` and `scan_mode` high
+======= ================================ ========== =================================
+
+The top's ports in `func` carry the budgets of the section Port timing
+budgets of :ref:`integration`, with `hresetn` on the AHB budget. Scan ports
+get 40% of their clock's period in both modes, and in `shift` every other
+port does too. Partitions have no `scan_mode` port.
+
+In every mode the uncertainty is 28 ps for setup and 8 ps for hold, and cells
+and nets are derated by 5% early and late. The SRAM macro has one typical
+view for every corner, so it is derated by 10% each way. In `shift` each
+port is timed against the clock of the logic behind it, so the register
+block's ports and its two chains (8 and 9) stay on `hclk`.
+
+Partition port budgets
+----------------------
+
+Every partition port is a flop at the pin on both sides, so a hop is the
+launching flop's clock-to-output delay, a wire across a channel and the
+receiving flop's setup. With the LVT scan flop and a `BUFx4` at each pin,
+the hop costs about this much at SS:
+
+============================================= ===========
+part of the hop                               at SS
+============================================= ===========
+clock to QN of `SDFHx1`                       68 ps
+port buffer of the driving side, 8 fF wire    49 ps
+wire across the channel, about 40 um          3 ps
+port buffer of the receiving side             33 ps
+setup                                         28 ps
+hold buffers for the margin below             about 40 ps
+============================================= ===========
+
+That is about 220 ps of the 915 ps left after the setup uncertainty. We
+give each side 395 ps and the channel 125 ps, which also covers the longer
+runs to the assembler's north and south edges and the top's bus down the
+west strip. A port's outside delay is then 520 ps in both directions. The
+assembler's east ports reach the block's own pins, whose budget is 380 ps,
+through the top's port buffer, so they get 450 ps.
+
+The receiving side's `-min` input delay counts nothing from the driver and
+carries 30 ps for the skew and OCV between two trees built apart. Each
+partition therefore repairs hold at its own port registers. Output `-min`
+delays are zero. The budgets stand in each partition's sign-off
+configuration as `[[timing.port]]` entries.
+
+Crossings
+---------
+
+The top's crossings between `clk` and `hclk` all sit in the configuration
+crossing. Each path ends in the first stage of a synchronizer, or in a
+register that copies data held still by a four-phase handshake. These paths
+get `set_max_delay -ignore_clock_latency` of one `clk` period (943 ps) and no
+hold check, in both modes. Held data is copied two receiving edges after its
+request is seen at the earliest, so the bound keeps it well ahead of its
+handshake.
+
+=============================== ====== ============ =============================================
+from                            to     scheme       reason
+=============================== ====== ============ =============================================
+`rst_n`                         `clk`  reset        asynchronous assertion, released by the
+                                                    two-stage reset synchronizer
+configuration and snapshot      `clk`  synchronizer four-phase requests, held until acknowledged
+requests
+acknowledges, core reset state, `hclk` synchronizer held until the request falls, or levels
+flush busy                                          read in STATUS
+configuration (`transfer_*`)    `clk`  qualified    copied when the synchronized request rises
+counters (`held_*`)             `hclk` qualified    copied when the synchronized acknowledge
+                                                    rises
+=============================== ====== ============ =============================================
+
+`rst_n` has no input delay. It gets the same maximum delay, and its removal
+check is cut, since the synchronizer resolves a release at any phase. No
+clock group or blanket false path is used, so any other path between the two
+clocks is timed and shows up as a violation.
+
+What the flow provides
+----------------------
+
+The flow sets `::clock_tree_built` to 1 and reads the SDC again after the
+clock tree. While it writes a partition's Liberty view it sets
+`::timing_model` to 1, which leaves out the input driver, because
+`write_timing_model` would add the driver's delay to every arc of the view.
