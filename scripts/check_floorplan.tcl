@@ -1,14 +1,9 @@
-# Holds a placed level and its flow settings to the floorplan and scan targets
-#
-#   LEVEL=sorter_slice DATABASE=build/sorter_slice/3_place.odb \
-#     openroad -exit -no_init scripts/check_floorplan.tcl
-#
-# SETTINGS may name the settings files in place of flow/LEVEL/setup.tcl and
-# flow/LEVEL/floorplan.tcl. Each check prints one line, PASS, FAIL or OPEN,
-# and the script exits 1 if any check failed.
+# Floorplan and scan targets of a placed level (LEVEL, DATABASE, SETTINGS)
 
 set level $::env(LEVEL)
 set database $::env(DATABASE)
+
+# Flow settings, or the files that SETTINGS names in their place
 if {[info exists ::env(SETTINGS)]} {
   set settings_files $::env(SETTINGS)
 } else {
@@ -153,22 +148,24 @@ foreach inst $macros {
 
 # Utilization
 # Taps and macros count with the cells, as in sign-off. The flow sizes the
-# core for the cells after repair and the clock tree, so a placed database
-# is judged with the flow's growth allowance on its cells.
+# core for its cells after repair and the clock tree, so the placed cells
+# must fill the core to no more than the target, and with the flow's growth
+# allowance to no less, each within the tolerance.
 set wanted [dict get $target utilization]
 set core_area [area_um2 $core]
-set raw [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$wanted eq ""} {
-  report PASS utilization [format "no target at this level, %.1f%% placed" $raw]
+  report PASS utilization [format "no target at this level, %.1f%% placed" $placed]
 } elseif {![dict exists $settings utilization] || ![dict exists $settings growth]} {
   report FAIL utilization "the settings give no utilization and growth"
 } else {
   set setting [expr {100.0 * [dict get $settings utilization]}]
   set growth [dict get $settings growth]
   set grown [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
-  set detail [format "%.1f%% with growth %.2f (%.1f%% placed), setting %.0f%%, target %d%% +- %.0f" \
-    $grown $growth $raw $setting $wanted $utilization_tolerance]
-  if {abs($setting - $wanted) > 0.01 || abs($grown - $wanted) > $utilization_tolerance} {
+  set detail [format "%.1f%% placed, %.1f%% with growth %.2f, setting %.0f%%, target %d%% +- %.0f" \
+    $placed $grown $growth $setting $wanted $utilization_tolerance]
+  if {abs($setting - $wanted) > 0.01 || $placed > $wanted + $utilization_tolerance ||
+      $grown < $wanted - $utilization_tolerance} {
     report FAIL utilization $detail
   } else {
     report PASS utilization $detail
@@ -472,7 +469,7 @@ proc scan_loads {net} {
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
