@@ -56,12 +56,20 @@ scheme = "synchroniser"
 from = ["u_config_crossing.config_request", "u_config_crossing.snapshot_request"]
 reason = "configuration and snapshot requests, held until acknowledged"
 
-# Acknowledges and status levels back to the register block
+# Acknowledges and flush busy back to the register block
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_crossing.config_acknowledge_clk", "u_config_crossing.snapshot_acknowledge_clk",
-        "core_reset_n", "u_flush_control.busy"]
-reason = "acknowledges held until the request falls; core reset and flush busy are levels read as STATUS"
+        "u_flush_control.busy"]
+reason = "acknowledges are held until the request falls; flush busy is a level read as STATUS"
+
+# Core reset state, read as STATUS. Synthesis merges the equal reset
+# registers of the top and the partitions under any one of their names.
+[[crossing]]
+scheme = "synchroniser"
+from = ["*reset_n"]
+to = ["u_config_crossing.u_core_reset_sync.stage1"]
+reason = "the registered core reset is a level that changes only at a reset's edges"
 
 # Configuration held still from the request to the acknowledge
 [[crossing]]
