@@ -58,13 +58,15 @@ set chain_max 599
 set passed 0
 set failed 0
 set open 0
+set skipped 0
 proc report {status check detail} {
-  global passed failed open
+  global passed failed open skipped
   puts [format "%-4s %-13s %s" $status $check $detail]
   switch $status {
     PASS {incr passed}
     FAIL {incr failed}
     OPEN {incr open}
+    N/A {incr skipped}
   }
 }
 
@@ -155,7 +157,7 @@ set wanted [dict get $target utilization]
 set core_area [area_um2 $core]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$wanted eq ""} {
-  report PASS utilization [format "no target at this level, %.1f%% placed" $placed]
+  report N/A utilization [format "no target at this level, %.1f%% placed" $placed]
 } elseif {![dict exists $settings utilization] || ![dict exists $settings growth]} {
   report FAIL utilization "the settings give no utilization and growth"
 } else {
@@ -193,10 +195,16 @@ foreach inst $macros {
 }
 set inside 0
 foreach inst $cells {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
   lassign [dict get $boxes $inst] xl yl xh yh
   set x [expr {($xl + $xh) / 2}]
   set y [expr {($yl + $yh) / 2}]
   foreach macro $macros {
+    if {[$macro getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
     lassign [dict get $boxes $macro] mxl myl mxh myh
     if {$x > $mxl && $x < $mxh && $y > $myl && $y < $myh} {
       incr inside
@@ -258,7 +266,7 @@ foreach inst $memories {
   }
 }
 if {![llength $memories]} {
-  report PASS keep-outs "no memory at this level"
+  report N/A keep-outs "no memory at this level"
 } elseif {[llength $faults]} {
   report FAIL keep-outs "pin channels under $channel_min_um um or over $channel_density_max%: [join $faults {, }]"
 } else {
@@ -270,6 +278,10 @@ if {[llength $partitions]} {
   set faults {}
   set widest 0.0
   foreach inst $partitions {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend faults "[$inst getName] unplaced"
+      continue
+    }
     lassign [dict get $boxes $inst] xl yl xh yh
     set gaps {}
     foreach other $partitions {
@@ -611,5 +623,5 @@ if {$on_chains == 0 && ![llength $passing_faults]} {
   report PASS chains $detail
 }
 
-puts "check_floorplan $level: $passed passed, $failed failed, $open open"
+puts "check_floorplan $level: $passed passed, $failed failed, $open open, $skipped not applicable"
 exit [expr {$failed > 0}]
