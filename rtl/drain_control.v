@@ -93,7 +93,7 @@ module drain_control #(
 
   // Request stage
   reg  [4:0] request_bucket;
-  reg        request_issued;
+  reg        request_first_sent;
   reg        request_flush;
   wire       grant_move = grant_taken & drain_request;
 
@@ -104,7 +104,7 @@ module drain_control #(
   reg        active_valid;
   reg  [4:0] active_bucket;
   reg  [1:0] active_last_beat;
-  reg        active_issued;
+  reg        active_first_sent;
   reg        active_loaded;
   reg        active_launched;
   reg  [1:0] active_beat;
@@ -131,8 +131,8 @@ module drain_control #(
   wire       register_held = active_valid & !(beat_load & (beat_following >= {1'b0, beat_last}));
 
   // Half reads
-  wire       active_wants_first_half = active_valid & !active_issued;
-  wire       request_wants_first_half = drain_request & !request_issued & !register_held;
+  wire       active_wants_first_half = active_valid & !active_first_sent;
+  wire       request_wants_first_half = drain_request & !request_first_sent & !register_held;
   wire [4:0] first_half_bucket = active_wants_first_half ? active_bucket : request_bucket;
   wire       first_half_frees = active_wants_first_half ? !active_last_beat[1] : !request_last_beat[1];
   wire       first_half_write_pending = write_valid & (write_bucket == first_half_bucket);
@@ -142,7 +142,7 @@ module drain_control #(
   assign read_bucket = second_half_request ? beat_bucket : first_half_bucket;
   assign read_half = second_half_request;
 
-  // An entry is free once its last half read is issued.
+  // An entry is free once its last half read has gone to the banks.
   assign free_valid = second_half_request | (first_half_go & first_half_frees);
   assign free_bucket = read_bucket;
 
@@ -223,7 +223,7 @@ module drain_control #(
       drain_shader <= 10'd0;
       drain_count <= 4'd0;
       request_bucket <= 5'd0;
-      request_issued <= 1'b0;
+      request_first_sent <= 1'b0;
       request_flush <= 1'b0;
     end else if (present) begin
       drain_request <= 1'b1;
@@ -232,7 +232,7 @@ module drain_control #(
       drain_shader <= pick_shader;
       drain_count <= pick_count;
       request_bucket <= pick_index;
-      request_issued <= 1'b0;
+      request_first_sent <= 1'b0;
       request_flush <= (|(pick & entry_flush)) | flush_point;
     end else if (fast) begin
       drain_request <= 1'b1;
@@ -241,16 +241,16 @@ module drain_control #(
       drain_shader <= complete_shader;
       drain_count <= 4'd8;
       request_bucket <= complete_bucket;
-      request_issued <= 1'b0;
+      request_first_sent <= 1'b0;
       request_flush <= flush_point;
     end else if (grant_move) begin
       drain_request <= 1'b0;
       drain_loaded <= 1'b0;
-      request_issued <= 1'b0;
+      request_first_sent <= 1'b0;
       request_flush <= 1'b0;
     end else begin
-      drain_loaded <= drain_loaded | (request_issued & first_half_in_flight);
-      request_issued <= request_issued | (first_half_go & !active_wants_first_half);
+      drain_loaded <= drain_loaded | (request_first_sent & first_half_in_flight);
+      request_first_sent <= request_first_sent | (first_half_go & !active_wants_first_half);
       request_flush <= drain_request & (request_flush | flush_point);
     end
   end
@@ -259,15 +259,15 @@ module drain_control #(
   always @(posedge clk) begin
     if (!rst_n) begin
       active_valid <= 1'b0;
-      active_issued <= 1'b0;
+      active_first_sent <= 1'b0;
       active_loaded <= 1'b0;
       active_launched <= 1'b0;
       active_beat <= 2'd0;
       active_flush <= 1'b0;
     end else if (grant_move) begin
       active_valid <= !(launch_request & (request_last_beat == 2'd0));
-      active_issued <= request_issued | first_half_go;
-      active_loaded <= drain_loaded | (request_issued & first_half_in_flight);
+      active_first_sent <= request_first_sent | first_half_go;
+      active_loaded <= drain_loaded | (request_first_sent & first_half_in_flight);
       active_launched <= launch_request;
       active_beat <= 2'd1;
       active_flush <= request_flush | flush_point;
@@ -281,8 +281,8 @@ module drain_control #(
       if (beat_load) begin
         active_beat <= beat_following[1:0];
       end
-      active_issued <= active_issued | (first_half_go & active_wants_first_half);
-      active_loaded <= active_loaded | (active_issued & first_half_in_flight);
+      active_first_sent <= active_first_sent | (first_half_go & active_wants_first_half);
+      active_loaded <= active_loaded | (active_first_sent & first_half_in_flight);
       active_flush <= active_valid & (active_flush | flush_point);
     end
   end
