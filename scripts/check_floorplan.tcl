@@ -174,17 +174,24 @@ if {$wanted eq ""} {
   }
 }
 
-# Macros: placed, inside the core, apart, and clear of placed cells
+# Macros: placed, inside the core, on the manufacturing grid and apart.
+# Cells over a macro are left to detailed placement and sign-off, since a
+# global placement is not legal yet.
+set grid [$tech getManufacturingGrid]
 set faults {}
 foreach inst $macros {
   set name [$inst getName]
   lassign [dict get $boxes $inst] xl yl xh yh
-  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     lappend faults "$name unplaced"
     continue
   }
   if {$xl < $core_xl || $yl < $core_yl || $xh > $core_xh || $yh > $core_yh} {
     lappend faults "$name outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    lappend faults "$name off the manufacturing grid"
   }
   foreach other $macros {
     if {[string compare [$other getName] $name] > 0 &&
@@ -193,33 +200,12 @@ foreach inst $macros {
     }
   }
 }
-set inside 0
-foreach inst $cells {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    continue
-  }
-  lassign [dict get $boxes $inst] xl yl xh yh
-  set x [expr {($xl + $xh) / 2}]
-  set y [expr {($yl + $yh) / 2}]
-  foreach macro $macros {
-    if {[$macro getPlacementStatus] in {NONE UNPLACED}} {
-      continue
-    }
-    lassign [dict get $boxes $macro] mxl myl mxh myh
-    if {$x > $mxl && $x < $mxh && $y > $myl && $y < $myh} {
-      incr inside
-    }
-  }
-}
-if {$inside} {
-  lappend faults "$inside cells placed over macros"
-}
 if {![llength $macros]} {
   report FAIL macros "no macro in the design"
 } elseif {[llength $faults]} {
   report FAIL macros [join [lrange $faults 0 5] ", "]
 } else {
-  report PASS macros "[llength $macros] placed inside the core, no overlap"
+  report PASS macros "[llength $macros] placed inside the core, on the grid, apart"
 }
 
 # Orientation: M4 pins run horizontally, so nothing is turned or mirrored
