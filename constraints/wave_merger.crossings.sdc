@@ -2,9 +2,10 @@
 # Every path here ends in the first stage of a synchronizer, or in a register
 # that copies data which a four-phase handshake holds still. The receiving
 # clock samples it at any phase, so there is no hold check, and the delay is
-# bounded by one period of clk, the faster clock, with latency ignored. The
-# held data is copied two receiving edges after its request is seen at the
-# earliest, so this bound keeps it well ahead of its handshake.
+# bounded by one period of clk, the faster clock, with latency ignored. Held
+# data is copied no sooner than two receiving edges after its handshake
+# signal reaches the first synchronizer stage, so the bound keeps the data
+# well ahead of it.
 set crossing_bound 943
 
 # Handshake requests into clk

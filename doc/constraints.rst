@@ -72,9 +72,9 @@ The top's crossings between `clk` and `hclk` all sit in the configuration
 crossing. Each path ends in the first stage of a synchronizer, or in a
 register that copies data held still by a four-phase handshake. These paths
 get `set_max_delay -ignore_clock_latency` of one `clk` period (943 ps) and no
-hold check, in both modes. Held data is copied two receiving edges after its
-request is seen at the earliest, so the bound keeps it well ahead of its
-handshake.
+hold check, in both modes. Held data is copied no sooner than two receiving
+edges after its handshake signal reaches the first synchronizer stage, so
+the bound keeps the data well ahead of it.
 
 =============================== ====== ============ =============================================
 from                            to     scheme       reason
