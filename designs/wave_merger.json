@@ -60,13 +60,26 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=collisions",
+      "+test=partials",
+      "+test=credits",
+      "+test=flush",
+      "+test=directory",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/wave_merger_model.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "sorter_slice",
+    "wave_assembler"
   ],
   "platform": "asap7",
   "flow": {

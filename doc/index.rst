@@ -11,5 +11,6 @@ ASAP7 at 1.06 GHz as a top with four sorter slices and one wave assembler.
    plan
    interface
    partitions
+   constraints
    integration
    design_review
