@@ -49,8 +49,19 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=collisions",
+      "+test=partials",
+      "+test=credits",
+      "+test=flush",
+      "+test=directory",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/wave_merger_model.sv",
