@@ -1,0 +1,57 @@
+# Placement
+
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD)
+set_thread_count $threads
+
+read_db $out/2_floorplan.odb
+foreach lib [concat [corner_libs SS {L R}] [list $memory_lib]] {
+  read_liberty $lib
+}
+foreach partition $blackboxes {
+  read_liberty build/$partition/$partition.lib
+}
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Global placement, then scan chains by location. Routability mode stays
+# off: the worst congestion sits at the macro pin edges, where placement can
+# do nothing, so it inflated every cell by a quarter, never met its target
+# and left the slice diverging (GPL-0305).
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/lib/scan.tcl
+stitch_scan_chains $scan_flop_cell $scan_chains 5.4
+if {[info exists ::env(PLACE_STOP)]} {
+  write_db $out/3_place.global.odb
+  exit
+}
+
+# Port buffers and electrical repair. Scan enable is held low in the
+# functional mode, so its fanout is repaired with the case analysis lifted.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Detailed placement. The detailed placer and its checks take the partial
+# blockages of the floorplan as hard ones, so they go once global placement
+# has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/3_place.odb
+
+# Reports at the slow corner
+source flow/lib/report.tcl
+report_placed $out/3_place

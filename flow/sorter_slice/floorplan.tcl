@@ -1,0 +1,100 @@
+# Sorter slice floorplan: four banks in one row across the middle, write
+# path and directory in the north band, read registers and drain in the south
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# Cell and macro area
+set macros {}
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+puts [format "Slice: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
+
+# Core at 52% with 25% growth for taps, repair and the clock tree, and 2:1
+# wide. Each quarter of the width holds a bank and its pin channel on the
+# west, at least 14 um wide. The height is a whole number of 2.16 um steps,
+# so that the macro row sits on rows and its M4 pins on M4 tracks.
+set utilization 0.52
+set growth 1.25
+set macro_width 33.25
+set macro_height 46.8
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set pitch [expr {max(sqrt(2.0 * $core_area) / 4.0, $macro_width + 14.0)}]
+set pitch [expr {round($pitch / 0.054) * 0.054}]
+set channel [expr {$pitch - $macro_width}]
+set core_width [expr {4 * $pitch}]
+set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Slice core %.3f x %.3f um, macro pitch %.3f um, pin channel %.3f um" \
+  $core_width $core_height $pitch $channel]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Bank row, west to east in bank order, each with its pin channel on the west
+set macro_y [expr {$margin + floor(($core_height - $macro_height) / 2.0 / 2.16) * 2.16}]
+set index 0
+foreach macro $macros {
+  set x [expr {$margin + $index * $pitch + $channel}]
+  place_macro -macro_name [$macro getName] -location [list $x $macro_y] -orientation R0
+  incr index
+}
+set macro_top [expr {$macro_y + $macro_height}]
+
+# Taps and end caps at the kit's 25 um, ahead of the keep-outs, which would
+# otherwise cut the rows
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2 -halo_width_y 2
+
+# Pin channels: the placer keeps them at a quarter density, for the
+# buffers that the macro pins need but not for ordinary logic.
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$margin + $index * $pitch}]
+  create_blockage -region [list $x $macro_y [expr {$x + $channel}] $macro_top] -max_density 25
+}
+
+# The bank arbiter drives the macros' control pins at their top edge, from
+# the middle of the north band. Its area is kept at 60% for the ECO.
+set centre [expr {$margin + $core_width / 2.0}]
+create_blockage -max_density 60 -region [list \
+  [expr {$centre - 16}] $macro_top [expr {$centre + 16}] [expr {$macro_top + 10.8}]]
+
+# Pins: quad lanes, configuration, reset and clock on the west edge in the
+# north half, drain and counts on the east edge in the south half, scan on
+# the south edge
+set middle [expr {$die_height / 2.0}]
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+  -pin_size {0.1 0.024} -force_to_die_boundary
+set_io_pin_constraint -region "left:$middle-$die_height" \
+  -pin_names [concat [get_ports in_*] [get_ports cfg_*] [get_ports rst_n]]
+set_io_pin_constraint -region "right:0-$middle" \
+  -pin_names [concat [get_ports drain_*] [get_ports count_*]]
+set_io_pin_constraint -region "bottom:*" -pin_names [get_ports scan_*]
+
+# Quad and beat buses in bit order, so that the top's buses run straight in
+foreach bus {in_rast_quad in_ray_quad drain_data} {
+  set bits [llength [get_ports $bus*]]
+  set names {}
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  set_io_pin_constraint -group -order -pin_names $names
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

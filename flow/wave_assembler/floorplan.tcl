@@ -1,0 +1,93 @@
+# Wave assembler floorplan: a tall block on the top's east edge. The skid
+# buffer's two macros sit flush east between three logic bands: drain 0 in
+# the north band, drains 1 and 2 and the east output in the middle band,
+# drain 3 in the south band.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Cell and macro area
+set macros {}
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+puts [format "Assembler: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
+
+# Core at 54% with 25% growth for taps, repair and the clock tree. The width
+# is a macro and a 21.75 um channel on its west for the macro pins and the
+# buses that pass the macro rows, and the height follows from the area.
+set utilization 0.54
+set growth 1.25
+set macro_width 33.25
+set macro_height 46.8
+set core_width [expr {round(55.0 / 0.054) * 0.054}]
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Assembler core %.3f x %.3f um" $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Logic bands of a quarter, a half and a quarter of the height left over by
+# the macros, north to south. The first macro (low half of each beat) is the
+# northern one. Rows are 2.16 um steps, for rows and M4 tracks.
+set logic_height [expr {$core_height - 2 * $macro_height}]
+set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
+set macro_x [expr {$margin + $core_width - $macro_width}]
+set south_macro_y [expr {$margin + $band}]
+set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
+place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $north_macro_y] \
+  -orientation R0
+place_macro -macro_name [[lindex $macros 1] getName] -location [list $macro_x $south_macro_y] \
+  -orientation R0
+
+# Taps and end caps at the kit's 25 um, ahead of the keep-outs
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2 -halo_width_y 2
+
+# Pin channels west of the macros at a quarter density
+foreach y [list $north_macro_y $south_macro_y] {
+  create_blockage -region [list $margin $y $macro_x [expr {$y + $macro_height}]] -max_density 25
+}
+
+# Pins: drain 0 on the north edge, drain 3 and scan on the south edge, drains
+# 1 and 2 on the west edge beside the middle band with configuration and
+# counts north of them, waves on the east edge at the middle
+set middle [expr {$die_height / 2.0}]
+set middle_low [expr {$south_macro_y + $macro_height}]
+set middle_high $north_macro_y
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+  -pin_size {0.1 0.024} -force_to_die_boundary
+set_io_pin_constraint -region "top:*" -pin_names [get_ports drain0_*]
+set_io_pin_constraint -region "bottom:*" -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
+set_io_pin_constraint -region "left:$middle-$middle_high" -pin_names [get_ports drain1_*]
+set_io_pin_constraint -region "left:$middle_low-$middle" -pin_names [get_ports drain2_*]
+set_io_pin_constraint -region "left:$middle_high-$die_height" \
+  -pin_names [concat [get_ports cfg_*] [get_ports count_*] [get_ports flush_*] [get_ports rst_n]]
+set_io_pin_constraint -region "right:$middle_low-$middle_high" -pin_names [get_ports wave_*]
+
+# Beat buses in bit order, so that the top's buses run straight in
+foreach bus {drain0_data drain1_data drain2_data drain3_data wave_data} {
+  set bits [llength [get_ports $bus*]]
+  set names {}
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  set_io_pin_constraint -group -order -pin_names $names
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
