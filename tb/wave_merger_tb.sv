@@ -636,6 +636,20 @@ module wave_merger_tb;
       endcase
     endfunction
 
+    static function string ahb_kind(bit write);
+      string kind;
+      kind = "read";
+      if (write) kind = "write";
+      return kind;
+    endfunction
+
+    static function string ahb_response(bit error);
+      string response;
+      response = "OKAY";
+      if (error) response = "ERROR";
+      return response;
+    endfunction
+
     static function void ahb_complete(int index, bit response, logic [31:0] read_data, bit error_first);
       ahb_transfer_t transfer;
       transfer = ahb_list[index];
@@ -649,12 +663,11 @@ module wave_merger_tb;
           fail($sformatf("AHB ERROR first cycle at %h ended as OKAY", transfer.address));
         end
         if (response != transfer.expect_error) begin
-          fail($sformatf("AHB %s of %h size %0d: %s, expected %s", transfer.write ? "write" : "read",
-                         transfer.address, transfer.size, response ? "ERROR" : "OKAY",
-                         transfer.expect_error ? "ERROR" : "OKAY"));
+          fail($sformatf("AHB %s of %h size %0d: %s, expected %s", ahb_kind(transfer.write), transfer.address,
+                         transfer.size, ahb_response(response), ahb_response(transfer.expect_error)));
         end
         if (!response && transfer.waits > transfer.wait_limit) begin
-          fail($sformatf("AHB %s of %h took %0d wait states, at most %0d allowed", transfer.write ? "write" : "read",
+          fail($sformatf("AHB %s of %h took %0d wait states, at most %0d allowed", ahb_kind(transfer.write),
                          transfer.address, transfer.waits, transfer.wait_limit));
         end
         if (transfer.waits > ahb_most_waits) ahb_most_waits = transfer.waits;
@@ -776,7 +789,8 @@ module wave_merger_tb;
         polls++;
       end while (status[STATUS_CORE_RESET] != in_reset && polls < 50);
       if (status[STATUS_CORE_RESET] != in_reset) begin
-        fail($sformatf("STATUS shows the core %s reset", in_reset ? "out of" : "in"));
+        fail($sformatf("STATUS bit %0d reads %0b, expected %0b", STATUS_CORE_RESET, status[STATUS_CORE_RESET],
+                       in_reset));
       end
     endtask
 
@@ -1122,7 +1136,9 @@ module wave_merger_tb;
       send_key(fill_lane, shader, tile, SLOTS - 1, 1'b0, RESET_HASH, tags);
       wait_lanes_idle(200);
       wait_cycles(30);
-      if (model.in_flight() != SLOTS - 1) fail("bench fault: the block is not empty before a latency case");
+      if (model.in_flight() != SLOTS - 1) begin
+        fail("quads of an earlier case are still in the block before a latency case");
+      end
       waves_before = waves_seen();
       send_key(last_lane, shader, tile, 1, 1'b0, RESET_HASH, tags);
       wait_left(tags[SLOTS - 1], 200);
