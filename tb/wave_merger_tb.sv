@@ -764,6 +764,14 @@ module wave_merger_tb;
       data = ahb_list[0].data;
     endtask
 
+    // Result of a read in the last sequence
+    static function void expect_read(int index, logic [31:0] expected, string what);
+      if (ahb_list[index].data !== expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", what, ahb_list[index].address, ahb_list[index].data,
+                       expected));
+      end
+    endfunction
+
     static task ahb_expect(logic [11:0] address, logic [31:0] expected, string what);
       logic [31:0] data;
       ahb_read(address, data);
@@ -1715,9 +1723,10 @@ module wave_merger_tb;
       ahb_add(1'b0, 12'h100, 32'h0);
       ahb_run();
       if (!ahb_list[1].data[STATUS_TRANSFER]) fail("STATUS does not show the transfer of a HASH write just taken");
-      if (ahb_list[3].data != (32'h0123_4567 & 32'h03FF_FFFF)) fail("HASH read back to back after writes");
-      if (ahb_list[4].data != 32'h0011_0022) fail("TIMEOUT read back to back after writes");
-      if (ahb_list[5].data != 32'h0 || ahb_list[8].data != 32'h0) fail("an unmapped address reads other than zero");
+      expect_read(3, 32'h0123_4567 & 32'h03FF_FFFF, "HASH read back to back after writes");
+      expect_read(4, 32'h0011_0022, "TIMEOUT read back to back after writes");
+      expect_read(5, 32'h0, "unmapped address");
+      expect_read(8, 32'h0, "unmapped address after a write to it");
       if (ahb_list[2].waits == 0) fail("a TIMEOUT write during a HASH transfer took no wait state");
       $display("registers: a configuration write waited %0d hclk cycles behind another", ahb_list[2].waits);
       wait_transfer_done();
@@ -1737,7 +1746,7 @@ module wave_merger_tb;
       ahb_add(1'b1, REGISTER_FLUSH, 32'h1, 1'b1, AHB_WAIT_LIMIT, 3'b000);
       ahb_add(1'b0, REGISTER_HASH, 32'h0);
       ahb_run();
-      if (ahb_list[10].data != (32'h0123_4567 & 32'h03FF_FFFF)) fail("an ERROR transfer changed HASH");
+      expect_read(10, 32'h0123_4567 & 32'h03FF_FFFF, "HASH after ERROR transfers");
       ahb_expect(REGISTER_TIMEOUT, 32'h0011_0022, "TIMEOUT after ERROR transfers");
       ahb_expect(REGISTER_FLUSH, 32'h0, "FLUSH after ERROR transfers");
 
@@ -1800,10 +1809,9 @@ module wave_merger_tb;
       ahb_add(1'b0, REGISTER_WAVES, 32'h0);
       ahb_add(1'b0, REGISTER_FLUSH, 32'h0);
       ahb_run();
-      if (ahb_list[4].data != 32'h0 || ahb_list[5].data != 32'h0) begin
-        fail("a snapshot in reset gives counters other than 0");
-      end
-      if (ahb_list[6].data != 32'h0) fail("FLUSH.BUSY set by a write while the core was in reset");
+      expect_read(4, 32'h0, "QUADS after a snapshot in reset");
+      expect_read(5, 32'h0, "WAVES after a snapshot in reset");
+      expect_read(6, 32'h0, "FLUSH after a FLUSH write in reset");
       while (near_edge($realtime)) #(0.05);
       core_reset_release();
       wait_cycles(20);
@@ -1845,8 +1853,8 @@ module wave_merger_tb;
       ahb_add(1'b0, REGISTER_TIMEOUT, 32'h0);
       ahb_add(1'b0, REGISTER_HASH, 32'h0);
       ahb_run(1'b1);
-      if (ahb_list[1].data != make_timeout(8'd2, 8'd1)) fail("the write in the first cycle after hresetn was lost");
-      if (ahb_list[2].data != RESET_HASH) fail("HASH after hresetn is not its reset value");
+      expect_read(1, make_timeout(8'd2, 8'd1), "TIMEOUT written in the first cycle after hresetn");
+      expect_read(2, RESET_HASH, "HASH after hresetn");
       wait_transfer_done();
       foreach (mapped[i]) begin
         if (mapped[i] != REGISTER_HASH && mapped[i] != REGISTER_TIMEOUT) begin
@@ -1861,7 +1869,7 @@ module wave_merger_tb;
       ahb_list.delete();
       ahb_add(1'b0, REGISTER_HASH, 32'h0);
       ahb_run(1'b1);
-      if (ahb_list[0].data != RESET_HASH) fail("a write while hresetn was low was taken");
+      expect_read(0, RESET_HASH, "HASH after a write while hresetn was low");
       wait_transfer_done();
     endtask
 
@@ -1983,9 +1991,8 @@ module wave_merger_tb;
       ahb_add(1'b0, REGISTER_HASH, 32'h0);
       ahb_add(1'b0, REGISTER_TIMEOUT, 32'h0);
       ahb_run(1'b1);
-      if (ahb_list[0].data != RESET_HASH || ahb_list[1].data != RESET_TIMEOUT) begin
-        fail("HASH and TIMEOUT after hresetn in traffic are not their reset values");
-      end
+      expect_read(0, RESET_HASH, "HASH in the first cycle after hresetn in traffic");
+      expect_read(1, RESET_TIMEOUT, "TIMEOUT in the first cycle after hresetn in traffic");
       wait_lanes_idle(20000);
       flush_all();
 
@@ -2022,8 +2029,8 @@ module wave_merger_tb;
       ahb_add(1'b0, REGISTER_HASH, 32'h0);
       ahb_add(1'b0, REGISTER_TIMEOUT, 32'h0);
       ahb_run(1'b1);
-      if (ahb_list[1].data != RESET_HASH) fail("a HASH write while hresetn was low was taken");
-      if (ahb_list[2].data != make_timeout(8'd2, 8'd1)) fail("the write in the first cycle after hresetn was lost");
+      expect_read(1, RESET_HASH, "HASH after a write while hresetn was low");
+      expect_read(2, make_timeout(8'd2, 8'd1), "TIMEOUT written in the first cycle after hresetn");
       wait_transfer_done();
       wait_config_settled();
       check_core_timeout(make_timeout(8'd2, 8'd1), "TIMEOUT written in the first cycle after hresetn");
