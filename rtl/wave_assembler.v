@@ -90,6 +90,19 @@ module wave_assembler (
 
   wire [3:0] valid_in = {drain3_valid, drain2_valid, drain1_valid, drain0_valid};
 
+  // Our reset is released three edges after the block's rst_n, by the top's
+  // synchronizer and reset register. We drop credit pulses for our first four
+  // edges out of reset, so counting starts at the eighth edge after rst_n.
+  reg  [3:0] credit_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_armed <= 4'b0000;
+    end else begin
+      credit_armed <= {credit_armed[2:0], 1'b1};
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       request_q <= 4'b0000;
@@ -108,7 +121,7 @@ module wave_assembler (
       first_q <= {drain3_first, drain2_first, drain1_first, drain0_first};
       last_q <= {drain3_last, drain2_last, drain1_last, drain0_last};
       flush_q <= {drain3_flush, drain2_flush, drain1_flush, drain0_flush};
-      credit_q <= wave_credit;
+      credit_q <= wave_credit & credit_armed[3];
     end
   end
 
