@@ -100,7 +100,7 @@ module wave_merger_tb;
   end
 
   // Other slave's wait
-  bit other_slave_wait = 1'b0;
+  logic other_slave_wait = 1'b0;
 
   // Run state
   wave_scoreboard model;
@@ -204,6 +204,29 @@ module wave_merger_tb;
   // them at every call, so the bench compiles in seconds
   class steps;
 
+    // Next input values, which the module's blocks copy to the ports. Verilator does not wake the
+    // logic behind a port that a class method writes, so a clock gate would open a cycle late.
+    static logic next_rst_n = 1'b0;
+    static logic next_hresetn = 1'b0;
+    static logic next_rast_valid = 1'b0;
+    static quad_t next_rast_quad = '0;
+    static logic next_ray_valid = 1'b0;
+    static quad_t next_ray_quad = '0;
+    static logic next_wave_credit = 1'b0;
+    static logic next_hsel = 1'b0;
+    static logic [11:0] next_haddr = '0;
+    static logic [1:0] next_htrans = 2'b00;
+    static logic next_hwrite = 1'b0;
+    static logic [2:0] next_hsize = 3'b010;
+    static logic [31:0] next_hwdata = '0;
+    static logic next_other_slave_wait = 1'b0;
+    static int unsigned drive_serial = 0;
+
+    // Resets and AHB inputs are copied as soon as the serial moves
+    static function void drive();
+      drive_serial++;
+    endfunction
+
     static function void fail(string message);
       bench_errors++;
       $display("ERROR cycle %0d: %s", cycle, message);
@@ -250,10 +273,10 @@ module wave_merger_tb;
         end
         lane_take[lane] = lane_offer[lane] && ready;
       end
-      rast_valid = lane_offer[RASTER];
-      rast_quad = lane_offer[RASTER] ? lane_item[RASTER].quad : junk_quad();
-      ray_valid = lane_offer[RAY];
-      ray_quad = lane_offer[RAY] ? lane_item[RAY].quad : junk_quad();
+      next_rast_valid = lane_offer[RASTER];
+      next_rast_quad = lane_offer[RASTER] ? lane_item[RASTER].quad : junk_quad();
+      next_ray_valid = lane_offer[RAY];
+      next_ray_quad = lane_offer[RAY] ? lane_item[RAY].quad : junk_quad();
       if ((lane_offer[RASTER] && !rast_ready) || (lane_offer[RAY] && !ray_ready)) begin
         lanes_blocked++;
       end else begin
@@ -317,7 +340,7 @@ module wave_merger_tb;
         pulse = 1'b1;
         void'(credit_due.pop_front());
       end
-      wave_credit = pulse;
+      next_wave_credit = pulse;
       if (credits_counted - credits_used > DISPATCHER_WAVES) begin
         fail("bench fault: the dispatcher has more than 16 credits out");
       end
@@ -446,7 +469,8 @@ module wave_merger_tb;
     endfunction
 
     static function void core_reset_assert();
-      rst_n = 1'b0;
+      next_rst_n = 1'b0;
+      drive();
       core_in_reset = 1'b1;
       void'(model.hash_history.note(RESET_HASH, $realtime));
       void'(timeout_history.note(RESET_TIMEOUT, $realtime));
@@ -455,7 +479,8 @@ module wave_merger_tb;
     endfunction
 
     static function void core_reset_release();
-      rst_n = 1'b1;
+      next_rst_n = 1'b1;
+      drive();
       early_ready_seen = 1'b0;
       core_in_reset = 1'b0;
       model.core_reset_released();
@@ -473,7 +498,8 @@ module wave_merger_tb;
     endfunction
 
     static function void fabric_reset_assert();
-      hresetn = 1'b0;
+      next_hresetn = 1'b0;
+      drive();
       fabric_in_reset = 1'b1;
       ahb_hash_value = RESET_HASH;
       ahb_timeout_value = RESET_TIMEOUT;
@@ -482,7 +508,8 @@ module wave_merger_tb;
     endfunction
 
     static function void fabric_reset_release();
-      hresetn = 1'b1;
+      next_hresetn = 1'b1;
+      drive();
       fabric_in_reset = 1'b0;
       config_note(1'b0, RESET_HASH, $realtime, RESEND_SETTLE_NS);
       config_note(1'b1, RESET_TIMEOUT, $realtime, RESEND_SETTLE_NS);
@@ -600,20 +627,22 @@ module wave_merger_tb;
 
     static function void ahb_drive_address(int index);
       if (index < 0) begin
-        ahb_hsel = rng.chance(50);
-        ahb_htrans = rng.chance(20) ? 2'b01 : 2'b00;
-        ahb_haddr = rng.next();
-        ahb_hwrite = rng.chance(50);
-        ahb_hsize = 3'b010;
-        other_slave_wait = 1'b0;
+        next_hsel = rng.chance(50);
+        next_htrans = rng.chance(20) ? 2'b01 : 2'b00;
+        next_haddr = rng.next();
+        next_hwrite = rng.chance(50);
+        next_hsize = 3'b010;
+        next_other_slave_wait = 1'b0;
+        drive();
         return;
       end
-      ahb_hsel = ahb_list[index].selected;
-      ahb_htrans = 2'b10;
-      ahb_haddr = ahb_list[index].address;
-      ahb_hwrite = ahb_list[index].write;
-      ahb_hsize = ahb_list[index].size;
-      other_slave_wait = ahb_list[index].hold > 0;
+      next_hsel = ahb_list[index].selected;
+      next_htrans = 2'b10;
+      next_haddr = ahb_list[index].address;
+      next_hwrite = ahb_list[index].write;
+      next_hsize = ahb_list[index].size;
+      next_other_slave_wait = ahb_list[index].hold > 0;
+      drive();
     endfunction
 
     static function void ahb_write_effect(ahb_transfer_t transfer);
@@ -709,10 +738,11 @@ module wave_merger_tb;
           if (data_index >= 0) begin
             ahb_addresses++;
             ahb_list[data_index].address_ns = $realtime - HCLK_PERIOD_NS / 2.0;
-            ahb_hwdata = ahb_list[data_index].write ? ahb_list[data_index].data : rng.next();
+            next_hwdata = ahb_list[data_index].write ? ahb_list[data_index].data : rng.next();
           end else begin
-            ahb_hwdata = rng.next();
+            next_hwdata = rng.next();
           end
+          drive();
           address_index = (next_index < ahb_list.size()) ? next_index : -1;
           if (address_index >= 0) next_index++;
           ahb_drive_address(address_index);
@@ -730,7 +760,8 @@ module wave_merger_tb;
           end
           if (address_index >= 0 && ahb_list[address_index].hold > 0) begin
             ahb_list[address_index].hold--;
-            other_slave_wait = ahb_list[address_index].hold > 0;
+            next_other_slave_wait = ahb_list[address_index].hold > 0;
+            drive();
           end else if (data_index < 0) begin
             fail("ahb_hreadyout is low outside a data phase");
           end
@@ -1045,8 +1076,9 @@ module wave_merger_tb;
 
     // Power-up
     static task power_up(real core_length_ns, int fabric_cycles);
-      rst_n = 1'b0;
-      hresetn = 1'b0;
+      next_rst_n = 1'b0;
+      next_hresetn = 1'b0;
+      drive();
       repeat (fabric_cycles) @(posedge hclk);
       @(negedge hclk);
       fabric_reset_release();
@@ -2287,8 +2319,33 @@ module wave_merger_tb;
     steps::clk_rise();
   end
 
+  // West lanes and credits
   always @(negedge clk) begin
     steps::clk_fall();
+    rast_valid <= steps::next_rast_valid;
+    rast_quad <= steps::next_rast_quad;
+    ray_valid <= steps::next_ray_valid;
+    ray_quad <= steps::next_ray_quad;
+    wave_credit <= steps::next_wave_credit;
+  end
+
+  // Resets and AHB inputs
+  int unsigned drive_serial_seen = 0;
+
+  initial begin
+    forever begin
+      wait (steps::drive_serial != drive_serial_seen);
+      drive_serial_seen = steps::drive_serial;
+      rst_n = steps::next_rst_n;
+      hresetn = steps::next_hresetn;
+      ahb_hsel = steps::next_hsel;
+      ahb_haddr = steps::next_haddr;
+      ahb_htrans = steps::next_htrans;
+      ahb_hwrite = steps::next_hwrite;
+      ahb_hsize = steps::next_hsize;
+      ahb_hwdata = steps::next_hwdata;
+      other_slave_wait = steps::next_other_slave_wait;
+    end
   end
 
   initial begin
