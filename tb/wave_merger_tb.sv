@@ -145,7 +145,7 @@ module wave_merger_tb;
   int early_credit_pulses = 0;
   int credits_counted = 0;
   int credits_used = 0;
-  longint credit_available_since = -1;
+  longint credit_arrivals[$];
   longint first_credit_cycle = -1;
 
   // East port
@@ -221,6 +221,11 @@ module wave_merger_tb;
     static logic [31:0] next_hwdata = '0;
     static logic next_other_slave_wait = 1'b0;
     static int unsigned drive_serial = 0;
+
+    // AHB response lines at the last rising hclk edge
+    static logic sampled_hready = 1'b1;
+    static logic sampled_hresp = 1'b0;
+    static logic [31:0] sampled_hrdata = '0;
 
     // Resets and AHB inputs are copied as soon as the serial moves
     static function void drive();
@@ -344,16 +349,12 @@ module wave_merger_tb;
       if (credits_counted - credits_used > DISPATCHER_WAVES) begin
         fail("bench fault: the dispatcher has more than 16 credits out");
       end
-      if (credits_counted > credits_used) begin
-        if (credit_available_since < 0) credit_available_since = cycle;
-      end else begin
-        credit_available_since = -1;
-      end
     endfunction
 
     static function void credit_edge();
       if (wave_credit && rst_n && edges_since_release >= FIRST_EDGE_AFTER_RESET) begin
         credits_counted++;
+        credit_arrivals.push_back(cycle);
         if (first_credit_cycle < 0) first_credit_cycle = cycle;
       end
     endfunction
@@ -380,7 +381,8 @@ module wave_merger_tb;
           east_in_wave = 1'b0;
         end
         east_idle++;
-        if (bubble_count_on && credit_available_since >= 0 && cycle - credit_available_since > bubble_allowance) begin
+        // Waves take the oldest credit first, so its age is how long the port has waited
+        if (bubble_count_on && credit_arrivals.size() > 0 && cycle - credit_arrivals[0] > bubble_allowance) begin
           east_bubbles++;
         end
         return;
@@ -398,6 +400,7 @@ module wave_merger_tb;
         east_debris = settling;
         if (!east_debris) begin
           credits_used++;
+          if (credit_arrivals.size() > 0) void'(credit_arrivals.pop_front());
           if (credits_used > credits_counted) begin
             fail($sformatf("wave sent without a credit (%0d waves, %0d credits)", credits_used, credits_counted));
           end
@@ -457,6 +460,10 @@ module wave_merger_tb;
     endfunction
 
     // Resets
+    // Resets change away from every clock edge. A task that waits on a clock right after a delay
+    // must also resume away from the edges: Verilator 5 drops a rising edge of the clock (for the
+    // always blocks) when a task starts waiting for that clock's falling edge in the same time step
+    // as the rise, and the reverse.
     static function bit near_edge(real at_ns);
       real clk_phase;
       real hclk_phase;
@@ -465,7 +472,9 @@ module wave_merger_tb;
       hclk_phase = at_ns - last_hclk_rise;
       while (hclk_phase >= HCLK_PERIOD_NS) hclk_phase -= HCLK_PERIOD_NS;
       return clk_phase < 0.08 || clk_phase > period_ns - 0.08
-          || hclk_phase < 0.08 || hclk_phase > HCLK_PERIOD_NS - 0.08;
+          || (clk_phase > clk_high_ns - 0.08 && clk_phase < clk_high_ns + 0.08)
+          || hclk_phase < 0.08 || hclk_phase > HCLK_PERIOD_NS - 0.08
+          || (hclk_phase > HCLK_PERIOD_NS / 2.0 - 0.08 && hclk_phase < HCLK_PERIOD_NS / 2.0 + 0.08);
     endfunction
 
     static function void core_reset_assert();
@@ -487,7 +496,7 @@ module wave_merger_tb;
       model.close_flushes($realtime);
       credits_counted = 0;
       credits_used = 0;
-      credit_available_since = -1;
+      credit_arrivals.delete();
       first_credit_cycle = -1;
       credit_due.delete();
       give_credits(dispatcher_spaces);
@@ -725,12 +734,11 @@ module wave_merger_tb;
       address_index = (ahb_list.size() > 0) ? 0 : -1;
       next_index = (ahb_list.size() > 0) ? 1 : 0;
       ahb_drive_address(address_index);
-      #(0.2);
-      ready_seen = ahb_hready;
-      response_seen = ahb_hresp;
-      read_seen = ahb_hrdata;
       while (address_index >= 0 || data_index >= 0) begin
         @(negedge hclk);
+        ready_seen = sampled_hready;
+        response_seen = sampled_hresp;
+        read_seen = sampled_hrdata;
         if (ready_seen) begin
           if (data_index >= 0) ahb_complete(data_index, response_seen, read_seen, error_first);
           data_index = address_index;
@@ -766,10 +774,6 @@ module wave_merger_tb;
             fail("ahb_hreadyout is low outside a data phase");
           end
         end
-        #(0.2);
-        ready_seen = ahb_hready;
-        response_seen = ahb_hresp;
-        read_seen = ahb_hrdata;
       end
     endtask
 
@@ -1496,8 +1500,9 @@ module wave_merger_tb;
         end
       end
 
-      // With credits returned late and in gaps, an idle east cycle counts as a bubble once a credit
-      // has been in hand longer than a restart from the skid buffer plus one wave still being written
+      // With credits returned late and in gaps, an idle east cycle counts as a bubble once the oldest
+      // credit in hand has waited longer than a restart from the skid buffer plus one wave still being
+      // written
       bubble_allowance = int'(restart) + 4;
       credit_delay_min = 20;
       credit_delay_max = 120;
@@ -2180,6 +2185,7 @@ module wave_merger_tb;
         queue_mixed_keys(60, RESET_HASH, 30);
         wait_cycles(100 + rng.below(300));
         #(rng.below(900) / 1000.0);
+        while (near_edge($realtime)) #(0.05);
         case (k % 3)
           0: both_resets(CORE_RESET_MIN_NS, FABRIC_RESET_MIN_CYCLES);
           1: core_reset(CORE_RESET_MIN_NS, 0.1 + rng.below(400) / 1000.0);
@@ -2247,6 +2253,9 @@ module wave_merger_tb;
 
     // Core domain
     static function void clk_rise();
+      if (cycle > 0 && $realtime - last_clk_rise > 1.5 * period_ns) begin
+        fail($sformatf("bench fault: no rising clk edge seen between %0.3f and %0.3f ns", last_clk_rise, $realtime));
+      end
       cycle = cycle + 1;
       last_clk_rise = $realtime;
       if (!rst_n) begin
@@ -2310,7 +2319,14 @@ module wave_merger_tb;
   end
 
   always @(posedge hclk) begin
+    if (last_hclk_rise > 0.0 && $realtime - last_hclk_rise > 1.5 * HCLK_PERIOD_NS) begin
+      steps::fail($sformatf("bench fault: no rising hclk edge seen between %0.3f and %0.3f ns", last_hclk_rise,
+                            $realtime));
+    end
     last_hclk_rise = $realtime;
+    steps::sampled_hready = ahb_hready;
+    steps::sampled_hresp = ahb_hresp;
+    steps::sampled_hrdata = ahb_hrdata;
   end
 
   // The bench's state is read and written only in class methods: a method called from an
