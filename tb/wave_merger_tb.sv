@@ -1266,7 +1266,10 @@ module wave_merger_tb;
       end
       wait_lanes_idle(20000);
 
-      // One bucket, both lanes
+      // One bucket, both lanes. The lanes drift apart at random rates, by more than a slice timeout
+      // at times, so the slice timeout is off and every bucket must fill.
+      write_timeout(0, 3);
+      wait_config_settled();
       lane_rate[RASTER] = 35;
       lane_rate[RAY] = 35;
       for (int b = 0; b < 60; b++) begin
@@ -1522,6 +1525,7 @@ module wave_merger_tb;
       logic [9:0] shader;
       logic [13:0] tile;
       logic [9:0] shaders[$];
+      int counts[$];
       int unsigned tags[$];
       logic [31:0] value;
       real second_ns;
@@ -1563,8 +1567,11 @@ module wave_merger_tb;
       first_wave = waves_seen();
       for (int k = 0; k < 12; k++) begin
         shader = shaders[k];
+
+        // A repeated shader's two buckets stay under eight quads, so that every wave is partial
+        counts.push_back((k < 10) ? rng.between(1, 6) : rng.between(1, SLOTS - 1 - counts[k - 10]));
         key_for_slice(k % SLICES, RESET_HASH, shader, tile, 1'b1);
-        send_key(k % 2, shader, tile, rng.between(1, 6), 1'b0, RESET_HASH, tags);
+        send_key(k % 2, shader, tile, counts[k], 1'b0, RESET_HASH, tags);
       end
       wait_lanes_idle(500);
       wait_cycles(50);
