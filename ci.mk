@@ -31,9 +31,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the sources and the bench at every level
+# Sign-off of the sources, the bench, coverage and mutants at every level
 $(CI)/function-%.result:
-	@signoff run signoff/$*.toml --only lock,design,bench --out $(CI)/function-$* > $(log) 2>&1; $(verdict)
+	@signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-$* > $(log) 2>&1; $(verdict)
 
 # The slice through global placement
 $(CI)/place-sorter_slice.result:
