@@ -4,9 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 LEVEL ?= sorter_slice
-DESIGN ?= designs/$(LEVEL).json
+DESIGN := designs/$(LEVEL).json
 BUILD := build/$(LEVEL)
-SDC ?= constraints/$(LEVEL).func.sdc
+SDC := constraints/$(LEVEL).func.sdc
 THREADS ?= 4
 PYTHON ?= python3
 
@@ -18,9 +18,16 @@ RTL_FILES := $(call design_field," ".join(d["files"]))
 CLOCK_PERIOD_PS := $(call design_field,round(d["clocks"][0]["period_ns"] * 1000))
 export RTL_FILES CLOCK_PERIOD_PS
 
-FLOW_COMMON := $(wildcard flow/lib/*) $(wildcard flow/$(LEVEL)/*.tcl) Makefile
+# Inputs of the stages
+SETUP := flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl
+CONSTRAINTS := $(wildcard constraints/$(LEVEL).*.sdc)
 PARTITIONS := sorter_slice wave_assembler
-ABSTRACTS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p).lib))
+ABSTRACTS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_SS.lib))
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(SETUP)
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS) flow/floorplan.tcl \
+  flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/lib/pdn_*.tcl) $(SETUP)
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
+  flow/lib/report.tcl $(SETUP)
 
 # Each stage runs again only when the hash of its inputs' content and its
 # command differ from the hash kept beside its output, since a checkout laid
@@ -37,30 +44,29 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place abstract ci-place clean
+.PHONY: synth floorplan place abstract abstracts ci-place clean
 
 synth:
-	$(call stage,$(BUILD)/1_synth.v,$(RTL_FILES) flow/synth.tcl $(FLOW_COMMON),yosys -c flow/synth.tcl)
+	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
 
 floorplan: synth $(if $(ABSTRACTS),abstracts)
-	$(call stage,$(BUILD)/2_floorplan.odb,$(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS) flow/floorplan.tcl $(FLOW_COMMON),openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
 
 place: floorplan
-	$(call stage,$(BUILD)/3_place.odb,$(BUILD)/2_floorplan.odb $(SDC) flow/place.tcl $(FLOW_COMMON),openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
-	$(call stage,$(BUILD)/3_place.layout.png,$(BUILD)/3_place.odb flow/image.tcl $(FLOW_COMMON),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/image.tcl)
+	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
+	$(call stage,$(BUILD)/3_place.layout.png,$(BUILD)/3_place.odb flow/image.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/image.tcl)
 
 # Timing model and LEF of a placed partition, for the top
 abstract: place
-	$(call stage,$(BUILD)/$(LEVEL).lef,$(BUILD)/3_place.odb $(SDC) flow/abstract.tcl $(FLOW_COMMON),openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+	$(call stage,$(BUILD)/$(LEVEL).lef,$(BUILD)/3_place.odb $(CONSTRAINTS) flow/abstract.tcl $(SETUP),openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
 
-.PHONY: abstracts
 abstracts:
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) THREADS=$(THREADS) &&) true
 
 # CI: the slice through global placement
 ci-place:
 	$(MAKE) floorplan LEVEL=sorter_slice
-	$(call stage,build/sorter_slice/3_place.global.odb,build/sorter_slice/2_floorplan.odb $(SDC) flow/place.tcl $(FLOW_COMMON),env PLACE_STOP=global openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
+	$(call stage,build/sorter_slice/3_place.global.odb,$(PLACE_INPUTS),env PLACE_STOP=global openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
 
 clean:
 	rm -rf $(BUILD)

@@ -17,5 +17,5 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_ss -cell_name $design $out/$design.lib
+write_timing_model -library_name ${design}_SS -cell_name $design $out/${design}_SS.lib
 write_abstract_lef -bloat_occupied_layers $out/$design.lef

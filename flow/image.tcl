@@ -21,10 +21,10 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Nets/*" visible false
-save_image -area $area -width 800 $out/3_place.layout.png
+save_image -area $area -width 400 $out/3_place.layout.png
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area $area -width 800 $out/3_place.congestion.png
+save_image -area $area -width 400 $out/3_place.congestion.png

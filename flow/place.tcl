@@ -10,7 +10,7 @@ foreach lib [concat [corner_libs SS {L R}] [list $memory_lib]] {
   read_liberty $lib
 }
 foreach partition $blackboxes {
-  read_liberty build/$partition/$partition.lib
+  read_liberty build/$partition/${partition}_SS.lib
 }
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -24,20 +24,28 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 # and left the slice diverging (GPL-0305).
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/lib/scan.tcl
-stitch_scan_chains $scan_flop_cell $scan_chains 5.4
+stitch_scan_chains $scan_flop_cell $scan_chains
+global_connect
 if {[info exists ::env(PLACE_STOP)]} {
   write_db $out/3_place.global.odb
   exit
 }
 
-# Port buffers and electrical repair. Scan enable is held low in the
-# functional mode, so its fanout is repaired with the case analysis lifted.
+# Port buffers and electrical repair. Each constant load gets a tie cell of
+# its own. Scan enable is held low in the functional mode, so its fanout is
+# repaired with the case analysis lifted.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+repair_tie_fanout -separation 1 [join $tie_low /]
+repair_tie_fanout -separation 1 [join $tie_high /]
 repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair. repair_design sizes for slew alone, which left buffer trees
+# of BUFx2 and gates of drive 1 on long wires as the worst paths.
+repair_timing -setup
 
 # Detailed placement. The detailed placer and its checks take the partial
 # blockages of the floorplan as hard ones, so they go once global placement
@@ -47,9 +55,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-detailed_placement
+# Repair buffers that land over a partition go to the nearest channel, up
+# to half a slice away.
+detailed_placement -max_displacement {100 70}
 optimize_mirroring
 check_placement -verbose
+global_connect
 write_db $out/3_place.odb
 
 # Reports at the slow corner

@@ -20,6 +20,21 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# The black boxes are hard macros, which take no parameters, so the values
+# that the RTL instances carry (genvars too) are dropped from them
+foreach module $blackboxes {
+  select =$module
+  write_rtlil -selected $out/$module.blackbox.il
+  select -clear
+  set file [open $out/$module.blackbox.il]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*parameter\s+\\(\S+)} $line -> name]} {
+      setparam -unset $name t:$module
+    }
+  }
+  close $file
+}
+
 # Synchronizer stages are no scan flops. The hierarchy is uniquified, so each
 # module name carries its instance path, which prefixes the flop names below.
 set exclude [open $out/1_synth.scan_exclude w]

@@ -29,7 +29,7 @@ proc corner_libs {corner flavours} {
 }
 
 # Cells kept out of mapping and repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_L H}

@@ -78,12 +78,13 @@ proc clock_root {iterm} {
 }
 
 # Stitch the scan flops of each clock into the chains that chains_by_clock
-# gives (clock port, then the scan port indices). Flops are ordered along
-# rows of stripe_height in alternating directions and cut into equal chains,
-# so each chain covers one compact area.
-proc stitch_scan_chains {scan_name chains_by_clock stripe_height} {
+# gives (clock port, then the scan port indices). The scan ports are on the
+# south edge, so each chain takes a vertical strip of flops, runs north
+# through the strip's west half and back south through its east half, and
+# starts and ends near the edge. Strips go to ports in the ports' west to
+# east order.
+proc stitch_scan_chains {scan_name chains_by_clock} {
   set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -96,27 +97,33 @@ proc stitch_scan_chains {scan_name chains_by_clock stripe_height} {
     if {![dict exists $flops $clock]} {
       error "no scan flops on clock $clock"
     }
-    set keyed {}
+    set placed {}
     foreach inst [dict get $flops $clock] {
       lassign [$inst getLocation] x y
-      set stripe [expr {int($y / ($stripe_height * $micron))}]
-      if {$stripe % 2} {
-        set x [expr {-$x}]
-      }
-      lappend keyed [list $stripe $x [$inst getName] $inst]
+      lappend placed [list $x $y [$inst getName] $inst]
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set count [llength $ordered]
+    set placed [lsort -integer -index 0 [lsort -index 2 $placed]]
+    set count [llength $placed]
     set chains [llength $ports]
     puts "Scan chains on $clock: $count flops in $chains chains"
 
+    set ports_by_x {}
+    foreach index $ports {
+      set pin [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
+      lappend ports_by_x [list [[$pin getBBox] xMin] $index]
+    }
+    set ports_by_x [lsort -integer -index 0 $ports_by_x]
+
     for {set chain 0} {$chain < $chains} {incr chain} {
-      set first [expr {$chain * $count / $chains}]
-      set last [expr {($chain + 1) * $count / $chains - 1}]
-      set index [lindex $ports $chain]
+      set strip [lrange $placed [expr {$chain * $count / $chains}] \
+        [expr {($chain + 1) * $count / $chains - 1}]]
+      set half [expr {[llength $strip] / 2}]
+      set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+      set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+      set index [lindex $ports_by_x $chain 1]
 
       set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-      foreach item [lrange $ordered $first $last] {
+      foreach item [concat $north $south] {
         set inst [lindex $item 3]
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]

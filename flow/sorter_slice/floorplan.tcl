@@ -23,25 +23,27 @@ foreach inst [$block getInsts] {
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 puts [format "Slice: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Core at 52% with 25% growth for taps, repair and the clock tree, and 2:1
-# wide. Each quarter of the width holds a bank and its pin channel on the
-# west, at least 14 um wide. The height is a whole number of 2.16 um steps,
-# so that the macro row sits on rows and its M4 pins on M4 tracks.
+# Core at 52% with 25% growth for taps, repair and the clock tree. Each
+# quarter of the width holds a bank and its 14 um pin channel on the west,
+# and the height follows from the area in whole 2.16 um steps, so that the
+# macro row sits on rows and its M4 pins on M4 tracks. The slice comes out
+# 1.6:1 rather than 2:1 because it has more cells than first planned. A 2:1
+# outline (211 x 106 um) thinned the north and south bands, which carry all
+# west-east wiring since no horizontal layer crosses a macro, and overflowed
+# six times as much in a quick global route, nearly all of it on M2 and M4.
 set utilization 0.52
 set growth 1.25
 set macro_width 33.25
 set macro_height 46.8
+set channel 14.0
+set pitch [expr {$macro_width + $channel}]
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set pitch [expr {max(sqrt(2.0 * $core_area) / 4.0, $macro_width + 14.0)}]
-set pitch [expr {round($pitch / 0.054) * 0.054}]
-set channel [expr {$pitch - $macro_width}]
 set core_width [expr {4 * $pitch}]
 set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Slice core %.3f x %.3f um, macro pitch %.3f um, pin channel %.3f um" \
-  $core_width $core_height $pitch $channel]
+puts [format "Slice core %.3f x %.3f um" $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -70,11 +72,13 @@ for {set index 0} {$index < 4} {incr index} {
   create_blockage -region [list $x $macro_y [expr {$x + $channel}] $macro_top] -max_density 25
 }
 
-# The bank arbiter drives the macros' control pins at their top edge, from
-# the middle of the north band. Its area is kept at 60% for the ECO.
-set centre [expr {$margin + $core_width / 2.0}]
+# The bank arbiter lands where its priority register meets the banks'
+# control pins and its count meets the drain: above the east half of bank 2
+# and at the mouth of the channel to bank 3. That area is kept at 60% for
+# the ECO.
+set arbiter_x [expr {$margin + 2 * $pitch + $channel + $macro_width / 2.0}]
 create_blockage -max_density 60 -region [list \
-  [expr {$centre - 16}] $macro_top [expr {$centre + 16}] [expr {$macro_top + 10.8}]]
+  $arbiter_x $macro_top [expr {$margin + 3 * $pitch + 2.0}] [expr {$macro_top + 10.8}]]
 
 # Pins: quad lanes, configuration, reset and clock on the west edge in the
 # north half, drain and counts on the east edge in the south half, scan on
@@ -97,4 +101,12 @@ foreach bus {in_rast_quad in_ray_quad drain_data} {
   }
   set_io_pin_constraint -group -order -pin_names $names
 }
+
+# Scan ports in pairs, in index order
+set names {}
+for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
+  lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set_io_pin_constraint -group -order -pin_names $names
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

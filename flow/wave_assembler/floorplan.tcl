@@ -1,7 +1,8 @@
 # Wave assembler floorplan: a tall block on the top's east edge. The skid
-# buffer's two macros sit flush east between three logic bands: drain 0 in
-# the north band, drains 1 and 2 and the east output in the middle band,
-# drain 3 in the south band.
+# buffer's two macros sit between three logic bands: drain 0 in the north
+# band, drains 1 and 2 and the east output in the middle band, drain 3 in
+# the south band. Beside the macros, east of them, a logic strip joins the
+# bands.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -23,15 +24,17 @@ foreach inst [$block getInsts] {
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 puts [format "Assembler: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Core at 54% with 25% growth for taps, repair and the clock tree. The width
-# is a macro and a 21.75 um channel on its west for the macro pins and the
-# buses that pass the macro rows, and the height follows from the area.
+# Core at 54% with 25% growth for taps, repair and the clock tree. The shape
+# is 1:2.6, which beside the slice column makes the whole block 1:1.6. At
+# 55 um wide the placed block had 370 ps of buffered wire from the merge
+# buffer's read select to the skid macros, and at 1:3.9 (72 x 283 um) its
+# vertical layers overflowed, M3 most.
 set utilization 0.54
 set growth 1.25
 set macro_width 33.25
 set macro_height 46.8
-set core_width [expr {round(55.0 / 0.054) * 0.054}]
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set core_width [expr {round(sqrt($core_area / 2.6) / 0.054) * 0.054}]
 set core_height [expr {ceil($core_area / $core_width / 2.16) * 2.16}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
@@ -45,10 +48,12 @@ source $platform/openRoad/make_tracks.tcl
 
 # Logic bands of a quarter, a half and a quarter of the height left over by
 # the macros, north to south. The first macro (low half of each beat) is the
-# northern one. Rows are 2.16 um steps, for rows and M4 tracks.
+# northern one. Each has a 14 um pin channel on its west. Rows are 2.16 um
+# steps, for rows and M4 tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
 set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
-set macro_x [expr {$margin + $core_width - $macro_width}]
+set channel 14.04
+set macro_x [expr {$margin + $channel}]
 set south_macro_y [expr {$margin + $band}]
 set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
 place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $north_macro_y] \
@@ -90,4 +95,12 @@ foreach bus {drain0_data drain1_data drain2_data drain3_data wave_data} {
   }
   set_io_pin_constraint -group -order -pin_names $names
 }
+
+# Scan ports in pairs, in index order
+set names {}
+for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
+  lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set_io_pin_constraint -group -order -pin_names $names
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,99 @@
+# Wave merger floorplan: the west strip, the four slices stacked north to
+# south, and the assembler on the east edge, centred on the slice column
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]]
+}
+
+# Partitions
+set slices {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    sorter_slice {lappend slices $inst}
+    wave_assembler {set assembler $inst}
+  }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+lassign [size_of [lindex $slices 0]] slice_width slice_height
+lassign [size_of $assembler] assembler_width assembler_height
+
+# Outline. The west strip is 10.8 um, the channels between slices 6.48 um
+# and the one between the column and the assembler 10.8 um. Partition
+# heights are whole 2.16 um steps, and their origins are multiples of
+# 0.432 um in x and 2.16 um in y, so that their M4 and M5 pins land on the
+# top's tracks and their edges on rows.
+set strip 10.8
+set channel 6.48
+set gap 10.8
+set margin 6.48
+set column_height [expr {4 * $slice_height + 3 * $channel}]
+set core_width [expr {$strip + $slice_width + $gap + $assembler_width}]
+set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+set core_height [expr {max($column_height, $assembler_height)}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Top core %.3f x %.3f um, slice column %.3f um tall" $core_width $core_height $column_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Slices north to south
+set slice_x [expr {ceil(($margin + $strip) / 0.432) * 0.432}]
+set index 0
+foreach slice $slices {
+  set y [expr {$margin + (3 - $index) * ($slice_height + $channel)}]
+  place_macro -macro_name [$slice getName] -location [list $slice_x $y] -orientation R0
+  incr index
+}
+
+# Assembler on the east edge, centred on the column
+set assembler_x [expr {floor(($margin + $core_width - $assembler_width) / 0.432) * 0.432}]
+set assembler_y [expr {$margin + floor(($core_height - $assembler_height) / 2.0 / 2.16) * 2.16}]
+place_macro -macro_name [$assembler getName] -location [list $assembler_x $assembler_y] -orientation R0
+
+# Taps and end caps at the kit's 25 um
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1 -halo_width_y 1
+
+# Pins: quads on the west edge, raster lanes north of ray lanes, clock and
+# reset at mid-height; AHB on the north edge above the register block at the
+# strip's north end; waves beside the assembler's own east pins; scan south
+set middle [expr {$die_height / 2.0}]
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+  -pin_size {0.1 0.024} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 - 0.468}]] \
+  -pin_size {0.1 0.024} -force_to_die_boundary
+set_io_pin_constraint -region "left:$middle-$die_height" -pin_names [get_ports rast_*]
+set_io_pin_constraint -region "left:0-$middle" -pin_names [get_ports ray_*]
+set_io_pin_constraint -region "top:0-40" \
+  -pin_names [concat [get_ports hclk] [get_ports hresetn] [get_ports ahb_*]]
+set wave_low [expr {$assembler_y + 0.25 * $assembler_height}]
+set wave_high [expr {$assembler_y + 0.75 * $assembler_height}]
+set_io_pin_constraint -region "right:$wave_low-$wave_high" -pin_names [get_ports wave_*]
+set_io_pin_constraint -region "bottom:*" -pin_names [get_ports scan_*]
+
+# Quad and beat buses in bit order
+foreach bus {rast_quad ray_quad wave_data} {
+  set bits [llength [get_ports $bus*]]
+  set names {}
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  set_io_pin_constraint -group -order -pin_names $names
+}
+
+# Scan ports in pairs, in index order
+set names {}
+for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
+  lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set_io_pin_constraint -group -order -pin_names $names
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
