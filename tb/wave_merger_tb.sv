@@ -604,6 +604,20 @@ module wave_merger_tb;
       end
     endtask
 
+    static task wait_all_of(int unsigned tags[$], int limit);
+      longint start;
+      int missing;
+      start = cycle;
+      do begin
+        wait_cycles(8);
+        missing = 0;
+        foreach (tags[i]) begin
+          if (model.wave_of(tags[i]) == null) missing++;
+        end
+      end while (missing > 0 && cycle - start <= limit);
+      if (missing > 0) fail($sformatf("%0d of %0d quads did not leave within %0d cycles", missing, tags.size(), limit));
+    endtask
+
     static task wait_config_settled();
       longint start;
       start = cycle;
@@ -1016,6 +1030,32 @@ module wave_merger_tb;
       end
     endtask
 
+    // Every quad of the list leaves between low and high cycles after it was taken
+    static task check_left_within(int unsigned tags[$], int low, int high, string what);
+      wave_record wave;
+      quad_record record;
+      int elapsed;
+      int earliest;
+      int latest;
+      earliest = high + 1;
+      latest = -1;
+      wait_all_of(tags, high + 200);
+      foreach (tags[i]) begin
+        wave = model.wave_of(tags[i]);
+        if (wave == null) continue;
+        record = model.records[model.by_tag[tags[i]]];
+        elapsed = int'(wave.first_cycle - record.taken_cycle);
+        if (elapsed < earliest) earliest = elapsed;
+        if (elapsed > latest) latest = elapsed;
+      end
+      $display("%s: %0d quads left %0d to %0d cycles after they were taken, %0d to %0d allowed", what, tags.size(),
+               earliest, latest, low, high);
+      if (earliest < low || latest > high) begin
+        fail($sformatf("%s: quads left %0d to %0d cycles after they were taken, %0d to %0d allowed", what, earliest,
+                       latest, low, high));
+      end
+    endtask
+
     // Hash in effect
     static task check_core_hash(logic [31:0] hash, string what);
       logic [9:0] shader;
@@ -1213,6 +1253,14 @@ module wave_merger_tb;
       $display("FIGURE latency_cycles %0d", worst);
     endtask
 
+    // Edges from the one that takes a bucket's last quad to the one that launches its wave, both included
+    static function int bucket_delay(int unsigned last_tag);
+      wave_record wave;
+      wave = model.wave_of(last_tag);
+      if (wave == null) return -1;
+      return int'(wave.first_cycle - model.records[model.by_tag[last_tag]].taken_cycle) + 1;
+    endfunction
+
     // Bank collisions
     static task run_collisions();
       logic [9:0] shader;
@@ -1221,6 +1269,7 @@ module wave_merger_tb;
       longint start_takes;
       int rate;
       int floor_rate;
+      int conflict_latency [4];
       write_timeout(6, 3);
       wait_config_settled();
 
@@ -1280,6 +1329,40 @@ module wave_merger_tb;
       end
       wait_lanes_idle(20000);
       wait_all_left(3000);
+
+      // Isolated conflicts. A bucket's eighth quad is followed at once by one quad of another key, whose write
+      // meets the bucket's first half read. Rotating priority makes the read and the write win in turn, and a
+      // read that loses delays its wave, so two conflicts in a row never give the same latency.
+      lane_rate[RASTER] = 100;
+      lane_rate[RAY] = 100;
+      write_timeout(0, 0);
+      wait_config_settled();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 4; k++) begin
+          shader = 10'(rng.next());
+          key_for_slice(slice, RESET_HASH, shader, tile);
+          tags.delete();
+          send_key(RASTER, shader, tile, SLOTS - 1, 1'b1, RESET_HASH, tags);
+          wait_lanes_idle(200);
+          wait_cycles(30);
+          send_key(RASTER, shader, tile, 1, 1'b1, RESET_HASH, tags);
+          shader = 10'(rng.next());
+          key_for_slice(slice, RESET_HASH, shader, tile);
+          send_key(RASTER, shader, tile, 1, 1'b0, RESET_HASH, tags);
+          wait_left(tags[SLOTS - 1], 200);
+          wait_cycles(30);
+          conflict_latency[k] = bucket_delay(tags[SLOTS - 1]);
+        end
+        $display("collisions: slice %0d, latencies of four isolated conflicts %0d %0d %0d %0d", slice,
+                 conflict_latency[0], conflict_latency[1], conflict_latency[2], conflict_latency[3]);
+        for (int k = 1; k < 4; k++) begin
+          if (conflict_latency[k] == conflict_latency[k - 1]) begin
+            fail($sformatf("slice %0d: conflicts %0d and %0d between a first half read and a write had the same outcome",
+                           slice, k - 1, k));
+          end
+        end
+      end
+      flush_all();
     endtask
 
     // Partial buckets and merging
@@ -1396,6 +1479,40 @@ module wave_merger_tb;
       merge.flush(flushed);
       compare_waves(flushed, first_wave, 0, "merge entries at a flush");
 
+      // Joins in every entry from every slice. Three buckets of three, three and two quads fill an entry, the
+      // middle one joining from each slice in turn and the last from another, and with the merge timeout off
+      // the entry must leave once, when it reaches eight. Holders of other shaders take one more entry after
+      // each round, so the joins move through the entries.
+      write_timeout(2, 0);
+      wait_config_settled();
+      merge = new();
+      for (int entry = 0; entry < MERGE_ENTRIES; entry++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          expected.delete();
+          first_wave = waves_seen();
+          shader = fresh_shader();
+          partial_bucket(shader, (slice + 1) % SLICES, RASTER, 3, tags);
+          merge.add_bucket(shader, tags, expected);
+          partial_bucket(shader, slice, RAY, 3, tags);
+          merge.add_bucket(shader, tags, expected);
+          partial_bucket(shader, (slice + 2) % SLICES, RASTER, 2, tags);
+          merge.add_bucket(shader, tags, expected);
+          compare_waves(expected, first_wave, expected.size(),
+                        $sformatf("joins with %0d holders, the middle one from slice %0d", entry, slice));
+        end
+        if (entry < MERGE_ENTRIES - 1) begin
+          expected.delete();
+          shader = fresh_shader();
+          partial_bucket(shader, entry, RASTER, 1, tags);
+          merge.add_bucket(shader, tags, expected);
+        end
+      end
+      flushed.delete();
+      first_wave = waves_seen();
+      flush_all();
+      merge.flush(flushed);
+      compare_waves(flushed, first_wave, 0, "merge holders at a flush");
+
       // Merge timeout
       write_timeout(2, 3);
       wait_config_settled();
@@ -1415,6 +1532,18 @@ module wave_merger_tb;
           && (wave.tags.size() != 5 || !header_merged(wave.header) || !header_partial(wave.header))) begin
         fail("two partials of one shader from two slices did not leave as one merged partial wave");
       end
+
+      // Merge timeouts in every entry. Four lone partial buckets of four shaders take the four merge entries,
+      // and each must leave on its own age. TIMEOUT.MERGE of 130 ticks takes the age through every bit.
+      write_timeout(1, 130);
+      wait_config_settled();
+      tags.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        shader = fresh_shader();
+        key_for_slice(s, RESET_HASH, shader, tile, 1'b1);
+        send_key(s % 2, shader, tile, 1 + s, 1'b0, RESET_HASH, tags);
+      end
+      check_left_within(tags, TICK_CYCLES * 129, TICK_CYCLES * 131 + 40, "merge timeout in every entry");
 
       // One key over four slices
       wait_all_left(3000);
@@ -1459,6 +1588,7 @@ module wave_merger_tb;
       logic [9:0] shader;
       logic [13:0] tile;
       int unsigned tags[$];
+      int unsigned firsts[$];
       int unsigned first_tags[$];
       int first_wave;
       longint restart;
@@ -1518,7 +1648,166 @@ module wave_merger_tb;
                bubble_allowance);
       if (east_bubbles != 0) fail($sformatf("%0d east bubbles after credit gaps", east_bubbles));
       wait_all_left(5000);
+      credit_delay_min = 3;
+      credit_delay_max = 6;
+
+      // Grant order with credits one at a time. With no credit and the skid buffer full, closed buckets wait in
+      // the slices with their first halves loaded, and each credit lets one skid wave out and one more wave
+      // in, so the waves leave in the order of the grants. Under rotating priority, four slices that all wait
+      // are served once each in every four grants. The credits come 60 and 61 cycles apart in turn, so that
+      // grants fall on both even and odd cycles.
+      write_timeout(3, 0);
+
+      // Complete buckets
+      block_east();
+      firsts.delete();
+      for (int b = 0; b < 2; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          shader = 10'(rng.next());
+          key_for_slice(slice, RESET_HASH, shader, tile);
+          tags.delete();
+          send_key(slice % 2, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+          firsts.push_back(tags[0]);
+        end
+      end
+      wait_lanes_idle(500);
+      wait_cycles(100);
+      credits_one_by_one(firsts.size());
+      wait_all_of(firsts, 1000);
+      check_rounds(firsts, "complete buckets");
+
+      // Partial buckets. Holders fill the merge entries, so every partial bucket waits for the oldest entry to
+      // leave, and four more buckets then push out the rest in the order they went in.
+      block_east();
+      for (int h = 0; h < MERGE_ENTRIES; h++) partial_bucket(fresh_shader(), h, RASTER, 1, tags);
+      firsts.delete();
+      for (int b = 0; b < 2; b++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          shader = fresh_shader();
+          key_for_slice(slice, RESET_HASH, shader, tile, 1'b1);
+          tags.delete();
+          send_key(slice % 2, shader, tile, 1, 1'b0, RESET_HASH, tags);
+          firsts.push_back(tags[0]);
+        end
+      end
+      wait_lanes_idle(500);
+      wait_cycles(100);
+      credits_one_by_one(firsts.size());
+      for (int k = 0; k < MERGE_ENTRIES; k++) partial_bucket(fresh_shader(), k, RASTER, 1, tags);
+      wait_all_of(firsts, 1000);
+      check_rounds(firsts, "partial buckets");
+      flush_all();
+
+      // Complete and partial buckets of each slice alternate. The first complete bucket waits alone, and two
+      // partial buckets and a second complete bucket queue behind it. Each partial bucket needs a holder to
+      // leave first, so one holder wave must come between the two complete buckets.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        block_east();
+        for (int h = 0; h < MERGE_ENTRIES; h++) partial_bucket(fresh_shader(), (slice + 1) % SLICES, RASTER, 1, tags);
+        firsts.delete();
+        shader = 10'(rng.next());
+        key_for_slice(slice, RESET_HASH, shader, tile);
+        tags.delete();
+        send_key(RASTER, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+        firsts.push_back(tags[0]);
+        wait_lanes_idle(200);
+        wait_cycles(20);
+        for (int p = 0; p < 2; p++) begin
+          shader = fresh_shader();
+          key_for_slice(slice, RESET_HASH, shader, tile, 1'b1);
+          send_key(RAY, shader, tile, 1, 1'b0, RESET_HASH, tags);
+        end
+        shader = 10'(rng.next());
+        key_for_slice(slice, RESET_HASH, shader, tile);
+        tags.delete();
+        send_key(RASTER, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+        firsts.push_back(tags[0]);
+        wait_lanes_idle(200);
+        wait_cycles(100);
+        credits_one_by_one(4);
+        wait_all_of(firsts, 1000);
+        check_alternation(slice, firsts[0], firsts[1]);
+        flush_all();
+      end
     endtask
+
+    // No credit and a full skid buffer
+    static task block_east();
+      logic [9:0] shader;
+      logic [13:0] tile;
+      int unsigned tags[$];
+      credit_return = 1'b0;
+      dispatcher_spaces = 0;
+      core_reset(CORE_RESET_MIN_NS);
+      wait_cycles(20);
+      for (int b = 0; b < SKID_WAVES; b++) begin
+        shader = 10'(rng.next());
+        key_for_slice(b % SLICES, RESET_HASH, shader, tile);
+        send_key(RASTER, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+        wait_lanes_idle(200);
+        wait_cycles(14);
+      end
+      wait_cycles(50);
+    endtask
+
+    // Credits 60 and 61 cycles apart, then the dispatcher's usual return
+    static task credits_one_by_one(int count);
+      for (int c = 0; c < count; c++) begin
+        give_credits(1);
+        wait_cycles(60 + c % 2);
+      end
+      credit_return = 1'b1;
+      dispatcher_spaces = DISPATCHER_WAVES;
+      give_credits(DISPATCHER_WAVES);
+    endtask
+
+    // Every four waves in a row holding these quads come from four slices
+    static function void check_rounds(int unsigned firsts[$], string what);
+      wave_record wave;
+      int order[$];
+      int slices[$];
+      bit [SLICES-1:0] served;
+      string seen;
+      foreach (firsts[i]) begin
+        wave = model.wave_of(firsts[i]);
+        if (wave == null) return;
+        order.push_back(wave.number * 8 + quad_slice(model.records[model.by_tag[firsts[i]]].quad, RESET_HASH));
+      end
+      order.sort();
+      seen = "";
+      foreach (order[i]) begin
+        slices.push_back(order[i] % 8);
+        seen = {seen, $sformatf(" %0d", order[i] % 8)};
+      end
+      $display("credits: %s granted from slices%s", what, seen);
+      for (int i = 0; i + SLICES <= slices.size(); i++) begin
+        served = '0;
+        for (int k = i; k < i + SLICES; k++) served[slices[k]] = 1'b1;
+        if (served != '1) begin
+          fail($sformatf("%s: a slice was passed over while all four waited (slices%s)", what, seen));
+          return;
+        end
+      end
+    endfunction
+
+    // One partial wave between the waves of two complete buckets
+    static function void check_alternation(int slice, int unsigned first, int unsigned second);
+      wave_record earlier;
+      wave_record later;
+      int between;
+      earlier = model.wave_of(first);
+      later = model.wave_of(second);
+      if (earlier == null || later == null) return;
+      between = 0;
+      for (int w = earlier.number + 1; w < later.number; w++) begin
+        if (header_partial(model.waves[w].header)) between++;
+      end
+      $display("credits: %0d holder waves between the two complete buckets of slice %0d", between, slice);
+      if (between != 1) begin
+        fail($sformatf("slice %0d: %0d partial grants between two complete grants while both kinds waited", slice,
+                       between));
+      end
+    endfunction
 
     // Flush
     static task run_flush();
@@ -1532,6 +1821,8 @@ module wave_merger_tb;
       longint start;
       int first_wave;
       int count;
+      int slice;
+      logic [9:0] below [MERGE_ENTRIES];
       write_timeout(0, 0);
       wait_config_settled();
 
@@ -1601,12 +1892,49 @@ module wave_merger_tb;
         flush_start();
         flush_wait(20000, flush_written_ns);
       end
+      wait_lanes_idle(20000);
+      flush_all();
+
+      // One bucket held at a flush, in each directory entry with the slices in turn. The buckets below it
+      // open first and time out before the flush, while it stays open, and they drain into the merge entries
+      // and fill them. The flushed bucket must then wait for a merge entry to leave while its slice still owes
+      // the flush. The four shaders below it stay under eight quads an entry, and further buckets take shaders
+      // of their own.
+      lane_rate[RASTER] = 100;
+      lane_rate[RAY] = 100;
+      write_timeout(24, 0);
+      wait_config_settled();
+      for (int entry = BUCKETS - 1; entry >= 0; entry--) begin
+        slice = entry % SLICES;
+        for (int k = 0; k < MERGE_ENTRIES; k++) below[k] = fresh_shader();
+        start = cycle;
+        for (int k = 0; k < entry; k++) begin
+          shader = (k < 7 * MERGE_ENTRIES) ? below[k % MERGE_ENTRIES] : fresh_shader();
+          key_for_slice(slice, RESET_HASH, shader, tile, 1'b1);
+          send_key(k % 2, shader, tile, 1, 1'b0, RESET_HASH, tags);
+        end
+        for (int k = entry; k < MERGE_ENTRIES; k++) begin
+          shader = fresh_shader();
+          key_for_slice((slice + 1) % SLICES, RESET_HASH, shader, tile, 1'b1);
+          send_key(k % 2, shader, tile, 1, 1'b0, RESET_HASH, tags);
+        end
+        wait_lanes_idle(200);
+        wait_cycles(int'(start + 5 * entry + 150 - cycle));
+        shader = fresh_shader();
+        key_for_slice(slice, RESET_HASH, shader, tile, 1'b1);
+        send_key(RASTER, shader, tile, 1, 1'b0, RESET_HASH, tags);
+        wait_lanes_idle(200);
+        wait_cycles(int'(start + TICK_CYCLES * 24 + 5 * entry + 60 - cycle));
+        flush_all();
+      end
     endtask
 
     // Directory and timeouts
     static task run_directory();
       logic [9:0] shader;
       logic [13:0] tile;
+      logic [9:0] key_shaders[$];
+      logic [13:0] key_tiles[$];
       logic [9:0] shaders[$];
       int unsigned tags[$];
       int unsigned oldest[$];
@@ -1647,6 +1975,71 @@ module wave_merger_tb;
       end
       wait_lanes_idle(8000);
       flush_all();
+
+      // Oldest bucket above a younger one. The first key completes after the second key has aged three ticks,
+      // and new keys then fill the directory, so a younger bucket may take the freed entry below the oldest.
+      first_wave = waves_seen();
+      tags.delete();
+      oldest.delete();
+      tile = fresh_tile();
+      send_key(RASTER, shaders[0], tile, 1, 1'b1, hash, tags);
+      send_key(RASTER, shaders[1], fresh_tile(), 1, 1'b0, hash, oldest);
+      wait_lanes_idle(100);
+      wait_cycles(3 * TICK_CYCLES);
+      send_key(RASTER, shaders[0], tile, SLOTS - 1, 1'b1, hash, tags);
+      wait_left(tags[SLOTS - 1], 200);
+      for (int k = 2; k <= BUCKETS; k++) send_key(k % 2, shaders[k], fresh_tile(), 1, 1'b0, hash, tags);
+      wait_lanes_idle(500);
+      wait_cycles(20);
+      if (waves_seen() != first_wave + 1) fail("a bucket left before the directory was full");
+      send_key(RASTER, shaders[BUCKETS + 1], fresh_tile(), 1, 1'b0, hash, tags);
+      wait_waves(first_wave + 2, 300);
+      if (waves_seen() > first_wave + 1) begin
+        wave = model.waves[first_wave + 1];
+        if (wave.tags.size() != 1 || wave.tags[0] != oldest[0]) begin
+          fail("the bucket closed for room is not the oldest open one");
+        end
+      end
+      flush_all();
+
+      // Slice timeouts in every entry. Each slice opens all of its entries with one quad each, and every bucket
+      // must close on its own age. TIMEOUT.SLICE of 130 ticks takes the age through every bit, and a merge
+      // timeout of one tick sends on at once a bucket that closed early. The buckets close together and drain
+      // one at a time, so the last may wait behind all the others.
+      write_hash(RESET_HASH);
+      write_timeout(130, 1);
+      wait_config_settled();
+      tags.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        shader = fresh_shader();
+        for (int b = 0; b < BUCKETS; b++) begin
+          key_for_slice(s, RESET_HASH, shader, tile, 1'b1);
+          send_key(b % 2, shader, tile, 1, 1'b0, RESET_HASH, tags);
+        end
+      end
+      check_left_within(tags, TICK_CYCLES * 129, TICK_CYCLES * 131 + 8 * SLICES * BUCKETS,
+                        "slice timeout in every entry");
+
+      // Complete buckets in every entry. Each slice opens all of its entries with one quad each, and a second
+      // pass then completes every bucket, which must leave as a full wave.
+      write_timeout(0, 1);
+      wait_config_settled();
+      key_shaders.delete();
+      key_tiles.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int b = 0; b < BUCKETS; b++) begin
+          shader = 10'(rng.next());
+          key_for_slice(s, RESET_HASH, shader, tile);
+          key_shaders.push_back(shader);
+          key_tiles.push_back(tile);
+          send_key(b % 2, shader, tile, 1, 1'b1, RESET_HASH, tags);
+        end
+      end
+      wait_lanes_idle(1000);
+      wait_cycles(20);
+      foreach (key_shaders[k]) send_key(k % 2, key_shaders[k], key_tiles[k], SLOTS - 1, 1'b1, RESET_HASH, tags);
+      wait_lanes_idle(5000);
+      wait_all_left(3000);
 
       // Slice timeouts
       write_hash(RESET_HASH);
