@@ -1,4 +1,4 @@
-# Pictures of a placed level: cells and macros, and global-route congestion
+# Pictures of a placed level: placement density and global-route congestion
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
@@ -13,18 +13,25 @@ global_route -allow_congestion -congestion_iterations 5
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set width [expr {round(400.0 * min(1.0, double([$die dx]) / [$die dy]))}]
 
+# Placement density, with the macros and partitions drawn in outline
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -area $area -width 400 $out/3_place.layout.png
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement rebuild
+save_image -area $area -width $width $out/3_place.layout.png
 
+# Global-route congestion
+gui::set_display_controls "Heat Maps/Placement Density" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area $area -width 400 $out/3_place.congestion.png
+save_image -area $area -width $width $out/3_place.congestion.png

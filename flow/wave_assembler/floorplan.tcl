@@ -48,8 +48,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # Logic bands of a quarter, a half and a quarter of the height left over by
 # the macros, north to south. The first macro (low half of each beat) is the
-# northern one. Each has a 14 um pin channel on its west. Rows are 2.16 um
-# steps, for rows and M4 tracks.
+# northern one. Each has a 14 um pin channel on its west. The bands are whole
+# 2.16 um steps, so that the macros sit on rows and their M4 pins on tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
 set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
 set channel 14.04

@@ -23,18 +23,22 @@ lassign [size_of [lindex $slices 0]] slice_width slice_height
 lassign [size_of $assembler] assembler_width assembler_height
 
 # Outline. The west strip is 10.8 um, the channels between slices 6.48 um
-# and the one between the column and the assembler 10.8 um. Partition
-# heights are whole 2.16 um steps, and their origins are multiples of
-# 0.432 um in x and 2.16 um in y, so that their M4 and M5 pins land on the
-# top's tracks and their edges on rows.
+# and the one between the column and the assembler 10.8 um. Rows of 6.48 um
+# run along the south edge and east of the assembler, for the buffers of the
+# scan and wave ports: without them the wave port buffers went to the west of
+# the assembler and their wires crossed it twice on M6. Partition heights
+# are whole 2.16 um steps, and their origins are multiples of 0.432 um in x
+# and 2.16 um in y, so that their M4 and M5 pins land on the top's tracks and
+# their edges on rows.
 set strip 10.8
 set channel 6.48
 set gap 10.8
+set port_rows 6.48
 set margin 6.48
 set column_height [expr {4 * $slice_height + 3 * $channel}]
-set core_width [expr {$strip + $slice_width + $gap + $assembler_width}]
+set core_width [expr {$strip + $slice_width + $gap + $assembler_width + $port_rows}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {max($column_height, $assembler_height)}]
+set core_height [expr {$port_rows + max($column_height, $assembler_height)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "Top core %.3f x %.3f um, slice column %.3f um tall" $core_width $core_height $column_height]
@@ -46,16 +50,17 @@ source $platform/openRoad/make_tracks.tcl
 
 # Slices north to south
 set slice_x [expr {ceil(($margin + $strip) / 0.432) * 0.432}]
+set column_y [expr {$margin + $port_rows}]
 set index 0
 foreach slice $slices {
-  set y [expr {$margin + (3 - $index) * ($slice_height + $channel)}]
+  set y [expr {$column_y + (3 - $index) * ($slice_height + $channel)}]
   place_macro -macro_name [$slice getName] -location [list $slice_x $y] -orientation R0
   incr index
 }
 
 # Assembler on the east edge, centred on the column
-set assembler_x [expr {floor(($margin + $core_width - $assembler_width) / 0.432) * 0.432}]
-set assembler_y [expr {$margin + floor(($core_height - $assembler_height) / 2.0 / 2.16) * 2.16}]
+set assembler_x [expr {floor(($margin + $core_width - $port_rows - $assembler_width) / 0.432) * 0.432}]
+set assembler_y [expr {$column_y + floor(($column_height - $assembler_height) / 2.0 / 2.16) * 2.16}]
 place_macro -macro_name [$assembler getName] -location [list $assembler_x $assembler_y] -orientation R0
 
 # Taps and end caps at the kit's 25 um

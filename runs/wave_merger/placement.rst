@@ -1,0 +1,106 @@
+Wave merger placement
+=====================
+
+The top was placed at full size with the four slices and the assembler as
+hard blocks, from the LEF and slow-corner timing model of their placed
+databases. Slack is at SS (0.63 V, 100 C) with the functional constraints,
+5% derates, 28 ps of setup uncertainty, ideal clocks and placement
+parasitics; the partitions count by their models, so paths inside them are
+not part of these figures. Overflow is the total of a quick global route
+with five rip-up iterations, on M2 to M7.
+
+First synthesis
+---------------
+
+6,067 cells of the top's own besides the five partitions, of which 2,167
+flops and 12 clock gates. Of the flops, 14 are synchronizer stages and stay
+out of scan, 2 of them the reset synchronizer's, with an asynchronous reset.
+The other 2,153 became scan flops, 1,865 on `clk` in chains 0 to 7 and 288
+on `hclk` in chains 8 and 9.
+
+Outline
+-------
+
+The die is 323.1 x 522.7 um (1:1.62). From west to east: a 10.8 um strip for
+the input registers, hash and distribution and the register block, the slice
+column of 191.2 um, a 10.8 um channel, the assembler of 90.6 um and 6.48 um
+of rows for the wave port buffers. The column is four slices of 121 um with
+6.48 um channels, on 6.48 um of rows along the south edge for the scan port
+buffers. The assembler is centred on the column.
+
+Runs
+----
+
+The first placement stopped in detailed placement (DPL-0036): 26 buffers
+that repair had put on long wires over the slices were more than 27 um from
+any row. Detailed placement may now move a cell 100 um across and 70 um up
+or down, which reaches a channel from anywhere over a slice.
+
+The second run read::
+
+    worst slack max -251.5
+    u_config_crossing.held_complete[1]/QN   scan_out[7] (output)   -251.53
+
+Chains were cut from flops sorted bottom to top, so the last chain of each
+clock ended at the north end, 500 um from its scan output. Chains now take
+vertical strips and run north and back, so both ends sit at the south edge.
+
+With setup repair and the new chains the worst path was a scan input passed
+through to the northern slice (-119.0 ps), and the quick route overflowed
+115,594, nearly all of it on horizontal layers over the assembler::
+
+    M6   1942021   229784   11.83%   10 / 0 / 42958
+    wave_data[465] wave_data[470] ... capacity:3 usage:18 overflow:15
+    bbox = (291.2700, 305.5200) - (291.8400, 306.0900)
+
+The assembler reached the east edge of the core, so the wave port buffers
+had no row east of it and went to the channel west of it. Each wave net then
+crossed the assembler twice. With rows east of the assembler and along the
+south edge, the overflow fell to 19,739, now on the vertical layers M5 and M7.
+
+================================= ============== ============== ==============
+run                               WNS (ps)       TNS (ns)       overflow
+================================= ============== ============== ==============
+detailed placement limited        stopped        stopped        none
+wider detailed placement          -251.5         -12.6          115,832
+setup repair, chains in strips    -119.0         -2.06          115,594
+rows for the port buffers         -44.7          -0.84          19,739
+================================= ============== ============== ==============
+
+The ten worst paths of the last run are all AHB inputs::
+
+    ahb_hready (input)   u_config_crossing.complete_copy[18]/D   -44.70
+    ahb_haddr[4] (input) u_ahb_registers.ahb_hrdata[1]/D         -41.75
+    ahb_hready (input)   u_config_crossing.merges_copy[21]/D     -41.68
+    ahb_haddr[4] (input) u_ahb_registers.ahb_hrdata[20]/D        -39.74
+    ahb_hready (input)   u_config_crossing.partials_copy[17]/D   -38.13
+    ahb_haddr[7] (input) u_ahb_registers.ahb_hrdata[3]/D         -32.56
+    ahb_hready (input)   u_config_crossing.waves_copy[19]/D      -31.84
+    ahb_haddr[7] (input) u_ahb_registers.ahb_hrdata[7]/D         -31.47
+    ahb_hready (input)   u_config_crossing.waves_copy[21]/D      -28.41
+    ahb_hready (input)   u_config_crossing.merges_copy[17]/D     -28.37
+
+They have the second half of the 2 ns `hclk` period. The register block was
+meant for the strip's north end, under the AHB pins, but no region holds it
+there, and its flops were placed along the channel between slices 0 and 1
+and in the channel beside the assembler, up to 280 um from the pins. In the
+worst path three buffers on that wire take 305 ps of 970 ps. On `clk` the
+worst path is -8.1 ps, from the hash configuration to the distribution
+register.
+
+Placement took 109 s and 1.7 GB on four threads. The design area is
+115,373 um2, 73% of the core with the partitions.
+
+Not checked
+-----------
+
+Hold, the shift mode and `hclk` against `clk` timing beyond the crossing
+constraints were not looked at. A region for the register block at the
+strip's north end was not tried. The partitions' timing models hold their
+placed, ideal-clock timing and the slow corner only.
+
+The project's floorplan check on this database passed five checks and
+failed two. Channels measured each slice against every partition north of
+it, not the nearest, and so read 133.9 um from slice 3 to slice 1, where the
+channels are all 6.48 um. Layers counted the 26 supply pins on M9 against
+the M7 limit for signals.
