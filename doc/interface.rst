@@ -141,7 +141,7 @@ rises; an earlier one is lost.
 Sorter slice behaviour
 ----------------------
 
-Storage. Each slice has `BUCKETS` directory entries (32) and four banks of 64
+Storage. Each slice has `BUCKETS` directory entries (20) and four banks of 64
 words of 256 bits. Slot k of bucket b is in bank (b + k) mod 4 at word
 2b + k/4 (integer division), so each half of a bucket (slots 0 to 3, then 4 to
 7) is one word in each bank.

@@ -12,7 +12,7 @@ package wave_merger_model;
   localparam int SLICES = 4;
   localparam int SLOTS = 8;
   localparam int MERGE_ENTRIES = 4;
-  localparam int BUCKETS = 32;
+  localparam int BUCKETS = 20;
   localparam int SKID_WAVES = 16;
   localparam int DISPATCHER_WAVES = 16;
   localparam int TICK_CYCLES = 16;

@@ -5,7 +5,7 @@
 // banks between those writes and the drain's half reads. Drain control hands
 // closed buckets to the assembler and sends their beats from the read register.
 module sorter_slice #(
-  parameter BUCKETS = 32
+  parameter BUCKETS = 20
 ) (
   input          clk,
   input          rst_n,

@@ -1958,11 +1958,11 @@ module wave_merger_tb;
       send_key(RASTER, shaders[0], fresh_tile(), 1, 1'b0, hash, oldest);
       wait_lanes_idle(100);
       wait_cycles(40);
-      for (int k = 1; k < 32; k++) send_key(RASTER, shaders[k], fresh_tile(), 1, 1'b0, hash, tags);
+      for (int k = 1; k < BUCKETS; k++) send_key(RASTER, shaders[k], fresh_tile(), 1, 1'b0, hash, tags);
       wait_lanes_idle(500);
       wait_cycles(20);
       if (waves_seen() != first_wave) fail("a bucket left before the directory was full");
-      send_key(RASTER, shaders[32], fresh_tile(), 1, 1'b0, hash, tags);
+      send_key(RASTER, shaders[BUCKETS], fresh_tile(), 1, 1'b0, hash, tags);
       wait_waves(first_wave + 1, 300);
       if (waves_seen() > first_wave) begin
         wave = model.waves[first_wave];
