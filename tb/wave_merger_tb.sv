@@ -1822,6 +1822,7 @@ module wave_merger_tb;
       int first_wave;
       int count;
       int slice;
+      int entry;
       logic [9:0] below [MERGE_ENTRIES];
       write_timeout(0, 0);
       wait_config_settled();
@@ -1895,7 +1896,7 @@ module wave_merger_tb;
       wait_lanes_idle(20000);
       flush_all();
 
-      // One bucket held at a flush, in each directory entry with the slices in turn. The buckets below it
+      // One bucket held at a flush, in each directory entry of each slice. The buckets below it
       // open first and time out before the flush, while it stays open, and they drain into the merge entries
       // and fill them. The flushed bucket must then wait for a merge entry to leave while its slice still owes
       // the flush. The four shaders below it stay under eight quads an entry, and further buckets take shaders
@@ -1904,8 +1905,9 @@ module wave_merger_tb;
       lane_rate[RAY] = 100;
       write_timeout(24, 0);
       wait_config_settled();
-      for (int entry = BUCKETS - 1; entry >= 0; entry--) begin
-        slice = entry % SLICES;
+      for (int round = 0; round < SLICES * BUCKETS; round++) begin
+        entry = BUCKETS - 1 - round / SLICES;
+        slice = (entry + round) % SLICES;
         for (int k = 0; k < MERGE_ENTRIES; k++) below[k] = fresh_shader();
         start = cycle;
         for (int k = 0; k < entry; k++) begin
