@@ -55,8 +55,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
 # Repair buffers that land over a partition go to the nearest channel, up
 # to half a slice away.
+detailed_placement -max_displacement {100 70}
+
+# At the top, legalization moved repair buffers off the partitions by up to
+# 100 um and took back up to 120 ps, so setup is repaired once more on legal
+# positions.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement -max_displacement {100 70}
 optimize_mirroring
 check_placement -verbose

@@ -17,18 +17,25 @@ abc at the period   slice     placed       -267.1     -79.9    n/a    11,881 (1)
 2:1                 slice     placed       -203.4     -36.8    n/a    20,639     n/a   10,915
 189 um wide         slice     placed       -194.3     -31.7    n/a    3,439      n/a   10,882
 setup repair        slice     placed       -4.1       -0.012   n/a    3,541      n/a   10,882
+20 entries, twice   slice     placed       1.0        0        n/a    3,330      n/a   10,235
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
 setup repair        assembler placed       -1.7       -0.0025  n/a    6,953      n/a   10,121
+repair twice        assembler placed       0.0        0        n/a    6,528      n/a   10,121
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
 port buffer rows    top       placed       -44.7      -0.84    n/a    19,739     n/a   115,373
+register region     top       placed       -117.9     -9.50    n/a    20,546     n/a   110,405
+repair twice        top       placed       2.5        0        n/a    20,516     n/a   110,405
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
 minutes.
+
+The slices have 32 directory entries in the rows above "20 entries, twice"
+and 20 from that row on. At the top they have 20 from "register region" on.
 
 The last row of each level is the current flow. Its pictures are in the
 level's folder: layout.png shows the placement density with the macros, and

@@ -63,6 +63,23 @@ set assembler_x [expr {floor(($margin + $core_width - $port_rows - $assembler_wi
 set assembler_y [expr {$column_y + floor(($column_height - $assembler_height) / 2.0 / 2.16) * 2.16}]
 place_macro -macro_name [$assembler getName] -location [list $assembler_x $assembler_y] -orientation R0
 
+# The register block's registers are held at the strip's north end, under
+# the AHB pins. Left free they spread along the channel between slices 0 and
+# 1, up to 280 um from the pins, and the AHB inputs missed by 45 to 65 ps.
+set region [odb::dbRegion_create $block register_block]
+odb::dbBox_create $region [expr {round($margin * $micron)}] \
+  [expr {round(($margin + $core_height - 64.8) * $micron)}] \
+  [expr {round($slice_x * $micron)}] [expr {round(($margin + $core_height) * $micron)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region register_block]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && ![string match ICG* [[$inst getMaster] getName]] &&
+      [clock_root $clock_pin] eq "hclk"} {
+    $group addInst $inst
+  }
+}
+
 # Taps and end caps at the kit's 25 um
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1 -halo_width_y 1

@@ -49,6 +49,10 @@ swapped 76 gates to LVT and sized up 20, with no change in area::
        0* |  ... | -140.067 |   -858.4 | -22212.3 |  650 | u_east.count_merges\[23\]/D
     final |  ... |    0.078 |   -377.2 |      0.0 |    0 | u_east.count_merges\[22\]/D
 
+Legalization took back up to 5 ps on the skid macros' write data, and a
+second repair on the legal positions, which the top needs, swapped 6 more
+gates to LVT.
+
 Result
 ------
 
@@ -59,23 +63,24 @@ run                               WNS (ps)       TNS (ns)       overflow
 72.2 x 283 um (1:3.9)             -197.0         -86.8          21,831
 88.4 x 231.1 um (1:2.6)           -149.5         -35.8          7,700
 with setup repair                 -1.7           -0.0025        6,953
+repair twice                      0.0            0              6,528
 ================================= ============== ============== ==============
 
 The ten worst paths of the last run::
 
-    u_merge.read_beat[1]/QN     u_skid.u_skid_0.u_macro/wd_in[253]   -1.74
-    u_merge.read_beat[0]/QN     u_skid.u_skid_0.u_macro/wd_in[3]     -0.72
     rst_n (input)               u_east.count_merges[22]/D             0.03
-    u_merge.read_beat[1]/QN     u_skid.u_skid_0.u_macro/wd_in[53]     1.95
     u_merge.read_beat[3]/QN     u_skid.u_skid_1.u_macro/wd_in[211]    2.46
-    u_merge.read_beat[3]/QN     u_skid.u_skid_0.u_macro/wd_in[164]    2.49
     u_merge.read_entry[0]/QN    u_east.wave_data[455]/D               2.69
-    u_merge.read_beat[2]/QN     u_skid.u_skid_0.u_macro/wd_in[29]     2.73
-    u_merge.read_beat[1]/QN     u_skid.u_skid_0.u_macro/wd_in[20]     2.80
-    u_merge.read_beat[0]/QN     u_east.wave_data[3]/D                 3.04
+    u_merge.read_beat[1]/QN     u_skid.u_skid_0.u_macro/wd_in[20]     2.74
+    u_merge.read_beat[0]/QN     u_skid.u_skid_1.u_macro/wd_in[149]    3.20
+    rst_n (input)               u_east.count_merges[4]/D              3.22
+    rst_n (input)               u_east.count_partials[22]/D           3.81
+    rst_n (input)               u_east.count_merges[2]/D              3.83
+    rst_n (input)               u_east.count_merges[17]/D             4.14
+    rst_n (input)               u_east.count_merges[19]/D             4.14
 
 The design area is 10,121 um2 of a 20,431 um2 core, 50% with the macros.
-Placement took 282 s and 1.6 GB on four threads. The project's floorplan
+Placement took 287 s and 1.6 GB on four threads. The project's floorplan
 check passed all eight checks, with the pin channels at most 11% full and 24
 chains of at most 482 flops.
 

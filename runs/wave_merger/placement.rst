@@ -21,12 +21,14 @@ on `hclk` in chains 8 and 9.
 Outline
 -------
 
-The die is 323.1 x 522.7 um (1:1.62). From west to east: a 10.8 um strip for
+The die is 323.1 x 496.8 um (1:1.54). From west to east: a 10.8 um strip for
 the input registers, hash and distribution and the register block, the slice
 column of 191.2 um, a 10.8 um channel, the assembler of 90.6 um and 6.48 um
-of rows for the wave port buffers. The column is four slices of 121 um with
-6.48 um channels, on 6.48 um of rows along the south edge for the scan port
-buffers. The assembler is centred on the column.
+of rows for the wave port buffers. The column is four slices of 114.5 um
+with 6.48 um channels, on 6.48 um of rows along the south edge for the scan
+port buffers. The assembler is centred on the column. The register block's
+296 `hclk` registers are held in a region at the strip's north end, under
+the AHB pins.
 
 Runs
 ----
@@ -56,7 +58,15 @@ through to the northern slice (-119.0 ps), and the quick route overflowed
 The assembler reached the east edge of the core, so the wave port buffers
 had no row east of it and went to the channel west of it. Each wave net then
 crossed the assembler twice. With rows east of the assembler and along the
-south edge, the overflow fell to 19,739, now on the vertical layers M5 and M7.
+south edge, the overflow fell to 19,739, now on the vertical layers M5 and
+M7, and the worst path was an AHB input at -44.7 ps.
+
+The register block's flops had been placed along the channel between slices
+0 and 1, up to 280 um from the AHB pins. Held at the strip's north end, they
+start setup repair at -15 ps instead, but legalization then moved repair
+buffers off the partitions by up to 100 um and left the copy enable of the
+counter snapshot at -117.9 ps. Setup is now repaired a second time on the
+legal positions, which closed it with 26 gates swapped to LVT or sized up.
 
 ================================= ============== ============== ==============
 run                               WNS (ps)       TNS (ns)       overflow
@@ -65,42 +75,39 @@ detailed placement limited        stopped        stopped        none
 wider detailed placement          -251.5         -12.6          115,832
 setup repair, chains in strips    -119.0         -2.06          115,594
 rows for the port buffers         -44.7          -0.84          19,739
+register block region (1)         -117.9         -9.50          20,546
+repair twice (1)                  2.5            0              20,516
 ================================= ============== ============== ==============
 
-The ten worst paths of the last run are all AHB inputs::
+(1) With the slices of 20 directory entries.
 
-    ahb_hready (input)   u_config_crossing.complete_copy[18]/D   -44.70
-    ahb_haddr[4] (input) u_ahb_registers.ahb_hrdata[1]/D         -41.75
-    ahb_hready (input)   u_config_crossing.merges_copy[21]/D     -41.68
-    ahb_haddr[4] (input) u_ahb_registers.ahb_hrdata[20]/D        -39.74
-    ahb_hready (input)   u_config_crossing.partials_copy[17]/D   -38.13
-    ahb_haddr[7] (input) u_ahb_registers.ahb_hrdata[3]/D         -32.56
-    ahb_hready (input)   u_config_crossing.waves_copy[19]/D      -31.84
-    ahb_haddr[7] (input) u_ahb_registers.ahb_hrdata[7]/D         -31.47
-    ahb_hready (input)   u_config_crossing.waves_copy[21]/D      -28.41
-    ahb_hready (input)   u_config_crossing.merges_copy[17]/D     -28.37
+The worst paths of the last run, by clock::
 
-They have the second half of the 2 ns `hclk` period. The register block was
-meant for the strip's north end, under the AHB pins, but no region holds it
-there, and its flops were placed along the channel between slices 0 and 1
-and in the channel beside the assembler, up to 280 um from the pins. In the
-worst path three buffers on that wire take 305 ps of 970 ps. On `clk` the
-worst path is -8.1 ps, from the hash configuration to the distribution
-register.
+    u_config_crossing.cfg_hash[5]/QN  u_rast_skid.read_pointer/D            2.52
+    u_rast_skid.read_pointer/QN       u_quad_distributor.in_rast_quad[195]/D 4.55
+    u_rast_skid.read_pointer/QN       u_quad_distributor.in_rast_quad[186]/D 4.70
+    u_rast_skid.read_pointer/QN       u_quad_distributor.in_rast_quad[219]/D 4.83
+    u_rast_skid.read_pointer/QN       u_quad_distributor.in_rast_quad[209]/D 5.28
+    ahb_hready (input)                u_config_crossing.quads_copy[6]/D     16.46
+    ahb_hready (input)                u_config_crossing.quads_copy[18]/D    16.92
+    ahb_hready (input)                u_config_crossing.quads_copy[19]/D    17.02
+    u_config_crossing.held_partials[6]/QN  u_config_crossing.partials_copy[6]/D  191.88
+    u_config_crossing.held_complete[16]/QN u_config_crossing.complete_copy[16]/D 246.85
 
-Placement took 109 s and 1.7 GB on four threads. The design area is
-115,373 um2, 73% of the core with the partitions.
+The last two are crossings under their 943 ps bound. Placement took 180 s
+and 1.5 GB on four threads. The design area is 110,405 um2, 74% of the core
+with the partitions.
 
 Not checked
 -----------
 
 Hold, the shift mode and `hclk` against `clk` timing beyond the crossing
-constraints were not looked at. A region for the register block at the
-strip's north end was not tried. The partitions' timing models hold their
-placed, ideal-clock timing and the slow corner only.
+constraints were not looked at. The partitions' timing models hold their
+placed, ideal-clock timing and the slow corner only. Only the register
+block's registers are in its region; its gates follow them by placement.
 
 The project's floorplan check on this database passed five checks and
 failed two. Channels measured each slice against every partition north of
-it, not the nearest, and so read 133.9 um from slice 3 to slice 1, where the
+it, not the nearest, and so read 127.4 um from slice 3 to slice 1, where the
 channels are all 6.48 um. Layers counted the 26 supply pins on M9 against
 the M7 limit for signals.
