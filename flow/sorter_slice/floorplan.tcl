@@ -3,8 +3,6 @@
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set row_height 0.27
-set site_width 0.054
 
 # Cell and macro area
 set macros {}
@@ -27,10 +25,11 @@ puts [format "Slice: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_ar
 # quarter of the width holds a bank and its 14 um pin channel on the west,
 # and the height follows from the area in whole 2.16 um steps, so that the
 # macro row sits on rows and its M4 pins on M4 tracks. The slice comes out
-# 1.6:1 rather than 2:1 because it has more cells than first planned. A 2:1
-# outline (211 x 106 um) thinned the north and south bands, which carry all
-# west-east wiring since no horizontal layer crosses a macro, and overflowed
-# six times as much in a quick global route, nearly all of it on M2 and M4.
+# about 1.7:1 rather than 2:1 because it has more cells than first planned.
+# A 2:1 outline (211 x 106 um) thinned the north and south bands, which
+# carry all west-east wiring since no horizontal layer crosses a macro, and
+# overflowed six times as much in a quick global route, nearly all of it on
+# M2 and M4.
 set utilization 0.52
 set growth 1.25
 set macro_width 33.25
@@ -73,12 +72,13 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # The bank arbiter lands where its priority register meets the banks'
-# control pins and its count meets the drain: above the east half of bank 2
-# and at the mouth of the channel to bank 3. That area is kept at 60% for
-# the ECO.
+# control pins and its count meets the drain: at the mouth of the channel
+# between banks 2 and 3. That area, with the north band above the east half
+# of bank 2, is kept at 60% at most for the ECO.
 set arbiter_x [expr {$margin + 2 * $pitch + $channel + $macro_width / 2.0}]
+set arbiter_east [expr {$margin + 3 * $pitch + $channel + 4.0}]
 create_blockage -max_density 60 -region [list \
-  $arbiter_x $macro_top [expr {$margin + 3 * $pitch + 2.0}] [expr {$macro_top + 10.8}]]
+  $arbiter_x [expr {$macro_top - 10.8}] $arbiter_east [expr {$macro_top + 10.8}]]
 
 # Pins: quad lanes, configuration, reset and clock on the west edge in the
 # north half, drain and counts on the east edge in the south half, scan on

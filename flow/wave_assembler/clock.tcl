@@ -4,11 +4,11 @@
 # default clock resistance is 2.7 times that of M5
 set_wire_rc -clock -layer M5
 
-# The skid macros' clock pins come off the net while the register tree
-# is built, since the builder would give them a branch of their own, and go
-# back on the root afterwards. They are then clocked ahead of the registers by the whole
-# insertion delay, which is more than the 50 ps of hold they need: the next
-# step moves them to a buffer partway down the tree.
+# The skid macros' clock pins come off the net while the register tree is
+# built, since the builder would give them a branch of their own, and go
+# back on the root afterwards. They are then clocked ahead of the registers
+# by the whole insertion delay, which is more than the 50 ps of hold they
+# need: the next step moves them to a buffer partway down the tree.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
