@@ -23,7 +23,7 @@ SETUP := flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl
 CONSTRAINTS := $(wildcard constraints/$(LEVEL).*.sdc)
 PARTITIONS := sorter_slice wave_assembler
 ABSTRACTS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_SS.lib))
-SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(SETUP)
+SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) flow/synth.tcl $(SETUP)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS) flow/floorplan.tcl \
   flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/lib/pdn_*.tcl) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
