@@ -381,6 +381,23 @@ of tracks they take.
 Assembler. Each macro sits between logic bands, so its pins escape both ways,
 and is placed clear of every drain entry and of the east output.
 
+Outlines after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized areas replace the first estimates. The slice keeps its
+189 um width, set by the macro row, and its height follows from the cell area
+with 25% growth and the macros at 52%: its core is 189 x 112.3 um, about
+1.7:1. A 2:1 outline thinned the north and south bands, which carry all of the
+slice's west-east wiring, and overflowed six times as much in global routing.
+The assembler has twice the cells of its estimate, so at 54% it needs about
+20,400 um2. At the planned 55 um width its longest paths carried about 370 ps
+of buffered wire, so it is 88.4 x 231.1 um (1:2.6), which also keeps the block
+near 1:1.6. The top's die is 323.1 x 496.8 um (1:1.54): a 10.8 um west strip,
+the slice column with 6.48 um channels between slices, a 10.8 um channel and
+the assembler, and 6.48 um of rows on the east edge and along the south edge
+for port buffers. Every channel between partitions stays within 12 um. The
+placement records in the runs folder give the figures of each run.
+
 Macros are never rotated, because their pins are on M4, which runs
 horizontally. No west-to-east signal of a partition crosses a macro, since
 only vertical M5 is free over it.
@@ -446,20 +463,30 @@ hierarchy.
 Directory depth
 ---------------
 
-`BUCKETS` is 32 in this plan and may be set from 20 to 32. It is chosen once
-the first synthesis has counted cells, to bring the placed total nearest
-113,000. The bank layout keeps 64 words per bank whatever the depth. The
-counts and the setting go in the table below. None has been measured yet.
+`BUCKETS` may be set from 20 to 32. It was chosen once the first synthesis
+had counted cells, to bring the placed total nearest 113,000. The bank layout
+keeps 64 words per bank whatever the depth, and throughput does not depend on
+it. The counts below come from the placement runs recorded in the runs
+folder, with tap cells left out.
 
-=============================================== ==========================
+=============================================== ===============================
 figure                                          value
-=============================================== ==========================
-slice cells at `BUCKETS` = 32                   not yet measured
-assembler cells                                 not yet measured
-top's own cells                                 not yet measured
-placed total (four slices, assembler, top)      not yet measured
-`BUCKETS` setting                               not yet set (32 planned)
-=============================================== ==========================
+=============================================== ===============================
+slice cells placed at `BUCKETS` = 32            30,488 (29,074 at synthesis)
+slice cells placed at `BUCKETS` = 20            26,499 (25,142 at synthesis)
+assembler cells placed                          40,874 (35,730 at synthesis)
+top's own cells placed                          8,581 (6,067 at synthesis)
+placed total at `BUCKETS` = 32                  about 171,400
+placed total at `BUCKETS` = 20                  about 155,400
+`BUCKETS` setting                               20
+=============================================== ===============================
+
+Even at the smallest depth the design is about 37% over the 113,000 cells of
+the estimate. The assembler is twice its estimate because its four merge
+entries hold 8,192 flops with their slot multiplexers, and the slice carries
+about 5,400 flops against some 4,800 planned, since its input FIFO counts its
+two pin registers on top of the eight entries. Timing repair adds a further
+10 to 15% at every level. We cut no function to reach the estimate.
 
 ECO readiness
 -------------
