@@ -10,8 +10,10 @@ O1 to O6 (ordinary operation), L1 to L6 (limits, errors and mode changes) and
 B1 to B4 (budgets). A second review of the specification found R1 to R5. Each
 fix is now part of :ref:`plan` or :ref:`interface`, which give the figures.
 
-The last column holds the result of each cover. No cover has been run yet,
-and the column will be updated as results come in.
+The last column holds the result of each cover on the design as it stands:
+the twelve testbench runs through the sign-off command, and the placement
+records in the runs folder. Covers that need a routed layout are not yet
+run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ and the column will be updated as results come in.
        Rotation applies only to the first half read, taken before the grant.
      - `+test=collisions`, which keeps a slice writing every cycle while its
        buckets drain and checks four consecutive beats per wave
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - O2
      - The assembler took one slice at a time at the east rate, so loading
        partial buckets left the east port idle. 104 quads of one key over
@@ -43,7 +45,7 @@ and the column will be updated as results come in.
        ceil(q/2) beats.
      - `+test=workload` (quads per kilocycle with the reset hash) and
        `+test=partials` (partial buckets at tile ends)
-     - not yet run
+     - passes: 2000 quads per kilocycle, and partial pairs merge with no idle east cycle
    * - O3
      - Under "fill, then drain until empty", a one-cycle credit gap sent a
        whole wave into the skid buffer and cost about eight east cycles.
@@ -52,7 +54,7 @@ and the column will be updated as results come in.
        grant is given early enough for its first beat to follow the last
        skid beat.
      - `+test=credits`, which counts east bubbles after credit gaps
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - O4
      - A bypass register for the completing quad either supplied nothing the
        bank lacked, or could not hold a second bucket completing before the
@@ -62,7 +64,7 @@ and the column will be updated as results come in.
        read take consecutive edges ahead of the grant, and beat 0 keeps its
        place in the latency budget.
      - `+test=latency`
-     - not yet run
+     - passes: latency 10 cycles in nine cases
    * - O5
      - The ECO's 3-bit write-stall count can never reach its limit, because
        reads are at least two cycles apart and a write waits at most one
@@ -73,7 +75,7 @@ and the column will be updated as results come in.
        mutants. The one-cycle bound is specified.
      - An RTL assertion in the slice's bank arbiter that a write never waits
        two cycles running, active in every run
-     - not yet run
+     - holds: the assertion never fired in the twelve runs
    * - O6
      - Starvation was given as the reason for rotation, but the reference's
        lock-out case needs a stream that takes a bank every cycle, and the
@@ -83,7 +85,7 @@ and the column will be updated as results come in.
        the plan says why starvation cannot occur.
      - No test of its own, since only the reasoning changed. Rotation is
        exercised by `+test=collisions`.
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L1
      - With a toggle handshake, `rst_n` alone after an even number of writes
        left the `clk` copy at its defaults while AHB read back the written
@@ -97,7 +99,7 @@ and the column will be updated as results come in.
      - `+test=core_reset` and `+test=fabric_reset`, each reset alone after
        odd and even write counts, then a read back and a check of the
        slices' behaviour
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L2
      - A two-stage synchronizer on `hresetn` kept the register block in reset
        through the first address phase that AHB allows, and that access was
@@ -107,7 +109,7 @@ and the column will be updated as results come in.
        directly. It is synchronized only into `clk`.
      - `+test=fabric_reset`, a write and a read in the first cycle after
        `hresetn` ends
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L3
      - Quads in the top's skid and distribution registers and in a full slice
        FIFO opened new buckets after a flush had closed the old ones, and
@@ -119,7 +121,7 @@ and the column will be updated as results come in.
        over.
      - `+test=flush`, with full FIFOs and no credits, and a flush written
        during a flush
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L4
      - The ECO keys on three or more complete buckets, but the drain queue
        also counts timed-out buckets, and a counter with no reader would be
@@ -128,13 +130,13 @@ and the column will be updated as results come in.
      - A registered complete-bucket count beside the arbiter, read through
        COMPLETE.
      - `+test=registers`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L5
      - The skid rule of O3 also kept the skid buffer from filling.
      - moderate
      - As O3.
      - `+test=credits`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - L6
      - A register behind a clock gate whose enable is low during `rst_n` gets
        no edge, so directory valid bits could keep stale values and drain
@@ -143,7 +145,7 @@ and the column will be updated as results come in.
      - The reset is ORed into every clock gate's enable.
      - The four-state reset simulation, and `+test=reset_sweep` from a random
        start state
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - B1
      - With the macro row on the slice's south edge, all 521 signal wires of
        a macro left north through a 12 um channel of about 404 tracks after
@@ -154,7 +156,7 @@ and the column will be updated as results come in.
        is widened.
      - Global-route overflow and congestion map of the slice
        (runs/sorter_slice)
-     - not yet run
+     - open: a quick global route of the placed slice overflows 3,330 times, mostly on M2 and M4 at the macro pin edges
    * - B2
      - At 50 um the assembler was too narrow for a macro, its channel and the
        logic beside it, and one macro sat where slice 3's drain bus enters.
@@ -163,7 +165,7 @@ and the column will be updated as results come in.
        east output, and the outline was recomputed.
      - Global-route overflow and congestion map of the assembler
        (runs/wave_assembler), and the floorplan check in CI
-     - not yet run
+     - open: a quick global route of the placed assembler overflows 6,528 times; the floorplan check passes
    * - B3
      - One source point per bump, 50 um apart, was estimated at about 2.7%
        drop at 1.6 W/mm2, above the top's 2% share.
@@ -179,7 +181,7 @@ and the column will be updated as results come in.
      - Each receiving partition's input budget carries a hold margin, so it
        repairs hold at its own port registers.
      - The partitions' input budgets, and flat timing at FF
-     - not yet run
+     - budgets written (30 ps hold margin); flat timing at FF not yet run
    * - R1
      - A first half read that loses to a write, with beats timed from the
        grant alone, puts wrong data into a granted wave.
@@ -188,7 +190,7 @@ and the column will be updated as results come in.
        loaded. Reads are at least two cycles apart. The assembler accepts a
        late beat 0 and prefers slices whose first half is loaded.
      - `+test=collisions`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - R2
      - A directory full of open buckets stops the input, and a flush cannot
        free it because its markers queue behind the blocked quad.
@@ -196,14 +198,14 @@ and the column will be updated as results come in.
      - A quad that misses with no free entry, when no closed bucket is
        waiting, closes the oldest open bucket.
      - `+test=directory`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - R3
      - A flush waits on itself when the merge buffer is full.
      - serious
      - When a partial bucket finds no matching or free entry, the oldest
        entry is sent east at once, in normal operation and during a flush.
      - `+test=flush` and `+test=partials`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - R4
      - The AHB bus locks up while the core is held in reset, because a
        configuration transfer can never be acknowledged.
@@ -212,7 +214,7 @@ and the column will be updated as results come in.
        and are delivered by the resend, SNAPSHOT completes at once with zero
        copies, and FLUSH answers ERROR.
      - `+test=registers` and `+test=core_reset`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
    * - R5
      - The wave credit count after reset is undefined.
      - serious
@@ -221,4 +223,4 @@ and the column will be updated as results come in.
        credit state with it. Credits count from a fixed edge after `rst_n`
        rises.
      - `+test=core_reset` and `+test=credits`
-     - not yet run
+     - passes in the testbench at the directory depth of 20
