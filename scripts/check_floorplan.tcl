@@ -260,39 +260,62 @@ if {![llength $memories]} {
 }
 
 # Channels between partitions, at the top
+# Each partition is measured to the nearest partition east of it and the
+# nearest north of it that share part of its span. One further off faces it
+# across that neighbour, not across a channel.
 if {[llength $partitions]} {
   set faults {}
-  set widest 0.0
+  set placed_partitions {}
   foreach inst $partitions {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
       lappend faults "[$inst getName] unplaced"
-      continue
+    } else {
+      lappend placed_partitions $inst
     }
+  }
+  set gaps {}
+  foreach inst $placed_partitions {
     lassign [dict get $boxes $inst] xl yl xh yh
-    set gaps {}
-    foreach other $partitions {
+    set east {}
+    set north {}
+    foreach other $placed_partitions {
       if {$other eq $inst} {
         continue
       }
       lassign [dict get $boxes $other] oxl oyl oxh oyh
       if {$oyh > $yl && $oyl < $yh && $oxl >= $xh} {
-        lappend gaps [um [expr {$oxl - $xh}]]
+        set gap [um [expr {$oxl - $xh}]]
+        if {![llength $east] || $gap < [lindex $east 1]} {
+          set east [list [$other getName] $gap]
+        }
       }
       if {$oxh > $xl && $oxl < $xh && $oyl >= $yh} {
-        lappend gaps [um [expr {$oyl - $yh}]]
+        set gap [um [expr {$oyl - $yh}]]
+        if {![llength $north] || $gap < [lindex $north 1]} {
+          set north [list [$other getName] $gap]
+        }
       }
     }
-    foreach gap $gaps {
-      set widest [expr {max($widest, $gap)}]
+    foreach nearest [list $east $north] {
+      if {![llength $nearest]} {
+        continue
+      }
+      lassign $nearest neighbour gap
+      lappend gaps $gap
       if {$gap > $partition_channel_max_um} {
-        lappend faults [format "%s %.1f um from a neighbour" [$inst getName] $gap]
+        lappend faults [format "%s %.1f um from %s" [$inst getName] $gap $neighbour]
       }
     }
   }
   if {[llength $faults]} {
     report FAIL channels [join $faults ", "]
+  } elseif {[llength $placed_partitions] > 1 && ![llength $gaps]} {
+    report FAIL channels "no two partitions face each other"
+  } elseif {![llength $gaps]} {
+    report N/A channels "one partition at this level"
   } else {
-    report PASS channels [format "partitions at most %.1f um apart" $widest]
+    report PASS channels [format "%d between partitions, %.1f to %.1f um wide, at most %.0f um" \
+      [llength $gaps] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $partition_channel_max_um]
   }
 }
 
@@ -382,19 +405,24 @@ if {![dict exists $settings top_layer]} {
 } elseif {[dict get $settings top_layer] ne $top} {
   lappend faults "the settings route to [dict get $settings top_layer]"
 }
+# Supply pins may go up to the supply layer, every other pin to the top layer
 set high {}
 foreach bterm [$block getBTerms] {
+  set limit $top
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    set limit $supply
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > [level_of $top]} {
-        lappend high "[$bterm getName] on [$layer getName]"
+      if {[$layer getRoutingLevel] > [level_of $limit]} {
+        lappend high "[$bterm getName] on [$layer getName] above $limit"
       }
     }
   }
 }
 if {[llength $high]} {
-  lappend faults "[llength $high] pins above $top: [join [lrange $high 0 3] {, }]"
+  lappend faults "pins above their layer ([llength $high]): [join [lrange $high 0 3] {, }]"
 }
 set strap_layers {}
 foreach net [$block getNets] {
@@ -419,7 +447,7 @@ if {$highest eq ""} {
 if {[llength $faults]} {
   report FAIL layers [join $faults ", "]
 } else {
-  report PASS layers "signals to $top, supply straps to $supply"
+  report PASS layers "signal pins to $top, supply pins and straps to $supply"
 }
 
 # Supplies: every power and ground pin on a supply net
