@@ -31,15 +31,15 @@ if {![info exists ::timing_model] || !$::timing_model} {
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every partition port is a flop at the pin on both sides. At SS a hop costs
-# about 120 ps on the driving side (clock to QN and the port buffer), a few
-# ps of channel, and 100 ps on the receiving side (port buffer, setup and the
-# hold buffers that the margin below asks for). Of the 915 ps left after
-# uncertainty, each side gets 395 ps and the channel 125 ps, so the outside
-# delay of a port is 520 ps in both directions. The receiving side's -min
-# counts nothing from the driver and carries 30 ps for the skew and OCV
-# between two trees built apart, so hold is repaired at this slice's own port
-# registers.
+# Every partition port but rst_n is a flop at the pin on both sides. At SS a
+# hop costs about 120 ps on the driving side (clock to QN and the port
+# buffer), a few ps of channel, and 100 ps on the receiving side (port
+# buffer, setup and the hold buffers that the margin below asks for). Of the
+# 915 ps left after uncertainty, each side gets 395 ps and the channel 125
+# ps, so the outside delay of a port is 520 ps in both directions. The
+# receiving side's -min counts nothing from the driver and carries 30 ps for
+# the skew and OCV between two trees built apart, so hold is repaired at
+# this slice's own port registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget 520
@@ -51,11 +51,22 @@ set_input_delay {*}$outside -min -$hold_margin [get_ports {in_rast_* in_ray_*}]
 set_output_delay {*}$outside -max $port_budget [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
-# West, configuration, reset and count from the top
-set_input_delay {*}$outside -max $port_budget [get_ports {cfg_timeout rst_n}]
-set_input_delay {*}$outside -min -$hold_margin [get_ports {cfg_timeout rst_n}]
+# West, configuration and count from the top
+set_input_delay {*}$outside -max $port_budget [get_ports cfg_timeout]
+set_input_delay {*}$outside -min -$hold_margin [get_ports cfg_timeout]
 set_output_delay {*}$outside -max $port_budget [get_ports count_complete]
 set_output_delay {*}$outside -min 0 [get_ports count_complete]
+
+# West, reset from the top
+# rst_n drives every synchronous reset and clock gate enable here with no pin
+# register. Its source is a register of its own in the top, beside this pin,
+# so outside lie only that register's clock to QN (74 ps at SS with 4 fF on
+# QN), at most 20 um of wire from its driver to the pin (13 ps into 18 fF),
+# and 30 ps for the top's leaf arriving late against ours. We round the 117 ps
+# up to 120 ps. The driver itself is the BUFx4 set above.
+set reset_budget 120
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min -$hold_margin [get_ports rst_n]
 
 # East, drain to the assembler
 set drain_outputs [get_ports {drain_request drain_loaded drain_partial drain_shader drain_count

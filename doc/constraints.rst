@@ -36,10 +36,10 @@ block's ports and its two chains (8 and 9) stay on `hclk`.
 Partition port budgets
 ----------------------
 
-Every partition port is a flop at the pin on both sides, so a hop is the
-launching flop's clock-to-output delay, a wire across a channel and the
-receiving flop's setup. With the LVT scan flop and a `BUFx4` at each pin,
-the hop costs about this much at SS:
+Every partition port but `rst_n` is a flop at the pin on both sides, so a
+hop is the launching flop's clock-to-output delay, a wire across a channel
+and the receiving flop's setup. With the LVT scan flop and a `BUFx4` at
+each pin, the hop costs about this much at SS:
 
 ============================================= ===========
 part of the hop                               at SS
@@ -64,6 +64,35 @@ carries 30 ps for the skew and OCV between two trees built apart. Each
 partition therefore repairs hold at its own port registers. Output `-min`
 delays are zero. The budgets stand in each partition's sign-off
 configuration as `[[timing.port]]` entries.
+
+Partition reset
+---------------
+
+A partition's `rst_n` has no register at its pin. The top drives it from a
+register of its own for each partition, placed beside that partition's pin,
+and inside the partition it reaches every synchronous reset and every clock
+gate's enable directly. Outside the partition there is only the top
+register's clock-to-output delay and a short wire, so the rest of the cycle
+belongs to the partition's reset tree:
+
+===================================================== ===========
+part of the outside delay                             at SS
+===================================================== ===========
+clock to QN of `SDFHx1`, at most 4 fF on QN           74 ps
+wire of at most 20 um from the driver to the pin,     13 ps
+into the slice's 18 fF
+the top's leaf arriving late against the partition's  30 ps
+===================================================== ===========
+
+That is 117 ps, which we round up to 120 ps for `rst_n` in both partitions.
+The assembler's pin is only 1.2 fF, but a partition's pin load changes each
+time its reset tree is rebuilt, so both take the slice's. The 30 ps is the
+skew and OCV between two trees built apart, the same figure as the hold
+margin. The driver itself is the `BUFx4` that the partition's SDC sets on
+every input, so its delay into the real pin load is timed inside (69 ps into
+18 fF). The reset tree thus has 795 ps including the driver, where the data
+ports' 520 ps left it 395 ps. The `-min` input delay keeps the 30 ps hold
+margin of every other input.
 
 Crossings
 ---------
@@ -102,3 +131,20 @@ The flow sets `::clock_tree_built` to 1 and reads the SDC again after the
 clock tree. While it writes a partition's Liberty view it sets
 `::timing_model` to 1, which leaves out the input driver, because
 `write_timing_model` would add the driver's delay to every arc of the view.
+
+The partitions' reset budget holds only if the top's flow builds each reset
+hop as derived above. For every partition it must:
+
+- place the reset register (`slice_reset_n[N]` or `assembler_reset_n`) and
+  its driver within 20 um of the partition's `rst_n` pin
+- drive the pin with an inverter or buffer at least as strong as `BUFx4`
+  (`INVx4` takes 46 ps into 18 fF)
+- load the register's QN with at most 4 fF, which is the driver and one scan
+  flop
+- clock the register from a leaf that arrives at most 30 ps after the
+  partition's mean leaf arrival
+
+Such a hop reaches the pin about 133 ps after the clock edge at SS. A
+partition that uses its whole reset budget leaves the top 189 ps in its
+Liberty view (120 ps and the `BUFx4`'s 69 ps). The top's timing against the
+partitions' views and the flat timing across the levels check this.
