@@ -129,7 +129,7 @@ latency counts the rising edges from the one that takes the quad to the one
 that launches the first beat, both included: ten, within the bound of eleven.
 
 Credits. The assembler keeps a count of dispatcher credits, zero after reset.
-Each `wave_credit` pulse adds one; the dispatcher must send one pulse for each
+Each cycle with `wave_credit` high adds one; the dispatcher must send one pulse for each
 wave of free space after every reset of `rst_n`, and at most 16 in all
 outstanding. Every wave sent east uses one credit. A wave granted while no
 credit is free is written into the 16-wave skid buffer and leaves, in grant
@@ -146,8 +146,10 @@ words of 256 bits. Slot k of bucket b is in bank (b + k) mod 4 at word
 2b + k/4 (integer division), so each half of a bucket (slots 0 to 3, then 4 to
 7) is one word in each bank.
 
-Timeouts. An open bucket's age counts ticks of 16 cycles. When the age reaches
-TIMEOUT.SLICE (not zero) the bucket closes as a partial bucket. TIMEOUT.SLICE
+Timeouts. An open bucket's age counts ticks of a 16-cycle prescaler shared by
+the slice, so a bucket's first tick comes 1 to 16 cycles after it opens. When
+the age is at or above TIMEOUT.SLICE (not zero) the bucket closes as a partial
+bucket, so lowering TIMEOUT.SLICE closes older buckets at once. TIMEOUT.SLICE
 of zero disables the slice timeout.
 
 Full directory. A quad whose bucket is not open waits at the FIFO head while
@@ -182,9 +184,12 @@ shader s goes into the entry of shader s if that entry holds m quads with
 m + q at most 8; its quads take the next slots in order. If m + q would pass
 8, that entry is sent east as it is and the bucket starts a free entry. If no
 entry holds s, the bucket takes a free entry. If no entry is free, the oldest
-entry is sent east first and the bucket waits for it. An entry that reaches
-eight quads is sent east. An entry's age counts ticks of 16 cycles from its
-first bucket; at TIMEOUT.MERGE (not zero) it is sent east.
+entry is sent east first and the bucket waits for it. When m + q would pass 8
+and no entry is free, only the entry of shader s is sent, and the bucket takes
+that entry once it has left. An entry that reaches eight quads is sent east.
+An entry's age counts ticks of a shared 16-cycle prescaler from its first
+bucket; at TIMEOUT.MERGE (not zero) it is sent east, between
+16 (TIMEOUT.MERGE - 1) + 1 and 16 TIMEOUT.MERGE cycles after it opened.
 
 Flush
 -----
@@ -195,7 +200,8 @@ puts a marker in each west lane behind the last quad taken before the flush
 reaches `clk`. A slice closes all of its open buckets once both markers have
 passed its directory, and signals the assembler once every bucket it held at
 that point has been handed over. When every slice has signalled, the assembler
-sends every merge entry east with `flush` set. FLUSH.BUSY clears after the
+sends every merge entry east with `flush` set, those already waiting to leave
+included. FLUSH.BUSY clears after the
 last wave of the flush has left east, so with no credits it stays set until
 credits return. Quads keep flowing during a flush; those taken after the flush
 point are not part of it.
@@ -261,7 +267,7 @@ word, unmapped address                      OKAY, reads 0, write ignored
 HASH or TIMEOUT write while a configuration OKAY after waits: `ahb_hreadyout` stays low until
 transfer is in flight                       the transfer ends, then the write is taken
 SNAPSHOT write                              OKAY after waits until the counters are copied
-FLUSH write of 1 while the core is in reset ERROR, no effect
+FLUSH write of 1 while the core is in reset one wait state, then ERROR, no effect
 HASH or TIMEOUT write while the core is in  OKAY with no wait; delivered by the resend
 reset
 SNAPSHOT write while the core is in reset   OKAY with no wait; the copies read 0
@@ -269,8 +275,14 @@ SNAPSHOT write while the core is in reset   OKAY with no wait; the copies read 0
 
 Every HASH or TIMEOUT write sends the whole configuration to `clk` by a
 four-phase request and acknowledge, with the data held stable until the
-acknowledge. Wait states never last longer than one transfer across the two
-clocks, about five `hclk` cycles.
+acknowledge. A transfer is in flight from its request until its acknowledge
+arrives, about five `hclk` cycles, and a waiting write is taken then. Writes
+taken while the handshake returns to idle are sent together in the next
+transfer, so `clk` may never see a value that was overwritten in that time.
+A FLUSH start during a transfer takes no wait and goes with the next
+transfer. STATUS[2] reads 1 while a transfer or a resend is pending, which
+includes the whole of a core reset. The FLUSH ERROR in core reset takes one
+wait state because the write data only arrives in the data phase.
 
 Resets
 ------
