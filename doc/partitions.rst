@@ -78,10 +78,13 @@ but never shifts them. Without contention, with the grant registered in the
 assembler at edge 6 and taken by the slice at edge 7, beat 0 is in the slice's
 output register at edge 8.
 
-Flush. A slice that has taken both markers closes its open buckets, counts the
-buckets it holds at that point, and pulses `drain_flush` once the last of them
-has sent its last beat (at once if it held none). The pulse comes no earlier
-than the cycle of that last beat.
+Flush. A slice that has taken both markers closes its open buckets, marks
+every bucket it holds at that point, and pulses `drain_flush` in the cycle
+after the last marked bucket has sent its last beat (at once if it held none).
+Marks rather than a count are needed because the drain order is free. Markers
+are counted per lane, so a lane's marker of the next flush may arrive before
+the other lane's marker of this one; the next flush point waits for this
+flush's pulse.
 
 Wave assembler ports
 --------------------
@@ -105,6 +108,12 @@ port                  dir   width  use
 `count_partials`      out   32     waves sent with `partial` set
 `count_merges`        out   32     waves sent with `merged` set
 ===================== ===== ====== =========================================================
+
+The assembler counts `wave_credit` only from the eighth `clk` edge after the
+top's `rst_n` rises. Its own `rst_n` is released three edges after that, by
+the top's reset synchronizer and reset register, so it drops credit pulses
+in its first four cycles out of reset. A change of the top's reset path must
+change this too.
 
 The assembler sets its flush flags for a slice when it takes `drainN_flush`,
 after the beats it took before or with it. Once all four are set it sends
