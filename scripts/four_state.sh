@@ -1,6 +1,5 @@
 #!/bin/bash
-# Four-state reset check of the top's RTL. Extra arguments go to the
-# simulation as plusargs, e.g. +omit_reset=hresetn for the bad case.
+# Four-state reset check of the top's RTL; arguments go to the simulation
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 

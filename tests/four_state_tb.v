@@ -62,7 +62,7 @@ module four_state_tb;
     .scan_out      (scan_out)
   );
 
-  // Resets at their minimum lengths; +omit_reset=NAME leaves one out
+  // Resets at their minimum lengths, except one named by +omit_reset
   reg [8*16-1:0] omitted;
   initial begin
     if (!$value$plusargs("omit_reset=%s", omitted)) begin
@@ -81,6 +81,23 @@ module four_state_tb;
   // Control outputs, sampled just after every edge of either clock
   wire [6:0] controls = {rast_ready, ray_ready, wave_valid, wave_first, wave_last,
                          ahb_hreadyout, ahb_hresp};
+
+  // Control outputs of the partitions, at their own boundary inside the top
+  wire [23:0] slice_controls = {
+    dut.u_slice_0.in_credit, dut.u_slice_0.drain_request, dut.u_slice_0.drain_valid,
+    dut.u_slice_0.drain_first, dut.u_slice_0.drain_last, dut.u_slice_0.drain_flush,
+    dut.u_slice_1.in_credit, dut.u_slice_1.drain_request, dut.u_slice_1.drain_valid,
+    dut.u_slice_1.drain_first, dut.u_slice_1.drain_last, dut.u_slice_1.drain_flush,
+    dut.u_slice_2.in_credit, dut.u_slice_2.drain_request, dut.u_slice_2.drain_valid,
+    dut.u_slice_2.drain_first, dut.u_slice_2.drain_last, dut.u_slice_2.drain_flush,
+    dut.u_slice_3.in_credit, dut.u_slice_3.drain_request, dut.u_slice_3.drain_valid,
+    dut.u_slice_3.drain_first, dut.u_slice_3.drain_last, dut.u_slice_3.drain_flush};
+  wire [7:0] assembler_controls = {
+    dut.u_assembler.drain0_grant, dut.u_assembler.drain1_grant,
+    dut.u_assembler.drain2_grant, dut.u_assembler.drain3_grant,
+    dut.u_assembler.wave_valid, dut.u_assembler.wave_first, dut.u_assembler.wave_last,
+    dut.u_assembler.flush_done};
+
   reg checking = 1'b0;
   integer unknowns = 0;
   integer samples = 0;
@@ -88,11 +105,13 @@ module four_state_tb;
   task sample;
     begin
       samples = samples + 1;
-      if (^controls === 1'bx) begin
+      if (^{controls, slice_controls, assembler_controls} === 1'bx) begin
         unknowns = unknowns + 1;
         if (unknowns <= 20) begin
           $display("UNKNOWN at %0t ps: rast_ready=%b ray_ready=%b wave_valid=%b wave_first=%b wave_last=%b ahb_hreadyout=%b ahb_hresp=%b",
             $time, rast_ready, ray_ready, wave_valid, wave_first, wave_last, ahb_hreadyout, ahb_hresp);
+          $display("        slices (in_credit, drain_request, drain_valid, drain_first, drain_last, drain_flush from u_slice_0 on)=%b assembler (drain0..3_grant, wave_valid, wave_first, wave_last, flush_done)=%b",
+            slice_controls, assembler_controls);
         end
       end
     end
@@ -116,7 +135,7 @@ module four_state_tb;
     checking = 1'b0;
     #0.1;
     if (unknowns == 0 && samples > 0) begin
-      $display("PASS four-state: control outputs known in %0d samples over %0d clk cycles after reset (omitted reset: %0s)",
+      $display("PASS four-state: control outputs of the top and the partitions known in %0d samples over %0d clk cycles after reset (omitted reset: %0s)",
         samples, CHECKED_CYCLES, omitted);
     end else begin
       $display("FAIL four-state: %0d of %0d samples with an unknown control output (omitted reset: %0s)",
