@@ -1,4 +1,4 @@
-# Physical flow of the wave merger: make synth|floorplan|place LEVEL=name
+# Physical flow of the wave merger: make synth|floorplan|place|cts|route LEVEL=name
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -28,6 +28,12 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS
   flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/lib/pdn_*.tcl) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
   flow/lib/report.tcl $(SETUP)
+TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts.tcl flow/$(LEVEL)/clock.tcl \
+  flow/lib/clock.tcl $(SETUP)
+CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl \
+  flow/lib/report_timing.tcl $(SETUP)
+GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/report_timing.tcl $(SETUP)
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/report_timing.tcl $(SETUP)
 
 # Each stage runs again only when the hash of its inputs' content and its
 # command differ from the hash kept beside its output, since a checkout laid
@@ -44,7 +50,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place abstract abstracts ci-place clean
+.PHONY: synth floorplan place cts global_route route abstract abstracts ci-place clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
@@ -55,6 +61,16 @@ floorplan: synth $(if $(ABSTRACTS),abstracts)
 place: floorplan
 	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
 	$(call stage,$(BUILD)/3_place.layout.png,$(BUILD)/3_place.odb flow/image.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/image.tcl)
+
+cts: place
+	$(call stage,$(BUILD)/4_1_cts.odb,$(TREE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/cts.tcl)
+	$(call stage,$(BUILD)/4_cts.odb,$(CTS_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/cts_repair.tcl)
+
+global_route: cts
+	$(call stage,$(BUILD)/5_1_grt.odb,$(GRT_INPUTS),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/global_route.tcl)
+
+route: global_route
+	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/route.tcl)
 
 # Timing model and LEF of a placed partition, for the top
 abstract: place

@@ -81,14 +81,17 @@ create_blockage -max_density 60 -region [list \
   $arbiter_x [expr {$macro_top - 10.8}] $arbiter_east [expr {$macro_top + 10.8}]]
 
 # Pins: quad lanes, configuration, reset and clock on the west edge in the
-# north half, drain and counts on the east edge in the south half, scan on
-# the south edge
+# north half, drain and counts on the east edge beside the south band, scan
+# on the south edge. Bank 3 reaches the east edge, so drain pins beside it
+# could only leave on M5 in the 1 um strip east of the macro: with the pins
+# over the south half, that strip held 2,000 of the 3,330 overflow of the
+# quick global route.
 set middle [expr {$die_height / 2.0}]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "left:$middle-$die_height" \
   -pin_names [concat [get_ports in_*] [get_ports cfg_*] [get_ports rst_n]]
-set_io_pin_constraint -region "right:0-$middle" \
+set_io_pin_constraint -region "right:0-$macro_y" \
   -pin_names [concat [get_ports drain_*] [get_ports count_*]]
 set_io_pin_constraint -region "bottom:*" -pin_names [get_ports scan_*]
 

@@ -1,0 +1,59 @@
+# Timing repair after the clock tree, at both corners
+
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD)
+set_thread_count $threads
+
+read_db $out/4_1_cts.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner {L R}] [list $memory_lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach partition $blackboxes {
+  read_liberty build/$partition/${partition}_SS.lib
+}
+
+# Port budgets now count from the leaves' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+estimate_parasitics -placement
+source flow/lib/report_timing.tcl
+report_clock_tree $out/4_cts.pre_repair
+
+# Setup first, then hold. The delay cells, kept out of mapping and setup
+# repair, serve hold here: with buffers alone the assembler's 2,100 input
+# registers took 9,000 hold buffers and stopped at the buffer limit
+# (RSZ-0060). Flat timing across the levels read hold inside a block a few
+# ps worse than the block alone, so hold keeps 5 ps in hand.
+repair_clock_nets
+repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Double width and spacing on the trunks
+source flow/lib/clock.tcl
+protect_trunks
+write_db $out/4_cts.odb
+
+# Reports
+report_clock_tree $out/4_cts
+report_repaired $out/4_cts

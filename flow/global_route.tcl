@@ -1,0 +1,47 @@
+# Global route, with the congestion report and picture
+
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD)
+set_thread_count $threads
+
+read_db $out/4_cts.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner {L R}] [list $memory_lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach partition $blackboxes {
+  read_liberty build/$partition/${partition}_SS.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -allow_congestion -congestion_iterations 50 -verbose \
+  -congestion_report_file $out/5_1_grt.congestion.rpt
+write_db $out/5_1_grt.odb
+
+# Reports
+estimate_parasitics -global_routing
+source flow/lib/report_timing.tcl
+report_clock_tree $out/5_1_grt
+report_repaired $out/5_1_grt
+congestion_picture $out/5_1_grt.congestion.png
+
+# Detailed route follows only on a clean or nearly clean global route, with
+# setup within reach of the extracted wires
+set overflow 0
+set report [open $out/5_1_grt.congestion.rpt]
+foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+  incr overflow $count
+}
+close $report
+set setup [sta::worst_slack -max]
+puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]
+if {$overflow > 300 || $setup < -20} {
+  error "global route not fit for detailed route"
+}

@@ -1,0 +1,186 @@
+# Macro clock pins and trunk rules around the tree builder
+
+# The builder gives macro clock pins a branch of their own off the root, so
+# they come off the net while the register tree is built. Each macro keeps
+# the flops of its own clock net, to find its branch again afterwards.
+proc unhook_macro_clocks {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[is_register_leaf $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    $pin disconnect
+    lappend macros [list $inst $net $flops]
+  }
+  return $macros
+}
+
+# Each macro goes on the clock net nearby whose driver switches closest to
+# `lead` ps ahead of the mean register leaf at this corner
+proc hang_macro_clocks {macros lead} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0
+  set leaves 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr leaves
+  }
+  set target [expr {$sum / $leaves - $lead}]
+  set reach [ord::microns_to_dbu 40]
+
+  foreach item $macros {
+    lassign $item inst net flops
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach candidate [[ord::get_db_block] getNets] {
+      if {[$candidate getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$candidate getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+        arrival_max_rise]
+      if {$best eq "" || abs($arrival - $target) < $error} {
+        set best $candidate
+        set error [expr {abs($arrival - $target)}]
+        set chosen $arrival
+      }
+    }
+    if {$best eq ""} {
+      error "no clock net within reach of [$inst getName]"
+    }
+    $pin connect $best
+    puts [format "Macro %s on %s, driven at %.1f ps for a target of %.1f ps" \
+      [$inst getName] [$best getName] $chosen $target]
+  }
+}
+
+# Double width and spacing on the trunks: the clock nets that drive no
+# register leaf
+proc protect_trunks {} {
+  create_ndr -name clock_trunk -spacing {M4 *2 M5 *2} -width {M4 *2 M5 *2}
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves 0
+    foreach iterm [$net getITerms] {
+      if {[is_register_leaf $iterm]} {
+        incr leaves
+      }
+    }
+    if {$leaves == 0} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunks
+    }
+  }
+  puts "Trunk rule on $trunks clock nets"
+}
+
+proc is_register_leaf {iterm} {
+  set cell [[$iterm getInst] getMaster]
+  set name [[$iterm getMTerm] getName]
+  if {[$cell isBlock]} {
+    return [expr {$name eq "clk"}]
+  }
+  return [expr {$name eq "CLK" && ![string match ICG* [$cell getName]]}]
+}
+
+# Clock gates split by location into copies of at most `size` registers
+# each, of a drive that clocks them with no buffer between. The builder hung
+# a gate's registers three or four buffers below it, so the gate's clock pin
+# came 200 to 250 ps ahead of the registers that launch its enable, and the
+# gating checks lost that much (-249 ps on the slice's write gate).
+proc split_clock_gates {size master} {
+  set master [[ord::get_db] findMaster $master]
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    set count [llength $sinks]
+    $gate swapMaster $master
+    if {$count <= $size} {
+      continue
+    }
+
+    # Columns by x, then groups by y within each column
+    set groups [expr {int(ceil(double($count) / $size))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    set clusters {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set strip [lsort -integer -index 1 [lrange $sinks \
+        [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]]
+      set length [llength $strip]
+      set rows [expr {int(ceil(double($length) / $size))}]
+      for {set row 0} {$row < $rows} {incr row} {
+        lappend clusters [lrange $strip [expr {$row * $length / $rows}] \
+          [expr {($row + 1) * $length / $rows - 1}]]
+      }
+    }
+
+    # The first cluster keeps the gate, the others get copies
+    set index 0
+    foreach cluster $clusters {
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_$index"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $cluster {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach sink $cluster {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+      }
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Clock gates: [llength $gates], $copies copies added"
+}

@@ -1,0 +1,33 @@
+# Detailed route
+
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+set out $::env(BUILD)
+set_thread_count $threads
+
+read_db $out/5_1_grt.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner {L R}] [list $memory_lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach partition $blackboxes {
+  read_liberty build/$partition/${partition}_SS.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+# The kit's technology has no antenna rules and no diode cell, so there is
+# no antenna repair here
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $out/5_route.drc.rpt -droute_end_iter 40 -verbose 1
+puts "Detailed route: [drt::detailed_route_num_drvs] violations"
+write_db $out/5_route.odb
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/lib/report_timing.tcl
+report_clock_tree $out/5_route
+report_repaired $out/5_route
