@@ -11,7 +11,8 @@ CHECK_FLOORPLAN := openroad -exit -no_init scripts/check_floorplan.tcl
 STEPS := $(LEVELS:%=function-%) \
   place-sorter_slice \
   early-sorter_slice early-wave_assembler early-wave_merger \
-  floorplan-sorter_slice floorplan-top-layer-case floorplan-rotated-macro-case
+  floorplan-sorter_slice floorplan-top-layer-case floorplan-rotated-macro-case \
+  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults
 
 # Each step keeps its log beside its result file, and a failure stops no other
 log = $(basename $@).log
@@ -78,3 +79,17 @@ floorplan-cases:
 	  $(CI)/floorplan-top-layer-case.result $(CI)/floorplan-rotated-macro-case.result
 	@grep -q '^pass$$' $(CI)/floorplan-top-layer-case.result
 	@grep -q '^pass$$' $(CI)/floorplan-rotated-macro-case.result
+
+# Reset from an all-unknown start, and the same check without each reset
+$(CI)/four-state.result:
+	@FOUR_STATE_BUILD=$(CI)/four-state scripts/four_state.sh > $(log) 2>&1; $(verdict)
+
+$(CI)/four-state-cases.result:
+	@FOUR_STATE_CASES_BUILD=$(CI)/four-state-cases tests/cases/four_state_omitted_resets.sh > $(log) 2>&1; $(verdict)
+
+# Scan shift through every chain of the placed slice, and on planted faults
+$(CI)/scan-shift-sorter_slice.result: $(CI)/place-sorter_slice.result
+	@SCAN_SHIFT_BUILD=$(CI)/scan-shift scripts/scan_shift.sh sorter_slice $(SLICE_PLACED) > $(log) 2>&1; $(verdict)
+
+$(CI)/scan-shift-faults.result: $(CI)/place-sorter_slice.result
+	@SCAN_FAULTS_BUILD=$(CI)/scan-faults DATABASE=$(SLICE_PLACED) tests/cases/scan_shift_faults.sh > $(log) 2>&1; $(verdict)

@@ -293,7 +293,7 @@ Design for test
 ---------------
 
 Scan is full. Every flop except the synchronizers' is a scan flop,
-`SDFHx1_ASAP7_75t_R`. It shifts through its QN output, so the data inverts at
+`SDFHx1_ASAP7_75t_L` (the low-threshold flavour, as the flops are). It shifts through its QN output, so the data inverts at
 every flop of a chain. Chains are stitched by location inside each level, stay
 within one clock domain and hold fewer than 600 flops. `scan_en` is a port and
 also drives every clock gate's test enable, so gated registers shift too.
