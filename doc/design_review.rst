@@ -156,7 +156,7 @@ run.
        is widened.
      - Global-route overflow and congestion map of the slice
        (runs/sorter_slice)
-     - open: a quick global route of the placed slice overflows 3,330 times, mostly on M2 and M4 at the macro pin edges
+     - open: a quick global route of the placed slice overflows 7,524 times at the pin edges of the macros and in the bank mux area, and the full global route after the clock tree did not finish; the 256-bit pin fields fill every M4 track of a 14 um channel, so the channel width is in question
    * - B2
      - At 50 um the assembler was too narrow for a macro, its channel and the
        logic beside it, and one macro sat where slice 3's drain bus enters.
@@ -165,7 +165,7 @@ run.
        east output, and the outline was recomputed.
      - Global-route overflow and congestion map of the assembler
        (runs/wave_assembler), and the floorplan check in CI
-     - open: a quick global route of the placed assembler overflows 6,528 times; the floorplan check passes
+     - open: a quick global route of the placed assembler overflows 6,834 times, nearly all at the two memories' pin edges, and the full global route after the clock tree did not finish; the floorplan check passes
    * - B3
      - One source point per bump, 50 um apart, was estimated at about 2.7%
        drop at 1.6 W/mm2, above the top's 2% share.
