@@ -2,19 +2,12 @@
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/corners.tcl
 set out $::env(BUILD)
 set_thread_count $threads
 
 read_db $out/5_1_grt.odb
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner {L R}] [list $memory_lib]] {
-    read_liberty -corner $corner $lib
-  }
-}
-foreach partition $blackboxes {
-  read_liberty build/$partition/${partition}_SS.lib
-}
+read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -1,0 +1,14 @@
+# Kit and partition views at the slow and the fast corner
+
+proc read_both_corners {} {
+  global memory_lib blackboxes
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [corner_libs $corner {L R}] [list $memory_lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach partition $blackboxes {
+    read_liberty build/$partition/${partition}_SS.lib
+  }
+}
