@@ -55,7 +55,7 @@ endef
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
 
-floorplan: synth $(if $(ABSTRACTS),abstracts)
+floorplan: synth $(ABSTRACTS)
 	$(call stage,$(BUILD)/2_floorplan.odb,$(FLOORPLAN_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
 
 place: floorplan
@@ -75,6 +75,12 @@ route: global_route
 # Timing model and LEF of a placed partition, for the top
 abstract: place
 	$(call stage,$(BUILD)/$(LEVEL).lef,$(BUILD)/3_place.odb $(CONSTRAINTS) flow/abstract.tcl $(SETUP),openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+
+# The top takes the partitions' views as they stand: a partition is rebuilt
+# by its own make, never from the top's, so that two runs never write one
+# partition's files
+$(ABSTRACTS):
+	@echo "$@ is missing: make abstract LEVEL=$(word 2,$(subst /, ,$@)) first"; exit 1
 
 abstracts:
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) THREADS=$(THREADS) &&) true
