@@ -16,7 +16,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 estimate_parasitics -placement
 source flow/lib/report_timing.tcl
 report_clock_tree $out/4_cts.pre_repair
@@ -33,6 +34,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+detailed_placement
+estimate_parasitics -placement
+
+# One pass left the west pin registers of a slice three rows taller 45 ps
+# short at FF (RSZ-0064), so hold gets a second pass on legal positions
 repair_timing -hold -hold_margin 5
 detailed_placement
 estimate_parasitics -placement

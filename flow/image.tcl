@@ -7,7 +7,8 @@ set_thread_count $threads
 
 read_db $out/3_place.odb
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -allow_congestion -congestion_iterations 5
 
 set die [[ord::get_db_block] getDieArea]

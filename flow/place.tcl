@@ -16,7 +16,8 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.15
 
 # Global placement, then scan chains by location. Routability mode stays
 # off: the worst congestion sits at the macro pin edges, where placement can

@@ -71,27 +71,43 @@ proc hang_macro_clocks {macros lead} {
   }
 }
 
-# Double width and spacing on the trunks: the clock nets that drive no
-# register leaf
+# Double width and spacing on the trunks next to the root: the clock port's
+# net and the nets of the two buffer levels below it. With the rule on every
+# net that drives no register leaf (75 nets in the slice), the global router
+# dropped it net by net while overflow remained and started its rip-up
+# iterations again each time, for over an hour.
 proc protect_trunks {} {
   create_ndr -name clock_trunk -spacing {M4 *2 M5 *2} -width {M4 *2 M5 *2}
-  set trunks 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set leaves 0
-    foreach iterm [$net getITerms] {
-      if {[is_register_leaf $iterm]} {
-        incr leaves
-      }
-    }
-    if {$leaves == 0} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunks
+  set level {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend level $net
     }
   }
-  puts "Trunk rule on $trunks clock nets"
+  set trunks $level
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set level $next
+    set trunks [concat $trunks $next]
+  }
+  foreach net [lsort -unique $trunks] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  puts "Trunk rule on [llength [lsort -unique $trunks]] clock nets"
 }
 
 proc is_register_leaf {iterm} {
