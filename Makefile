@@ -1,4 +1,4 @@
-# Physical flow of the wave merger: make synth|floorplan|place|cts|route LEVEL=name
+# Physical flow of the wave merger: make synth|floorplan|place|cts|route|final|views LEVEL=name
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -34,6 +34,30 @@ CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.t
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
+FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP)
+
+# GDS from the DEF and the kit's cell layouts. The kit ships no layout for
+# fakeram7_64x256, only its LEF, Liberty and a stub model, and its own flow
+# streams fakeram cells empty (GDS_ALLOW_EMPTY), so the memories stay empty
+# cells that sign-off reads as black boxes. Any other empty cell fails the
+# stream. The .lyt is copied at run time, since KLayout reads its LEF paths
+# from the DEF's folder. The top's partitions are merged in afterwards.
+KIT := $(FLOW_HOME)/platforms/asap7
+PARTITION_GDS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/6_final.gds))
+STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach v,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram7_64x256.lef $(filter %.lef,$(ABSTRACTS))
+STREAM_GDS := $(foreach v,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+STREAM_INPUTS := $(BUILD)/6_final.def $(KIT)/KLayout/asap7.lyt $(STREAM_LEFS) $(STREAM_GDS) \
+  $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+STREAM_OUT := $(BUILD)/6_final$(if $(PARTITION_GDS),.cells).gds
+SPACE := $(subst ,, )
+STREAM_EMPTY := $(subst $(SPACE),|,$(strip fakeram7_64x256 $(if $(PARTITION_GDS),$(PARTITIONS))))
+
+# Views of a level come from its routed database once one exists, and from
+# the placed one before that: ABSTRACT_SOURCE=3_place or 6_final overrides
+ABSTRACT_SOURCE ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
+CORNER_VIEWS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),$(foreach c,TT FF,build/$(p)/$(p)_$(c).lib)))
+ABSTRACT_INPUTS := $(BUILD)/$(ABSTRACT_SOURCE).odb $(CONSTRAINTS) $(ABSTRACTS) $(CORNER_VIEWS) flow/abstract.tcl $(SETUP)
 
 # Each stage runs again only when the hash of its inputs' content and its
 # command differ from the hash kept beside its output, since a checkout laid
@@ -46,11 +70,11 @@ define stage
 	  echo "$(1) is up to date"; \
 	else \
 	  rm -f $(1).hash; \
-	  $(TIMED) $(3) 2>&1 | tee $(basename $(1)).log && echo $$sum > $(1).hash; \
+	  $(TIMED) $(3) 2>&1 | tee $(or $(4),$(basename $(1)).log) && echo $$sum > $(1).hash; \
 	fi
 endef
 
-.PHONY: synth floorplan place cts global_route route abstract abstracts ci-place clean
+.PHONY: synth floorplan place cts global_route route final views abstract abstracts signoff ci-place clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
@@ -72,18 +96,70 @@ global_route: cts
 route: global_route
 	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/route.tcl)
 
-# Timing model and LEF of a placed partition, for the top
-abstract: place
-	$(call stage,$(BUILD)/$(LEVEL).lef,$(BUILD)/3_place.odb $(CONSTRAINTS) flow/abstract.tcl $(SETUP),openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+# Fill, the final database, DEF and netlist, then the GDS
+final: route $(PARTITION_GDS)
+	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+	$(call stage,$(STREAM_OUT),$(STREAM_INPUTS),env GDS_ALLOW_EMPTY="$(STREAM_EMPTY)" klayout -zz \
+	  -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=$(STREAM_OUT) -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/6_final.stream.log)
+	$(if $(PARTITION_GDS),$(call stage,$(BUILD)/6_final.gds,$(STREAM_OUT) $(PARTITION_GDS) flow/lib/merge_partitions.py,klayout -zz \
+	  -rd top_gds=$(STREAM_OUT) -rd partition_gds="$(PARTITION_GDS)" -rd out_gds=$(BUILD)/6_final.gds \
+	  -rd allow_empty=fakeram7_64x256 -r flow/lib/merge_partitions.py,$(BUILD)/6_final.merge.log))
+
+# Timing model at each corner, SPEF and abstract LEF. The top places
+# against the SS view of a placed partition until its route is done.
+abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
+	$(call stage,$(BUILD)/$(LEVEL).lef,$(ABSTRACT_INPUTS),env CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+	$(call stage,$(BUILD)/$(LEVEL)_TT.lib,$(ABSTRACT_INPUTS),env CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+	$(call stage,$(BUILD)/$(LEVEL)_FF.lib,$(ABSTRACT_INPUTS),env CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+
+# Hand-off views of a routed level: GDS, LEF, Liberty of a partition,
+# netlist, SPEF at SS and FF, and the constraints of every mode
+views: final
+	$(MAKE) abstract LEVEL=$(LEVEL) ABSTRACT_SOURCE=6_final THREADS=$(THREADS)
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(LEVEL).gds
+	cp $(BUILD)/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
+	cp $(BUILD)/6_final.v $(BUILD)/views/$(LEVEL).v
+	$(foreach c,SS FF,cp $(BUILD)/6_final_$(c).spef $(BUILD)/views/$(LEVEL)_$(c).spef &&) true
+	$(if $(filter $(PARTITIONS),$(LEVEL)),$(foreach c,SS TT FF,cp $(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/views/ &&) true)
+	cp $(CONSTRAINTS) $(BUILD)/views/
 
 # The top takes the partitions' views as they stand: a partition is rebuilt
 # by its own make, never from the top's, so that two runs never write one
 # partition's files
-$(ABSTRACTS):
+$(ABSTRACTS) $(CORNER_VIEWS):
 	@echo "$@ is missing: make abstract LEVEL=$(word 2,$(subst /, ,$@)) first"; exit 1
+
+$(PARTITION_GDS):
+	@echo "$@ is missing: make final LEVEL=$(word 2,$(subst /, ,$@)) first"; exit 1
 
 abstracts:
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) THREADS=$(THREADS) &&) true
+
+# Every level from its sources to GDS, partitions first and the top on
+# their routed views, then sign-off of each level and the project's own
+# checks. It takes hours and runs outside CI.
+SIGNOFF_LEVELS := $(PARTITIONS) wave_merger
+
+signoff:
+	$(foreach p,$(PARTITIONS),$(MAKE) final LEVEL=$(p) THREADS=$(THREADS) &&) true
+	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) ABSTRACT_SOURCE=6_final THREADS=$(THREADS) &&) true
+	$(MAKE) final LEVEL=wave_merger THREADS=$(THREADS)
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff-run/$$level -j $(THREADS) || status=1; \
+	done; \
+	if [ -x scripts/signoff_checks.sh ]; then \
+	  scripts/signoff_checks.sh || status=1; \
+	else \
+	  echo "scripts/signoff_checks.sh is missing"; status=1; \
+	fi; \
+	exit $$status
 
 # CI: the slice through global placement
 ci-place:
