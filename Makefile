@@ -143,19 +143,23 @@ abstracts:
 
 # Every level from its sources to GDS, partitions first and the top on
 # their routed views, then sign-off of each level and the project's own
-# checks. It takes hours and runs outside CI.
+# checks. It takes hours and runs outside CI. A level passes only with the
+# verdict SIGNOFF PASS, since an open run also exits with 0.
 SIGNOFF_LEVELS := $(PARTITIONS) wave_merger
 
 signoff:
 	$(foreach p,$(PARTITIONS),$(MAKE) final LEVEL=$(p) THREADS=$(THREADS) &&) true
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) ABSTRACT_SOURCE=6_final THREADS=$(THREADS) &&) true
 	$(MAKE) final LEVEL=wave_merger THREADS=$(THREADS)
+	mkdir -p build/signoff-run
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff-run/$$level -j $(THREADS) || status=1; \
+	  signoff run signoff/$$level.toml --out build/signoff-run/$$level -j $(THREADS) 2>&1 \
+	    | tee build/signoff-run/$$level.log || status=1; \
+	  grep -q '^SIGNOFF PASS' build/signoff-run/$$level.log || status=1; \
 	done; \
-	if [ -x scripts/signoff_checks.sh ]; then \
-	  scripts/signoff_checks.sh || status=1; \
+	if [ -f scripts/signoff_checks.sh ]; then \
+	  THREADS=$(THREADS) bash scripts/signoff_checks.sh || status=1; \
 	else \
 	  echo "scripts/signoff_checks.sh is missing"; status=1; \
 	fi; \
