@@ -9,6 +9,8 @@ proc read_both_corners {} {
     }
   }
   foreach partition $blackboxes {
-    read_liberty build/$partition/${partition}_SS.lib
+    foreach corner {SS FF} {
+      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+    }
   }
 }
