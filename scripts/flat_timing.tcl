@@ -22,7 +22,7 @@ proc netlist_of {level} {
 }
 proc spef_of {level} {
   global build_dir corner
-  return $build_dir/$level/6_final.$corner.spef
+  return $build_dir/$level/6_final_$corner.spef
 }
 set sdc constraints/wave_merger.$mode.sdc
 if {[info exists ::env(FLAT_SDC)]} {

@@ -14,7 +14,7 @@ views_without() {
   rm -rf "$folder"
   for level in wave_merger sorter_slice wave_assembler; do
     mkdir -p "$folder/$level"
-    for file in 6_final.v 6_final.SS.spef 6_final.FF.spef; do
+    for file in 6_final.v 6_final_SS.spef 6_final_FF.spef; do
       ln -s "$(realpath $views/$level/$file)" "$folder/$level/$file"
     done
   done
@@ -37,8 +37,8 @@ run_case() {
   fi
 }
 
-views_without missing_spef wave_assembler/6_final.SS.spef
-run_case missing-spef '^FAIL flat-timing SS func inputs: .*wave_assembler/6_final.SS.spef missing' \
+views_without missing_spef wave_assembler/6_final_SS.spef
+run_case missing-spef '^FAIL flat-timing SS func inputs: .*wave_assembler/6_final_SS.spef missing' \
   FLAT_BUILD=$work/missing_spef
 
 views_without unlinked wave_assembler/6_final.v
