@@ -16,12 +16,14 @@ model = ["tb/fakeram7_64x256.v"]
 name = "sorter_slice"
 lef = "build/sorter_slice/sorter_slice.lef"
 gds = "build/sorter_slice/6_final.gds"
+report = "build/signoff-run/sorter_slice/report.json"
 lib = { slow = "build/sorter_slice/sorter_slice_SS.lib", typical = "build/sorter_slice/sorter_slice_TT.lib", fast = "build/sorter_slice/sorter_slice_FF.lib" }
 
 [[macro]]
 name = "wave_assembler"
 lef = "build/wave_assembler/wave_assembler.lef"
 gds = "build/wave_assembler/6_final.gds"
+report = "build/signoff-run/wave_assembler/report.json"
 lib = { slow = "build/wave_assembler/wave_assembler_SS.lib", typical = "build/wave_assembler/wave_assembler_TT.lib", fast = "build/wave_assembler/wave_assembler_FF.lib" }
 
 [[mode]]
@@ -85,3 +87,126 @@ reason = "copied on hclk when the synchronized snapshot acknowledge rises"
 
 [power]
 workload = "test=workload"
+
+# The top grid is fed only at its bump pads, about 16 um square on the M9
+# straps and 50 um apart per rail, never at every strap. A pad feeds its
+# strap at eight points along the strap's centre line.
+# Bump pads, written by flow/wave_merger/bumps.tcl from the floorplan database
+sources.VDD = [
+  ["M9", 23.980, 24.471], ["M9", 23.980, 26.471], ["M9", 23.980, 28.471], ["M9", 23.980, 30.471], ["M9", 23.980, 32.471], ["M9", 23.980, 34.471], ["M9", 23.980, 36.471], ["M9", 23.980, 38.471],
+  ["M9", 23.980, 74.471], ["M9", 23.980, 76.471], ["M9", 23.980, 78.471], ["M9", 23.980, 80.471], ["M9", 23.980, 82.471], ["M9", 23.980, 84.471], ["M9", 23.980, 86.471], ["M9", 23.980, 88.471],
+  ["M9", 23.980, 124.471], ["M9", 23.980, 126.471], ["M9", 23.980, 128.471], ["M9", 23.980, 130.471], ["M9", 23.980, 132.471], ["M9", 23.980, 134.471], ["M9", 23.980, 136.471], ["M9", 23.980, 138.471],
+  ["M9", 23.980, 174.471], ["M9", 23.980, 176.471], ["M9", 23.980, 178.471], ["M9", 23.980, 180.471], ["M9", 23.980, 182.471], ["M9", 23.980, 184.471], ["M9", 23.980, 186.471], ["M9", 23.980, 188.471],
+  ["M9", 23.980, 224.471], ["M9", 23.980, 226.471], ["M9", 23.980, 228.471], ["M9", 23.980, 230.471], ["M9", 23.980, 232.471], ["M9", 23.980, 234.471], ["M9", 23.980, 236.471], ["M9", 23.980, 238.471],
+  ["M9", 23.980, 274.471], ["M9", 23.980, 276.471], ["M9", 23.980, 278.471], ["M9", 23.980, 280.471], ["M9", 23.980, 282.471], ["M9", 23.980, 284.471], ["M9", 23.980, 286.471], ["M9", 23.980, 288.471],
+  ["M9", 23.980, 324.471], ["M9", 23.980, 326.471], ["M9", 23.980, 328.471], ["M9", 23.980, 330.471], ["M9", 23.980, 332.471], ["M9", 23.980, 334.471], ["M9", 23.980, 336.471], ["M9", 23.980, 338.471],
+  ["M9", 23.980, 374.471], ["M9", 23.980, 376.471], ["M9", 23.980, 378.471], ["M9", 23.980, 380.471], ["M9", 23.980, 382.471], ["M9", 23.980, 384.471], ["M9", 23.980, 386.471], ["M9", 23.980, 388.471],
+  ["M9", 23.980, 424.471], ["M9", 23.980, 426.471], ["M9", 23.980, 428.471], ["M9", 23.980, 430.471], ["M9", 23.980, 432.471], ["M9", 23.980, 434.471], ["M9", 23.980, 436.471], ["M9", 23.980, 438.471],
+  ["M9", 23.980, 474.471], ["M9", 23.980, 476.471], ["M9", 23.980, 478.471], ["M9", 23.980, 480.471], ["M9", 23.980, 482.471], ["M9", 23.980, 484.471], ["M9", 23.980, 486.471], ["M9", 23.980, 488.471],
+  ["M9", 73.980, 24.471], ["M9", 73.980, 26.471], ["M9", 73.980, 28.471], ["M9", 73.980, 30.471], ["M9", 73.980, 32.471], ["M9", 73.980, 34.471], ["M9", 73.980, 36.471], ["M9", 73.980, 38.471],
+  ["M9", 73.980, 74.471], ["M9", 73.980, 76.471], ["M9", 73.980, 78.471], ["M9", 73.980, 80.471], ["M9", 73.980, 82.471], ["M9", 73.980, 84.471], ["M9", 73.980, 86.471], ["M9", 73.980, 88.471],
+  ["M9", 73.980, 124.471], ["M9", 73.980, 126.471], ["M9", 73.980, 128.471], ["M9", 73.980, 130.471], ["M9", 73.980, 132.471], ["M9", 73.980, 134.471], ["M9", 73.980, 136.471], ["M9", 73.980, 138.471],
+  ["M9", 73.980, 174.471], ["M9", 73.980, 176.471], ["M9", 73.980, 178.471], ["M9", 73.980, 180.471], ["M9", 73.980, 182.471], ["M9", 73.980, 184.471], ["M9", 73.980, 186.471], ["M9", 73.980, 188.471],
+  ["M9", 73.980, 224.471], ["M9", 73.980, 226.471], ["M9", 73.980, 228.471], ["M9", 73.980, 230.471], ["M9", 73.980, 232.471], ["M9", 73.980, 234.471], ["M9", 73.980, 236.471], ["M9", 73.980, 238.471],
+  ["M9", 73.980, 274.471], ["M9", 73.980, 276.471], ["M9", 73.980, 278.471], ["M9", 73.980, 280.471], ["M9", 73.980, 282.471], ["M9", 73.980, 284.471], ["M9", 73.980, 286.471], ["M9", 73.980, 288.471],
+  ["M9", 73.980, 324.471], ["M9", 73.980, 326.471], ["M9", 73.980, 328.471], ["M9", 73.980, 330.471], ["M9", 73.980, 332.471], ["M9", 73.980, 334.471], ["M9", 73.980, 336.471], ["M9", 73.980, 338.471],
+  ["M9", 73.980, 374.471], ["M9", 73.980, 376.471], ["M9", 73.980, 378.471], ["M9", 73.980, 380.471], ["M9", 73.980, 382.471], ["M9", 73.980, 384.471], ["M9", 73.980, 386.471], ["M9", 73.980, 388.471],
+  ["M9", 73.980, 424.471], ["M9", 73.980, 426.471], ["M9", 73.980, 428.471], ["M9", 73.980, 430.471], ["M9", 73.980, 432.471], ["M9", 73.980, 434.471], ["M9", 73.980, 436.471], ["M9", 73.980, 438.471],
+  ["M9", 73.980, 474.471], ["M9", 73.980, 476.471], ["M9", 73.980, 478.471], ["M9", 73.980, 480.471], ["M9", 73.980, 482.471], ["M9", 73.980, 484.471], ["M9", 73.980, 486.471], ["M9", 73.980, 488.471],
+  ["M9", 123.980, 24.471], ["M9", 123.980, 26.471], ["M9", 123.980, 28.471], ["M9", 123.980, 30.471], ["M9", 123.980, 32.471], ["M9", 123.980, 34.471], ["M9", 123.980, 36.471], ["M9", 123.980, 38.471],
+  ["M9", 123.980, 74.471], ["M9", 123.980, 76.471], ["M9", 123.980, 78.471], ["M9", 123.980, 80.471], ["M9", 123.980, 82.471], ["M9", 123.980, 84.471], ["M9", 123.980, 86.471], ["M9", 123.980, 88.471],
+  ["M9", 123.980, 124.471], ["M9", 123.980, 126.471], ["M9", 123.980, 128.471], ["M9", 123.980, 130.471], ["M9", 123.980, 132.471], ["M9", 123.980, 134.471], ["M9", 123.980, 136.471], ["M9", 123.980, 138.471],
+  ["M9", 123.980, 174.471], ["M9", 123.980, 176.471], ["M9", 123.980, 178.471], ["M9", 123.980, 180.471], ["M9", 123.980, 182.471], ["M9", 123.980, 184.471], ["M9", 123.980, 186.471], ["M9", 123.980, 188.471],
+  ["M9", 123.980, 224.471], ["M9", 123.980, 226.471], ["M9", 123.980, 228.471], ["M9", 123.980, 230.471], ["M9", 123.980, 232.471], ["M9", 123.980, 234.471], ["M9", 123.980, 236.471], ["M9", 123.980, 238.471],
+  ["M9", 123.980, 274.471], ["M9", 123.980, 276.471], ["M9", 123.980, 278.471], ["M9", 123.980, 280.471], ["M9", 123.980, 282.471], ["M9", 123.980, 284.471], ["M9", 123.980, 286.471], ["M9", 123.980, 288.471],
+  ["M9", 123.980, 324.471], ["M9", 123.980, 326.471], ["M9", 123.980, 328.471], ["M9", 123.980, 330.471], ["M9", 123.980, 332.471], ["M9", 123.980, 334.471], ["M9", 123.980, 336.471], ["M9", 123.980, 338.471],
+  ["M9", 123.980, 374.471], ["M9", 123.980, 376.471], ["M9", 123.980, 378.471], ["M9", 123.980, 380.471], ["M9", 123.980, 382.471], ["M9", 123.980, 384.471], ["M9", 123.980, 386.471], ["M9", 123.980, 388.471],
+  ["M9", 123.980, 424.471], ["M9", 123.980, 426.471], ["M9", 123.980, 428.471], ["M9", 123.980, 430.471], ["M9", 123.980, 432.471], ["M9", 123.980, 434.471], ["M9", 123.980, 436.471], ["M9", 123.980, 438.471],
+  ["M9", 123.980, 474.471], ["M9", 123.980, 476.471], ["M9", 123.980, 478.471], ["M9", 123.980, 480.471], ["M9", 123.980, 482.471], ["M9", 123.980, 484.471], ["M9", 123.980, 486.471], ["M9", 123.980, 488.471],
+  ["M9", 173.980, 24.471], ["M9", 173.980, 26.471], ["M9", 173.980, 28.471], ["M9", 173.980, 30.471], ["M9", 173.980, 32.471], ["M9", 173.980, 34.471], ["M9", 173.980, 36.471], ["M9", 173.980, 38.471],
+  ["M9", 173.980, 74.471], ["M9", 173.980, 76.471], ["M9", 173.980, 78.471], ["M9", 173.980, 80.471], ["M9", 173.980, 82.471], ["M9", 173.980, 84.471], ["M9", 173.980, 86.471], ["M9", 173.980, 88.471],
+  ["M9", 173.980, 124.471], ["M9", 173.980, 126.471], ["M9", 173.980, 128.471], ["M9", 173.980, 130.471], ["M9", 173.980, 132.471], ["M9", 173.980, 134.471], ["M9", 173.980, 136.471], ["M9", 173.980, 138.471],
+  ["M9", 173.980, 174.471], ["M9", 173.980, 176.471], ["M9", 173.980, 178.471], ["M9", 173.980, 180.471], ["M9", 173.980, 182.471], ["M9", 173.980, 184.471], ["M9", 173.980, 186.471], ["M9", 173.980, 188.471],
+  ["M9", 173.980, 224.471], ["M9", 173.980, 226.471], ["M9", 173.980, 228.471], ["M9", 173.980, 230.471], ["M9", 173.980, 232.471], ["M9", 173.980, 234.471], ["M9", 173.980, 236.471], ["M9", 173.980, 238.471],
+  ["M9", 173.980, 274.471], ["M9", 173.980, 276.471], ["M9", 173.980, 278.471], ["M9", 173.980, 280.471], ["M9", 173.980, 282.471], ["M9", 173.980, 284.471], ["M9", 173.980, 286.471], ["M9", 173.980, 288.471],
+  ["M9", 173.980, 324.471], ["M9", 173.980, 326.471], ["M9", 173.980, 328.471], ["M9", 173.980, 330.471], ["M9", 173.980, 332.471], ["M9", 173.980, 334.471], ["M9", 173.980, 336.471], ["M9", 173.980, 338.471],
+  ["M9", 173.980, 374.471], ["M9", 173.980, 376.471], ["M9", 173.980, 378.471], ["M9", 173.980, 380.471], ["M9", 173.980, 382.471], ["M9", 173.980, 384.471], ["M9", 173.980, 386.471], ["M9", 173.980, 388.471],
+  ["M9", 173.980, 424.471], ["M9", 173.980, 426.471], ["M9", 173.980, 428.471], ["M9", 173.980, 430.471], ["M9", 173.980, 432.471], ["M9", 173.980, 434.471], ["M9", 173.980, 436.471], ["M9", 173.980, 438.471],
+  ["M9", 173.980, 474.471], ["M9", 173.980, 476.471], ["M9", 173.980, 478.471], ["M9", 173.980, 480.471], ["M9", 173.980, 482.471], ["M9", 173.980, 484.471], ["M9", 173.980, 486.471], ["M9", 173.980, 488.471],
+  ["M9", 223.980, 24.471], ["M9", 223.980, 26.471], ["M9", 223.980, 28.471], ["M9", 223.980, 30.471], ["M9", 223.980, 32.471], ["M9", 223.980, 34.471], ["M9", 223.980, 36.471], ["M9", 223.980, 38.471],
+  ["M9", 223.980, 74.471], ["M9", 223.980, 76.471], ["M9", 223.980, 78.471], ["M9", 223.980, 80.471], ["M9", 223.980, 82.471], ["M9", 223.980, 84.471], ["M9", 223.980, 86.471], ["M9", 223.980, 88.471],
+  ["M9", 223.980, 124.471], ["M9", 223.980, 126.471], ["M9", 223.980, 128.471], ["M9", 223.980, 130.471], ["M9", 223.980, 132.471], ["M9", 223.980, 134.471], ["M9", 223.980, 136.471], ["M9", 223.980, 138.471],
+  ["M9", 223.980, 174.471], ["M9", 223.980, 176.471], ["M9", 223.980, 178.471], ["M9", 223.980, 180.471], ["M9", 223.980, 182.471], ["M9", 223.980, 184.471], ["M9", 223.980, 186.471], ["M9", 223.980, 188.471],
+  ["M9", 223.980, 224.471], ["M9", 223.980, 226.471], ["M9", 223.980, 228.471], ["M9", 223.980, 230.471], ["M9", 223.980, 232.471], ["M9", 223.980, 234.471], ["M9", 223.980, 236.471], ["M9", 223.980, 238.471],
+  ["M9", 223.980, 274.471], ["M9", 223.980, 276.471], ["M9", 223.980, 278.471], ["M9", 223.980, 280.471], ["M9", 223.980, 282.471], ["M9", 223.980, 284.471], ["M9", 223.980, 286.471], ["M9", 223.980, 288.471],
+  ["M9", 223.980, 324.471], ["M9", 223.980, 326.471], ["M9", 223.980, 328.471], ["M9", 223.980, 330.471], ["M9", 223.980, 332.471], ["M9", 223.980, 334.471], ["M9", 223.980, 336.471], ["M9", 223.980, 338.471],
+  ["M9", 223.980, 374.471], ["M9", 223.980, 376.471], ["M9", 223.980, 378.471], ["M9", 223.980, 380.471], ["M9", 223.980, 382.471], ["M9", 223.980, 384.471], ["M9", 223.980, 386.471], ["M9", 223.980, 388.471],
+  ["M9", 223.980, 424.471], ["M9", 223.980, 426.471], ["M9", 223.980, 428.471], ["M9", 223.980, 430.471], ["M9", 223.980, 432.471], ["M9", 223.980, 434.471], ["M9", 223.980, 436.471], ["M9", 223.980, 438.471],
+  ["M9", 223.980, 474.471], ["M9", 223.980, 476.471], ["M9", 223.980, 478.471], ["M9", 223.980, 480.471], ["M9", 223.980, 482.471], ["M9", 223.980, 484.471], ["M9", 223.980, 486.471], ["M9", 223.980, 488.471],
+  ["M9", 273.980, 24.471], ["M9", 273.980, 26.471], ["M9", 273.980, 28.471], ["M9", 273.980, 30.471], ["M9", 273.980, 32.471], ["M9", 273.980, 34.471], ["M9", 273.980, 36.471], ["M9", 273.980, 38.471],
+  ["M9", 273.980, 74.471], ["M9", 273.980, 76.471], ["M9", 273.980, 78.471], ["M9", 273.980, 80.471], ["M9", 273.980, 82.471], ["M9", 273.980, 84.471], ["M9", 273.980, 86.471], ["M9", 273.980, 88.471],
+  ["M9", 273.980, 124.471], ["M9", 273.980, 126.471], ["M9", 273.980, 128.471], ["M9", 273.980, 130.471], ["M9", 273.980, 132.471], ["M9", 273.980, 134.471], ["M9", 273.980, 136.471], ["M9", 273.980, 138.471],
+  ["M9", 273.980, 174.471], ["M9", 273.980, 176.471], ["M9", 273.980, 178.471], ["M9", 273.980, 180.471], ["M9", 273.980, 182.471], ["M9", 273.980, 184.471], ["M9", 273.980, 186.471], ["M9", 273.980, 188.471],
+  ["M9", 273.980, 224.471], ["M9", 273.980, 226.471], ["M9", 273.980, 228.471], ["M9", 273.980, 230.471], ["M9", 273.980, 232.471], ["M9", 273.980, 234.471], ["M9", 273.980, 236.471], ["M9", 273.980, 238.471],
+  ["M9", 273.980, 274.471], ["M9", 273.980, 276.471], ["M9", 273.980, 278.471], ["M9", 273.980, 280.471], ["M9", 273.980, 282.471], ["M9", 273.980, 284.471], ["M9", 273.980, 286.471], ["M9", 273.980, 288.471],
+  ["M9", 273.980, 324.471], ["M9", 273.980, 326.471], ["M9", 273.980, 328.471], ["M9", 273.980, 330.471], ["M9", 273.980, 332.471], ["M9", 273.980, 334.471], ["M9", 273.980, 336.471], ["M9", 273.980, 338.471],
+  ["M9", 273.980, 374.471], ["M9", 273.980, 376.471], ["M9", 273.980, 378.471], ["M9", 273.980, 380.471], ["M9", 273.980, 382.471], ["M9", 273.980, 384.471], ["M9", 273.980, 386.471], ["M9", 273.980, 388.471],
+  ["M9", 273.980, 424.471], ["M9", 273.980, 426.471], ["M9", 273.980, 428.471], ["M9", 273.980, 430.471], ["M9", 273.980, 432.471], ["M9", 273.980, 434.471], ["M9", 273.980, 436.471], ["M9", 273.980, 438.471],
+  ["M9", 273.980, 474.471], ["M9", 273.980, 476.471], ["M9", 273.980, 478.471], ["M9", 273.980, 480.471], ["M9", 273.980, 482.471], ["M9", 273.980, 484.471], ["M9", 273.980, 486.471], ["M9", 273.980, 488.471],
+]
+sources.VSS = [
+  ["M9", 36.480, 49.471], ["M9", 36.480, 51.471], ["M9", 36.480, 53.471], ["M9", 36.480, 55.471], ["M9", 36.480, 57.471], ["M9", 36.480, 59.471], ["M9", 36.480, 61.471], ["M9", 36.480, 63.471],
+  ["M9", 36.480, 99.471], ["M9", 36.480, 101.471], ["M9", 36.480, 103.471], ["M9", 36.480, 105.471], ["M9", 36.480, 107.471], ["M9", 36.480, 109.471], ["M9", 36.480, 111.471], ["M9", 36.480, 113.471],
+  ["M9", 36.480, 149.471], ["M9", 36.480, 151.471], ["M9", 36.480, 153.471], ["M9", 36.480, 155.471], ["M9", 36.480, 157.471], ["M9", 36.480, 159.471], ["M9", 36.480, 161.471], ["M9", 36.480, 163.471],
+  ["M9", 36.480, 199.471], ["M9", 36.480, 201.471], ["M9", 36.480, 203.471], ["M9", 36.480, 205.471], ["M9", 36.480, 207.471], ["M9", 36.480, 209.471], ["M9", 36.480, 211.471], ["M9", 36.480, 213.471],
+  ["M9", 36.480, 249.471], ["M9", 36.480, 251.471], ["M9", 36.480, 253.471], ["M9", 36.480, 255.471], ["M9", 36.480, 257.471], ["M9", 36.480, 259.471], ["M9", 36.480, 261.471], ["M9", 36.480, 263.471],
+  ["M9", 36.480, 299.471], ["M9", 36.480, 301.471], ["M9", 36.480, 303.471], ["M9", 36.480, 305.471], ["M9", 36.480, 307.471], ["M9", 36.480, 309.471], ["M9", 36.480, 311.471], ["M9", 36.480, 313.471],
+  ["M9", 36.480, 349.471], ["M9", 36.480, 351.471], ["M9", 36.480, 353.471], ["M9", 36.480, 355.471], ["M9", 36.480, 357.471], ["M9", 36.480, 359.471], ["M9", 36.480, 361.471], ["M9", 36.480, 363.471],
+  ["M9", 36.480, 399.471], ["M9", 36.480, 401.471], ["M9", 36.480, 403.471], ["M9", 36.480, 405.471], ["M9", 36.480, 407.471], ["M9", 36.480, 409.471], ["M9", 36.480, 411.471], ["M9", 36.480, 413.471],
+  ["M9", 36.480, 449.471], ["M9", 36.480, 451.471], ["M9", 36.480, 453.471], ["M9", 36.480, 455.471], ["M9", 36.480, 457.471], ["M9", 36.480, 459.471], ["M9", 36.480, 461.471], ["M9", 36.480, 463.471],
+  ["M9", 86.480, 49.471], ["M9", 86.480, 51.471], ["M9", 86.480, 53.471], ["M9", 86.480, 55.471], ["M9", 86.480, 57.471], ["M9", 86.480, 59.471], ["M9", 86.480, 61.471], ["M9", 86.480, 63.471],
+  ["M9", 86.480, 99.471], ["M9", 86.480, 101.471], ["M9", 86.480, 103.471], ["M9", 86.480, 105.471], ["M9", 86.480, 107.471], ["M9", 86.480, 109.471], ["M9", 86.480, 111.471], ["M9", 86.480, 113.471],
+  ["M9", 86.480, 149.471], ["M9", 86.480, 151.471], ["M9", 86.480, 153.471], ["M9", 86.480, 155.471], ["M9", 86.480, 157.471], ["M9", 86.480, 159.471], ["M9", 86.480, 161.471], ["M9", 86.480, 163.471],
+  ["M9", 86.480, 199.471], ["M9", 86.480, 201.471], ["M9", 86.480, 203.471], ["M9", 86.480, 205.471], ["M9", 86.480, 207.471], ["M9", 86.480, 209.471], ["M9", 86.480, 211.471], ["M9", 86.480, 213.471],
+  ["M9", 86.480, 249.471], ["M9", 86.480, 251.471], ["M9", 86.480, 253.471], ["M9", 86.480, 255.471], ["M9", 86.480, 257.471], ["M9", 86.480, 259.471], ["M9", 86.480, 261.471], ["M9", 86.480, 263.471],
+  ["M9", 86.480, 299.471], ["M9", 86.480, 301.471], ["M9", 86.480, 303.471], ["M9", 86.480, 305.471], ["M9", 86.480, 307.471], ["M9", 86.480, 309.471], ["M9", 86.480, 311.471], ["M9", 86.480, 313.471],
+  ["M9", 86.480, 349.471], ["M9", 86.480, 351.471], ["M9", 86.480, 353.471], ["M9", 86.480, 355.471], ["M9", 86.480, 357.471], ["M9", 86.480, 359.471], ["M9", 86.480, 361.471], ["M9", 86.480, 363.471],
+  ["M9", 86.480, 399.471], ["M9", 86.480, 401.471], ["M9", 86.480, 403.471], ["M9", 86.480, 405.471], ["M9", 86.480, 407.471], ["M9", 86.480, 409.471], ["M9", 86.480, 411.471], ["M9", 86.480, 413.471],
+  ["M9", 86.480, 449.471], ["M9", 86.480, 451.471], ["M9", 86.480, 453.471], ["M9", 86.480, 455.471], ["M9", 86.480, 457.471], ["M9", 86.480, 459.471], ["M9", 86.480, 461.471], ["M9", 86.480, 463.471],
+  ["M9", 136.480, 49.471], ["M9", 136.480, 51.471], ["M9", 136.480, 53.471], ["M9", 136.480, 55.471], ["M9", 136.480, 57.471], ["M9", 136.480, 59.471], ["M9", 136.480, 61.471], ["M9", 136.480, 63.471],
+  ["M9", 136.480, 99.471], ["M9", 136.480, 101.471], ["M9", 136.480, 103.471], ["M9", 136.480, 105.471], ["M9", 136.480, 107.471], ["M9", 136.480, 109.471], ["M9", 136.480, 111.471], ["M9", 136.480, 113.471],
+  ["M9", 136.480, 149.471], ["M9", 136.480, 151.471], ["M9", 136.480, 153.471], ["M9", 136.480, 155.471], ["M9", 136.480, 157.471], ["M9", 136.480, 159.471], ["M9", 136.480, 161.471], ["M9", 136.480, 163.471],
+  ["M9", 136.480, 199.471], ["M9", 136.480, 201.471], ["M9", 136.480, 203.471], ["M9", 136.480, 205.471], ["M9", 136.480, 207.471], ["M9", 136.480, 209.471], ["M9", 136.480, 211.471], ["M9", 136.480, 213.471],
+  ["M9", 136.480, 249.471], ["M9", 136.480, 251.471], ["M9", 136.480, 253.471], ["M9", 136.480, 255.471], ["M9", 136.480, 257.471], ["M9", 136.480, 259.471], ["M9", 136.480, 261.471], ["M9", 136.480, 263.471],
+  ["M9", 136.480, 299.471], ["M9", 136.480, 301.471], ["M9", 136.480, 303.471], ["M9", 136.480, 305.471], ["M9", 136.480, 307.471], ["M9", 136.480, 309.471], ["M9", 136.480, 311.471], ["M9", 136.480, 313.471],
+  ["M9", 136.480, 349.471], ["M9", 136.480, 351.471], ["M9", 136.480, 353.471], ["M9", 136.480, 355.471], ["M9", 136.480, 357.471], ["M9", 136.480, 359.471], ["M9", 136.480, 361.471], ["M9", 136.480, 363.471],
+  ["M9", 136.480, 399.471], ["M9", 136.480, 401.471], ["M9", 136.480, 403.471], ["M9", 136.480, 405.471], ["M9", 136.480, 407.471], ["M9", 136.480, 409.471], ["M9", 136.480, 411.471], ["M9", 136.480, 413.471],
+  ["M9", 136.480, 449.471], ["M9", 136.480, 451.471], ["M9", 136.480, 453.471], ["M9", 136.480, 455.471], ["M9", 136.480, 457.471], ["M9", 136.480, 459.471], ["M9", 136.480, 461.471], ["M9", 136.480, 463.471],
+  ["M9", 186.480, 49.471], ["M9", 186.480, 51.471], ["M9", 186.480, 53.471], ["M9", 186.480, 55.471], ["M9", 186.480, 57.471], ["M9", 186.480, 59.471], ["M9", 186.480, 61.471], ["M9", 186.480, 63.471],
+  ["M9", 186.480, 99.471], ["M9", 186.480, 101.471], ["M9", 186.480, 103.471], ["M9", 186.480, 105.471], ["M9", 186.480, 107.471], ["M9", 186.480, 109.471], ["M9", 186.480, 111.471], ["M9", 186.480, 113.471],
+  ["M9", 186.480, 149.471], ["M9", 186.480, 151.471], ["M9", 186.480, 153.471], ["M9", 186.480, 155.471], ["M9", 186.480, 157.471], ["M9", 186.480, 159.471], ["M9", 186.480, 161.471], ["M9", 186.480, 163.471],
+  ["M9", 186.480, 199.471], ["M9", 186.480, 201.471], ["M9", 186.480, 203.471], ["M9", 186.480, 205.471], ["M9", 186.480, 207.471], ["M9", 186.480, 209.471], ["M9", 186.480, 211.471], ["M9", 186.480, 213.471],
+  ["M9", 186.480, 249.471], ["M9", 186.480, 251.471], ["M9", 186.480, 253.471], ["M9", 186.480, 255.471], ["M9", 186.480, 257.471], ["M9", 186.480, 259.471], ["M9", 186.480, 261.471], ["M9", 186.480, 263.471],
+  ["M9", 186.480, 299.471], ["M9", 186.480, 301.471], ["M9", 186.480, 303.471], ["M9", 186.480, 305.471], ["M9", 186.480, 307.471], ["M9", 186.480, 309.471], ["M9", 186.480, 311.471], ["M9", 186.480, 313.471],
+  ["M9", 186.480, 349.471], ["M9", 186.480, 351.471], ["M9", 186.480, 353.471], ["M9", 186.480, 355.471], ["M9", 186.480, 357.471], ["M9", 186.480, 359.471], ["M9", 186.480, 361.471], ["M9", 186.480, 363.471],
+  ["M9", 186.480, 399.471], ["M9", 186.480, 401.471], ["M9", 186.480, 403.471], ["M9", 186.480, 405.471], ["M9", 186.480, 407.471], ["M9", 186.480, 409.471], ["M9", 186.480, 411.471], ["M9", 186.480, 413.471],
+  ["M9", 186.480, 449.471], ["M9", 186.480, 451.471], ["M9", 186.480, 453.471], ["M9", 186.480, 455.471], ["M9", 186.480, 457.471], ["M9", 186.480, 459.471], ["M9", 186.480, 461.471], ["M9", 186.480, 463.471],
+  ["M9", 236.480, 49.471], ["M9", 236.480, 51.471], ["M9", 236.480, 53.471], ["M9", 236.480, 55.471], ["M9", 236.480, 57.471], ["M9", 236.480, 59.471], ["M9", 236.480, 61.471], ["M9", 236.480, 63.471],
+  ["M9", 236.480, 99.471], ["M9", 236.480, 101.471], ["M9", 236.480, 103.471], ["M9", 236.480, 105.471], ["M9", 236.480, 107.471], ["M9", 236.480, 109.471], ["M9", 236.480, 111.471], ["M9", 236.480, 113.471],
+  ["M9", 236.480, 149.471], ["M9", 236.480, 151.471], ["M9", 236.480, 153.471], ["M9", 236.480, 155.471], ["M9", 236.480, 157.471], ["M9", 236.480, 159.471], ["M9", 236.480, 161.471], ["M9", 236.480, 163.471],
+  ["M9", 236.480, 199.471], ["M9", 236.480, 201.471], ["M9", 236.480, 203.471], ["M9", 236.480, 205.471], ["M9", 236.480, 207.471], ["M9", 236.480, 209.471], ["M9", 236.480, 211.471], ["M9", 236.480, 213.471],
+  ["M9", 236.480, 249.471], ["M9", 236.480, 251.471], ["M9", 236.480, 253.471], ["M9", 236.480, 255.471], ["M9", 236.480, 257.471], ["M9", 236.480, 259.471], ["M9", 236.480, 261.471], ["M9", 236.480, 263.471],
+  ["M9", 236.480, 299.471], ["M9", 236.480, 301.471], ["M9", 236.480, 303.471], ["M9", 236.480, 305.471], ["M9", 236.480, 307.471], ["M9", 236.480, 309.471], ["M9", 236.480, 311.471], ["M9", 236.480, 313.471],
+  ["M9", 236.480, 349.471], ["M9", 236.480, 351.471], ["M9", 236.480, 353.471], ["M9", 236.480, 355.471], ["M9", 236.480, 357.471], ["M9", 236.480, 359.471], ["M9", 236.480, 361.471], ["M9", 236.480, 363.471],
+  ["M9", 236.480, 399.471], ["M9", 236.480, 401.471], ["M9", 236.480, 403.471], ["M9", 236.480, 405.471], ["M9", 236.480, 407.471], ["M9", 236.480, 409.471], ["M9", 236.480, 411.471], ["M9", 236.480, 413.471],
+  ["M9", 236.480, 449.471], ["M9", 236.480, 451.471], ["M9", 236.480, 453.471], ["M9", 236.480, 455.471], ["M9", 236.480, 457.471], ["M9", 236.480, 459.471], ["M9", 236.480, 461.471], ["M9", 236.480, 463.471],
+  ["M9", 286.480, 49.471], ["M9", 286.480, 51.471], ["M9", 286.480, 53.471], ["M9", 286.480, 55.471], ["M9", 286.480, 57.471], ["M9", 286.480, 59.471], ["M9", 286.480, 61.471], ["M9", 286.480, 63.471],
+  ["M9", 286.480, 99.471], ["M9", 286.480, 101.471], ["M9", 286.480, 103.471], ["M9", 286.480, 105.471], ["M9", 286.480, 107.471], ["M9", 286.480, 109.471], ["M9", 286.480, 111.471], ["M9", 286.480, 113.471],
+  ["M9", 286.480, 149.471], ["M9", 286.480, 151.471], ["M9", 286.480, 153.471], ["M9", 286.480, 155.471], ["M9", 286.480, 157.471], ["M9", 286.480, 159.471], ["M9", 286.480, 161.471], ["M9", 286.480, 163.471],
+  ["M9", 286.480, 199.471], ["M9", 286.480, 201.471], ["M9", 286.480, 203.471], ["M9", 286.480, 205.471], ["M9", 286.480, 207.471], ["M9", 286.480, 209.471], ["M9", 286.480, 211.471], ["M9", 286.480, 213.471],
+  ["M9", 286.480, 249.471], ["M9", 286.480, 251.471], ["M9", 286.480, 253.471], ["M9", 286.480, 255.471], ["M9", 286.480, 257.471], ["M9", 286.480, 259.471], ["M9", 286.480, 261.471], ["M9", 286.480, 263.471],
+  ["M9", 286.480, 299.471], ["M9", 286.480, 301.471], ["M9", 286.480, 303.471], ["M9", 286.480, 305.471], ["M9", 286.480, 307.471], ["M9", 286.480, 309.471], ["M9", 286.480, 311.471], ["M9", 286.480, 313.471],
+  ["M9", 286.480, 349.471], ["M9", 286.480, 351.471], ["M9", 286.480, 353.471], ["M9", 286.480, 355.471], ["M9", 286.480, 357.471], ["M9", 286.480, 359.471], ["M9", 286.480, 361.471], ["M9", 286.480, 363.471],
+  ["M9", 286.480, 399.471], ["M9", 286.480, 401.471], ["M9", 286.480, 403.471], ["M9", 286.480, 405.471], ["M9", 286.480, 407.471], ["M9", 286.480, 409.471], ["M9", 286.480, 411.471], ["M9", 286.480, 413.471],
+  ["M9", 286.480, 449.471], ["M9", 286.480, 451.471], ["M9", 286.480, 453.471], ["M9", 286.480, 455.471], ["M9", 286.480, 457.471], ["M9", 286.480, 459.471], ["M9", 286.480, 461.471], ["M9", 286.480, 463.471],
+]
