@@ -12,7 +12,7 @@ STEPS := $(LEVELS:%=function-%) \
   place-sorter_slice \
   early-sorter_slice early-wave_assembler early-wave_merger \
   floorplan-sorter_slice floorplan-top-layer-case floorplan-rotated-macro-case \
-  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults
+  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults targets-cases
 
 # Each step keeps its log beside its result file, and a failure stops no other
 log = $(basename $@).log
@@ -93,3 +93,7 @@ $(CI)/scan-shift-sorter_slice.result: $(CI)/place-sorter_slice.result
 
 $(CI)/scan-shift-faults.result: $(CI)/place-sorter_slice.result
 	@SCAN_FAULTS_BUILD=$(CI)/scan-faults DATABASE=$(SLICE_PLACED) tests/cases/scan_shift_faults.sh > $(log) 2>&1; $(verdict)
+
+# The targets check on planted faults: SLVT share, a partition drop over its share, no IR report
+$(CI)/targets-cases.result: $(CI)/place-sorter_slice.result
+	@DATABASE=$(SLICE_PLACED) TARGETS_CASES_BUILD=$(CI)/targets-cases tests/cases/check_targets_cases.sh > $(log) 2>&1; $(verdict)
