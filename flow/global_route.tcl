@@ -18,7 +18,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # rip-up iterations, and 4,047 with 0.15 from M4 up.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.15
-global_route -allow_congestion -congestion_iterations 50 -verbose \
+# Ten rip-up iterations: on a slice three rows taller, 50 ended at 13,176 overflow
+# after two hours, where ten ended at 2,330 in ten minutes
+global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $out/5_1_grt.congestion.rpt
 write_db $out/5_1_grt.odb
 

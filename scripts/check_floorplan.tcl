@@ -23,6 +23,7 @@ set targets {
     bands {north {in_*} south {drain_*}}
     chains {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
     scan_ports 12
+    orientations {R0}
   }
   wave_assembler {
     utilization 54
@@ -32,6 +33,7 @@ set targets {
     bands {}
     chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23}}
     scan_ports 24
+    orientations {R0 MX}
   }
   wave_merger {
     utilization {}
@@ -41,6 +43,7 @@ set targets {
     bands {}
     chains {clk {0 1 2 3 4 5 6 7} hclk {8 9}}
     scan_ports 82
+    orientations {R0}
   }
 }
 if {![dict exists $targets $level]} {
@@ -208,17 +211,20 @@ if {![llength $macros]} {
   report PASS macros "[llength $macros] placed inside the core, on the grid, apart"
 }
 
-# Orientation: M4 pins run horizontally, so nothing is turned or mirrored
+# Orientation: M4 pins run horizontally, so nothing is turned. A mirror
+# about the horizontal axis (MX) keeps the pins on M4 on the west edge, and
+# the assembler's south memory uses it to face its read pins to the middle band.
+set allowed [dict get $target orientations]
 set turned {}
 foreach inst $macros {
-  if {[$inst getOrient] ne "R0"} {
+  if {[lsearch -exact $allowed [$inst getOrient]] < 0} {
     lappend turned "[$inst getName] [$inst getOrient]"
   }
 }
 if {[llength $turned]} {
   report FAIL orientation [join $turned ", "]
 } else {
-  report PASS orientation "[llength $macros] macros in R0"
+  report PASS orientation "[llength $macros] macros in [join $allowed { or }]"
 }
 
 # Pin channels west of each memory, kept for its pin wires and buffers

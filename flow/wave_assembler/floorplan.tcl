@@ -58,8 +58,14 @@ set south_macro_y [expr {$margin + $band}]
 set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
 place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $north_macro_y] \
   -orientation R0
+
+# The south macro is mirrored about its horizontal axis (MX), which keeps its
+# M4 pins on the west edge and puts its read pins next to the middle band,
+# where the east output takes them. In R0 its 256 read bits climbed the pin
+# channel beside the write data, and a quick global route after the tree
+# overflowed 14,235 times, against 10,664 mirrored.
 place_macro -macro_name [[lindex $macros 1] getName] -location [list $macro_x $south_macro_y] \
-  -orientation R0
+  -orientation MX
 
 # Taps and end caps at the kit's 25 um, ahead of the keep-outs
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
