@@ -1,10 +1,154 @@
-# Wave merger clock trees (draft, not yet part of the flow)
+# Wave merger clock trees
 
-# Clock wires are estimated on M7 over the partitions
-set_wire_rc -clock -layer M7
+# Clock wires are estimated on M5, as in the partitions
+set_wire_rc -clock -layer M5
 
-# The partitions' clock pins count as sinks with the insertion delay of their
-# own trees, so the top's registers are clocked to the partitions' leaves
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+source flow/lib/clock.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Insertion delay of each partition's own tree, the mean leaf arrival at SS.
+# The partitions' timing views are written from their placed databases, so
+# their clock pins carry the delay of the unbuffered clock net (3 ns for the
+# slice) rather than a tree's. The figure comes from each partition's clock
+# tree report instead.
+set insertion {}
+foreach design $blackboxes {
+  set report [open build/$design/4_cts.clock.rpt]
+  set found [regexp {SS leaves \d+: min [\d.]+ mean ([\d.]+)} [read $report] match mean]
+  close $report
+  if {!$found} {
+    error "no SS leaf arrival in build/$design/4_cts.clock.rpt"
+  }
+  dict set insertion $design $mean
+  puts "Insertion of $design: $mean ps"
+}
+
+# Partition clock pins go on a net of their own, the top's clock pins on
+# another, each with a root buffer at the port
+set port_net [$block findNet clk]
+set core_net [odb::dbNet_create $block clk_core]
+set partition_net [odb::dbNet_create $block clk_partitions]
+$core_net setSigType CLOCK
+$partition_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  set net $core_net
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set net $partition_net
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set root_x [expr {[[$block getCoreArea] xMin] + round(2 * $micron)}]
+set root_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach {name net} [list clock_core_root $core_net clock_partition_root $partition_net] {
+  set inst [odb::dbInst_create $block $root_buffer $name]
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $root_x $port_y
+  $inst setPlacementStatus PLACED
+}
+
+# Each partition pin gets a driver of its own beside it. The placed views
+# give the slice's clock pin 415 fF, the load of its unbuffered clock net,
+# and a tree buffer 280 um away brought it 4 ns late.
+set pin_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach iterm [$partition_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set name [[$iterm getInst] getName]_clock_driver
+  set inst [odb::dbInst_create $block $pin_driver $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$inst findITerm A] connect $partition_net
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+split_clock_gates 24 ICGx4_ASAP7_75t_L
+detailed_placement -max_displacement {100 70}
+
+# Trees on the two nets of clk and on hclk. The gates drive their registers
+# directly. Insertion delay from the views is left out, since the views have
+# none worth using.
+clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none -no_insertion_delay
+
+# Buffer inserted between a pin and the net that drives it, placed at the pin
+proc delay_pin {iterm name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Mean arrival at the top's own register leaves on clk, and the lateness of
+# those leaves against each partition's leaves, at SS
+proc clock_balance {insertion} {
+  estimate_parasitics -placement
+  set sum 0
+  set leaves 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [dict keys $insertion]} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr leaves
+    }
+  }
+  set mean [expr {$sum / $leaves}]
+  set balance {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set late [expr {$mean - $arrival - [dict get $insertion [[$inst getMaster] getName]]}]
+      dict set balance [$inst getName] $late
+    }
+  }
+  return [list $mean $balance]
+}
+
+# The top's leaves are brought to the partitions' leaf arrival by buffers
+# ahead of the top's root, then each partition that is still early gets
+# buffers ahead of its pin driver. A stage is about 33 ps at SS ahead of the
+# root and about 40 ps ahead of a pin driver, so each partition ends within
+# about 20 ps.
+set_propagated_clock [all_clocks]
+set step 30.0
+set stages 0
+lassign [clock_balance $insertion] mean balance
+while {[tcl::mathfunc::min {*}[dict values $balance]] < -$step / 2} {
+  delay_pin [[$block findInst clock_core_root] findITerm A] clock_core_delay_$stages
+  incr stages
+  if {$stages > 20} {
+    error "top leaves still early after 20 stages"
+  }
+  lassign [clock_balance $insertion] mean balance
+  puts [format "Stage %d: top leaves at %.1f ps, late against the partitions by %s" $stages $mean $balance]
+}
+puts [format "Top leaves at %.1f ps after %d stages ahead of the root" $mean $stages]
+foreach {name late} $balance {
+  set added 0
+  while {$late > $step / 2 && $added < 20} {
+    delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_delay_$added
+    incr added
+    lassign [clock_balance $insertion] mean balance
+    set late [dict get $balance $name]
+  }
+  puts [format "Partition %s: %d stages at its pin, top leaves %.1f ps late against its leaves" \
+    $name $added $late]
+}
+detailed_placement -max_displacement {100 70}

@@ -19,6 +19,27 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+
+# The partitions must leave M6 and up to the top, so their pins and
+# obstructions stop at M5
+foreach master [list [[lindex $slices 0] getMaster] [$assembler getMaster]] {
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    lappend layers [$obstruction getTechLayer]
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend layers [$box getTechLayer]
+      }
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 5} {
+      error "[$master getName] has pins or obstructions on [$layer getName]"
+    }
+  }
+}
 lassign [size_of [lindex $slices 0]] slice_width slice_height
 lassign [size_of $assembler] assembler_width assembler_height
 
@@ -83,6 +104,85 @@ foreach inst [$block getInsts] {
 # Taps and end caps at the kit's 25 um
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1 -halo_width_y 1
+
+# Partition reset registers. Each partition's reset register and the
+# inverter that drives its rst_n pin are fixed just outside the pin, so that
+# the hop stays within the partition's 120 ps reset budget. Left to
+# placement, the registers of slices 0 and 2 sat far from their pins and the
+# hop took 274 and 243 ps. A region of their own for each pair made global
+# placement spread the rest of the top badly (-3.5 ns before repair), so
+# they are placed here instead. The inverter becomes INVx4 and is kept from
+# repair, so that no buffer joins the short wire to the pin.
+proc place_beside {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    for {set tries 0} {$tries < 100} {incr tries} {
+      set clear 1
+      foreach other [$block getInsts] {
+        if {![$other isPlaced] || $other eq $inst} {
+          continue
+        }
+        set taken [$other getBBox]
+        if {[$taken xMin] < $x + $width && [$taken xMax] > $x &&
+            [$taken yMin] < [$box yMax] && [$taken yMax] > [$box yMin]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+      set x [expr {$x - $site}]
+    }
+  }
+  error "no free site for [$inst getName]"
+}
+
+foreach partition [concat $slices [list $assembler]] {
+  set pin [$partition findITerm rst_n]
+  set net [$pin getNet]
+  set driver [[$net getFirstOutput] getInst]
+  set register [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  if {[$driver findITerm CLK] ne "NULL" || [$register findITerm CLK] eq "NULL"} {
+    error "no reset register and driver found before [$partition getName]/rst_n"
+  }
+  switch -glob [[$driver getMaster] getName] {
+    INV* {$driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]}
+    BUF* {$driver swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]}
+  }
+  $driver setDoNotTouch 1
+  $net setDoNotTouch 1
+
+  # Just outside the edge that holds the pin, the register a little further
+  lassign [$pin getAvgXY] found x y
+  set outline [$partition getBBox]
+  set edges [list [list [expr {$x - [$outline xMin]}] west] [list [expr {[$outline xMax] - $x}] east] \
+    [list [expr {$y - [$outline yMin]}] south] [list [expr {[$outline yMax] - $y}] north]]
+  set step [expr {round(2 * $micron)}]
+  switch [lindex [lsort -integer -index 0 $edges] 0 1] {
+    west {set direction {-1 0}}
+    east {set direction {1 0}}
+    south {set direction {0 -1}}
+    north {set direction {0 1}}
+  }
+  lassign $direction dx dy
+  place_beside $driver [expr {$x + $dx * $step * 2 - ($dx < 0) * [[$driver getMaster] getWidth]}] \
+    [expr {$y + $dy * $step}]
+  place_beside $register [expr {$x + $dx * $step * 4 - ($dx < 0) * [[$register getMaster] getWidth]}] \
+    [expr {$y + $dy * $step * 2}]
+  puts [format "Reset of %s: %s at %s and %s at %s" [$partition getName] \
+    [$register getName] [$register getLocation] [$driver getName] [$driver getLocation]]
+}
 
 # Pins: quads on the west edge, raster lanes north of ray lanes, clock and
 # reset at mid-height; AHB on the north edge above the register block at the
