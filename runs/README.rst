@@ -36,10 +36,17 @@ chains in strips    top       placed       -119.0     -2.06    n/a    115,594   
 port buffer rows    top       placed       -44.7      -0.84    n/a    19,739     n/a   115,373
 register region     top       placed       -117.9     -9.50    n/a    20,546     n/a   110,405
 repair twice        top       placed       2.5        0        n/a    20,516     n/a   110,405
+reset regions       top       placed       stopped    stopped  n/a    n/a        n/a   n/a
+reset fixed         top       placed       9.8        0        n/a    18,124     n/a   110,409
+tree, placed views  top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
 minutes.
+
+(2) Before repair, at SS alone, on the partitions' placed views, whose
+clock pins carry no tree latency. Repair did not run, since the assembler
+has no fast view yet.
 
 The slices have 32 directory entries in the rows above "20 entries, twice"
 and 20 from that row on. At the top they have 20 from "register region" on.

@@ -68,6 +68,13 @@ buffers off the partitions by up to 100 um and left the copy enable of the
 counter snapshot at -117.9 ps. Setup is now repaired a second time on the
 legal positions, which closed it with 26 gates swapped to LVT or sized up.
 
+Each partition's reset register and the inverter that drives its `rst_n`
+pin are now fixed beside the pin by the floorplan, and the inverter is
+INVx4 and kept from repair. A first attempt held each pair in a region of
+its own. Global placement then placed the rest of the top so badly that
+setup repair started at -3,540 ps, and detailed placement could not place
+`slice_reset_n[0]` (DPL-0017), whose region lay inside the register block's.
+
 ================================= ============== ============== ==============
 run                               WNS (ps)       TNS (ns)       overflow
 ================================= ============== ============== ==============
@@ -77,9 +84,38 @@ setup repair, chains in strips    -119.0         -2.06          115,594
 rows for the port buffers         -44.7          -0.84          19,739
 register block region (1)         -117.9         -9.50          20,546
 repair twice (1)                  2.5            0              20,516
+reset regions (1)                 -2,708 (2)     stopped        none
+reset registers fixed (1)         9.8            0              18,124
 ================================= ============== ============== ==============
 
 (1) With the slices of 20 directory entries.
+(2) After the first setup repair; the run was stopped in detailed placement.
+
+The reset hops of the last run, with ideal clocks at SS::
+
+    u_assembler  rst_n slack  455.7 ps, driver _8556_ (INVx4_ASAP7_75t_L) 4.3 um, register assembler_reset_n 8.8 um
+    u_slice_0    rst_n slack  236.0 ps, driver _8639_ (INVx4_ASAP7_75t_L) 4.3 um, register slice_reset_n\[0\] 8.8 um
+    u_slice_1    rst_n slack  246.3 ps, driver _8638_ (INVx4_ASAP7_75t_L) 4.3 um, register slice_reset_n\[1\] 8.8 um
+    u_slice_2    rst_n slack  188.4 ps, driver _8637_ (INVx4_ASAP7_75t_L) 4.3 um, register slice_reset_n\[2\] 8.8 um
+    u_slice_3    rst_n slack  226.1 ps, driver _8636_ (INVx4_ASAP7_75t_L) 4.3 um, register slice_reset_n\[3\] 8.8 um
+
+The hop takes 103.4 ps from the register's clock to the slice's pin (85.7 ps
+clock to QN into 5.8 fF, 17.3 ps for the inverter), within the 120 ps that
+the partitions' budget leaves outside. The register's QN carries 5.8 fF,
+above the 4 fF that the budget assumed, because the scan chain's next flop
+is further away than one cell. The pin drivers were placed at 4.3 um and the
+registers at 8.8 um from their pins. The slack figures rest on the placed
+views, whose clock pins have no tree latency. The clock tree record gives
+them with the tree built.
+
+The floorplan also checks that no partition has a pin or an obstruction
+above M5. Both abstracts pass (obstructions on M1 to M5, signal pins on M4
+and M5, supply pins on M5), and a copy of the slice's abstract with an
+obstruction added on M6 stopped the check::
+
+    Error: sorter_slice has pins or obstructions on M6
+
+The top routes signals on M2 to M7 and clocks on M4 to M7.
 
 The worst paths of the last run, by clock::
 
