@@ -38,7 +38,8 @@ register region     top       placed       -117.9     -9.50    n/a    20,546    
 repair twice        top       placed       2.5        0        n/a    20,516     n/a   110,405
 reset regions       top       placed       stopped    stopped  n/a    n/a        n/a   n/a
 reset fixed         top       placed       9.8        0        n/a    18,124     n/a   110,409
-tree, placed views  top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
+tree, gates of 24   top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
+tree, gates of 12   top       clock tree   -476.1 (2) n/a      n/a    not run    n/a   n/a
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30

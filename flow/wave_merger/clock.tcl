@@ -71,7 +71,7 @@ foreach iterm [$partition_net getITerms] {
   $inst setPlacementStatus PLACED
 }
 
-split_clock_gates 24 ICGx4_ASAP7_75t_L
+split_clock_gates 12 ICGx4_ASAP7_75t_L
 detailed_placement -max_displacement {100 70}
 
 # Trees on the two nets of clk and on hclk. The gates drive their registers

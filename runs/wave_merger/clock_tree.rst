@@ -27,41 +27,55 @@ net, and the slices' pins then arrived 2.9 to 4.2 ns after the edge::
       u_assembler -25.2 u_slice_0 -4146.8 u_slice_1 -2895.0 ...
 
 The balancing stopped at its limit of 20 stages. Each partition pin now
-gets a BUFx12 beside it, and the builder balances those five drivers. The
-top's leaves then needed five stages at the root, and four partitions one or
-two stages at their drivers::
+gets a BUFx12 beside it, and the builder balances those five drivers.
 
-    Top leaves at 836.2 ps after 5 stages ahead of the root
-    Partition u_assembler: 2 stages at its pin, top leaves 6.9 ps late against its leaves
-    Partition u_slice_0: 0 stages at its pin, top leaves 12.1 ps late against its leaves
-    Partition u_slice_1: 1 stages at its pin, top leaves 14.0 ps late against its leaves
-    Partition u_slice_2: 1 stages at its pin, top leaves 11.3 ps late against its leaves
-    Partition u_slice_3: 1 stages at its pin, top leaves -9.6 ps late against its leaves
+With the clock gates split into copies of at most 24 registers, as in the
+partitions, the top's leaves spread over 424.5 ps at SS. The latest were the
+23 registers of one copy of a west skid buffer's gate, at 1,023.7 ps with a
+slew of 74 ps, and the gating checks of the west input gates lost that
+skew (-440 ps at `u_quad_distributor.u_ray_gate.u_cell_3/ENA`). The top's
+registers lie in a strip 10.8 um wide and 480 um tall, so a copy's
+registers are strung along the strip. Copies of at most 12 registers
+brought the spread to 250.9 ps. That tree is the current one::
+
+    Top leaves at 838.7 ps after 8 stages ahead of the root
+    Partition u_assembler: 2 stages at its pin, top leaves 9.2 ps late against its leaves
+    Partition u_slice_0: 0 stages at its pin, top leaves 4.1 ps late against its leaves
+    Partition u_slice_1: 2 stages at its pin, top leaves -15.8 ps late against its leaves
+    Partition u_slice_2: 1 stages at its pin, top leaves 14.8 ps late against its leaves
+    Partition u_slice_3: 1 stages at its pin, top leaves -6.3 ps late against its leaves
 
 ============== ========== ========== ====================================
 pin            SS (ps)    FF (ps)    ahead of the top's mean leaf at SS
 ============== ========== ========== ====================================
-`u_slice_0`    508.0      456.2      330.3 ps
-`u_slice_1`    506.6      454.6      331.7 ps
-`u_slice_2`    509.2      456.9      329.1 ps
-`u_slice_3`    530.2      475.7      308.1 ps
-`u_assembler`  531.5      476.1      306.8 ps
+`u_slice_0`    521.3      468.2      321.6 ps
+`u_slice_1`    539.3      483.7      303.6 ps
+`u_slice_2`    508.4      456.2      334.5 ps
+`u_slice_3`    529.4      475.0      313.5 ps
+`u_assembler`  531.6      476.2      311.3 ps
 ============== ========== ========== ====================================
 
 The top's own leaves read::
 
-    SS top leaves 1871: min 599.2 mean 838.3 max 1023.7 skew 424.5 ps
-    FF top leaves 1871: min 532.1 mean 724.3 max 875.6 skew 343.5 ps
+    SS top leaves 1871: min 706.1 mean 842.9 max 957.0 skew 250.9 ps
+    FF top leaves 1871: min 625.1 mean 738.7 max 842.7 skew 217.7 ps
 
-Both the insertion delay and the skew are far too large. The top's leaves
-spread over the full 480 um height of the west strip and the channels, and
-the builder put 196 sinks (the split gates and the ungated registers) six
-levels below the root with 290 um of wire to an average sink. The gating
-checks of the west input gates lose that skew (-440 ps at
-`u_quad_distributor.u_ray_gate.u_cell_3/ENA`). The five stages at the root
-add another 166 ps, and 5% OCV on about 840 ps of unshared tree on each
-side of a partition hop costs about 80 ps, against the 30 ps that the
-partition budgets allow.
+=========================== ============ ============ ============ ==========
+tree                        mean (ps)    skew (ps)    WNS (ps)     hold (ps)
+=========================== ============ ============ ============ ==========
+gate copies of 24           838.3        424.5        -440.0       -337.3
+gate copies of 12           842.9        250.9        -476.1       -328.3
+=========================== ============ ============ ============ ==========
+
+Both the insertion delay and the skew are still far too large. Most of the
+insertion is on the partition side: a BUFx12 into the slice view's 415 fF
+and 280 um of trunk bring the partition pins to about 520 ps, and the top's
+leaves must follow by the partitions' 300 to 316 ps. Eight stages at the
+root add about 260 ps to a tree that would otherwise have about 580 ps. With
+5% OCV on about 840 ps of unshared tree on each side of a partition hop,
+about 80 ps is lost, against the 30 ps that the partition budgets allow. On
+views whose clock pins carry their real load, the partition side should be
+well under 200 ps and the top's tree could stay near its own insertion.
 
 Timing against the placed views
 -------------------------------
@@ -71,12 +85,12 @@ boundary is wrong by the partitions' insertion delay once their pins are
 clocked early. Paths into a partition lose about 316 ps at setup and paths
 out of it lose as much at hold::
 
-    worst slack max -440.0
-    worst slack min -337.3
-    u_slice_0/count_complete[4]  u_config_crossing.held_complete[4]/D   -337.31
+    worst slack max -476.1
+    worst slack min -328.3
+    u_slice_0/count_complete[4]  u_config_crossing.held_complete[4]/D   -337.31 (gate copies of 24)
 
-The rst_n hops read -300.3 to -87.1 ps of setup slack at the slices' pins on
-these views, against 188 to 246 ps with ideal clocks (see the placement
+The rst_n hops read -117.1 to -80.9 ps of setup slack at the slices' pins
+and +20.9 ps at the assembler's on these views, against 188 to 246 ps with ideal clocks (see the placement
 record). Views written from the partitions' databases after their trees are
 needed before the top's boundary timing means anything.
 
