@@ -3,14 +3,16 @@ Runs
 
 Each row is a run of the flow that decided something, failed ones too. Slack
 is at SS (0.63 V, 100 C) with the functional constraints, 5% derates and
-28 ps of setup uncertainty, on placement parasitics. Placed rows have ideal
-clocks and the overflow of a quick global route with five rip-up
-iterations. From the clock tree on, clocks are propagated, hold is at FF
-with 8 ps of uncertainty, and the overflow is that of the full global route
-with 50 rip-up iterations. Area is the design area with the macros, and at
-the top with the partitions. Hold and DRC are not judged before the clock
-tree and routing. The records in each level's folder give the causes and
-the fixes.
+28 ps of setup uncertainty, on placement parasitics, and on the global
+route's wires in global-route rows. Placed rows have ideal clocks and the
+overflow of a quick global route with five rip-up iterations. From the
+clock tree on, clocks are propagated, hold is at FF with 8 ps of
+uncertainty, and the overflow is that of the full global route, with 50
+rip-up iterations before the rows "ten iterations" and ten from them on.
+Quick figures on the trees' databases that led to them are in the levels'
+routing records. Area is the design area with the macros, and at the top
+with the partitions. Hold and DRC are not judged before the clock tree and
+routing. The records in each level's folder give the causes and the fixes.
 
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 run                 level     stage        WNS (ps)   TNS (ns) hold   overflow   DRC   area (um2)
@@ -23,6 +25,8 @@ setup repair        slice     placed       -4.1       -0.012   n/a    3,541     
 20 entries, twice   slice     placed       1.0        0        n/a    3,330      n/a   10,235
 drain pins south    slice     placed       2.7        0        n/a    7,524      n/a   10,350
 gates split, tree   slice     clock tree   0.7        0        2.9    stopped    n/a   10,640
+three rows taller   slice     global route -1,709.9   n/a      n/a    13,176     n/a   not kept
+ten iterations      slice     global route -758.1     -366.3   -210.2 3,479      n/a   10,640
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -30,6 +34,8 @@ setup repair        assembler placed       -1.7       -0.0025  n/a    6,953     
 repair twice        assembler placed       0.0        0        n/a    6,528      n/a   10,121
 placed again        assembler placed       1.7        0        n/a    6,834      n/a   10,121
 gates split, tree   assembler clock tree   -16.7      -0.23    5.0    stopped    n/a   10,965
+south memory MX     assembler clock tree   0.07       0        5.0    n/a        n/a   10,963
+ten iterations      assembler global route -376.4     -858.1   -216.9 10,471     n/a   10,963
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355

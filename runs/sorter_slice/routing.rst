@@ -63,8 +63,62 @@ rule from 31 nets, and was stopped without a figure.
 The tree and repair added 193 gate copies, 1,875 hold cells and the tree's
 buffers, 2.8% of the area.
 
+Second pass: trunk rule, layer reserve and iterations
+-----------------------------------------------------
+
+The trunk rule now sits on the clock port's net and the two buffer levels
+below it, six nets in the slice, so the router's retry loop ends after one
+round. Global routing holds back 25% of M2 and M3, where the cells' pins
+are, and 15% of M4 and M5. The quick global route (ten iterations, no
+timing) on the tree's database went from 7,792 to 4,047 overflow with that
+change alone, and the full stage now ends.
+
+A trial slice three rows (6.5 um) taller widened the bands by 10%. Its
+quick route overflowed 2,470 times, but its full global route with 50
+iterations ran for two hours and ended at 13,176, with demand up from
+850,000 to 969,000: the long negotiation spread detours rather than
+removing them. Ten iterations with the same rule and timing loaded gave
+2,330 in ten minutes, so the stage now stops after ten. The taller outline
+was dropped, since the continuous-integration floorplan check put its
+global placement at 49.7% utilization with the growth allowance, below the
+52% target's two-point tolerance.
+
+The full stage on the slice at its planned outline::
+
+    M2              404527        259653           64.19%             7 /  1 / 1064
+    M3              537862        300385           55.85%             1 /  9 / 1116
+    M4              464147        229511           49.45%             8 /  2 / 886
+    M5              439595         83106           18.91%             1 /  4 / 517
+    Global route: overflow 3479, worst setup slack -758.1 ps
+
+The overflow is in four places: the top of channel 2 where the directory's
+write payload turns down to banks 1 and 2 (about 1,000), the bottom of
+bank 0 and channel 1 where bank 0's read data turns east (750), the south
+band under channel 2 where the bank mux sits (900), and the west edge's
+quad pins in the north half (250). M5 carries only 19% of its capacity, as
+the horizontal layers take every west-east wire and M5 is free only over
+the macros. The detours cost setup (-758 ps from the drain's grant register
+to the beat register) and the clock nets' detours took the leaf skew at SS
+from 117 to 270 ps, so hold at FF reads -210 ps on the global-route wires.
+
+=================================== ========== ============ ========== =========
+run (tree's database)               iterations overflow     setup (ps) time
+=================================== ========== ============ ========== =========
+trunk rule on 75 nets, 25% reserve  50, looped stopped      n/a        61 min
+quick, 25% reserve                  10         7,792        n/a        3 min
+quick, 15% reserve from M4          10         4,047        n/a        3 min
+three rows taller, quick            10         2,470        n/a        5 min
+three rows taller, full stage       50         13,176       -1,709.9   124 min
+three rows taller, trunk rule kept  10         2,330        n/a        10 min
+planned outline, full stage         10         3,479        -758.1     11 min
+=================================== ========== ============ ========== =========
+
 Not checked
 -----------
 
-Detailed route was not run. The wider channels that the pin counts ask for
-change the slice's outline, which the top follows, and were not tried.
+Detailed route was not run: the stage stops while overflow exceeds 300.
+The next fixes to try are a placement keep-out at the two channel mouths
+that carry the directory payload and bank 0's read data, and moving part
+of the bank mux under channel 1, both at the planned outline. Raising the
+band height beyond the utilization target is the fallback, and would be a
+listed miss of that target.
