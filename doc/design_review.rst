@@ -156,7 +156,7 @@ run.
        is widened.
      - Global-route overflow and congestion map of the slice
        (runs/sorter_slice)
-     - open: a quick global route of the placed slice overflows 7,524 times at the pin edges of the macros and in the bank mux area, and the full global route after the clock tree did not finish; the 256-bit pin fields fill every M4 track of a 14 um channel, so the channel width is in question
+     - open: the full global route of the slice after its clock tree ends at 3,479 overflow, at the mouths of pin channels 1 and 2 and under the bank mux in the south band; detailed route not yet run
    * - B2
      - At 50 um the assembler was too narrow for a macro, its channel and the
        logic beside it, and one macro sat where slice 3's drain bus enters.
@@ -165,7 +165,7 @@ run.
        east output, and the outline was recomputed.
      - Global-route overflow and congestion map of the assembler
        (runs/wave_assembler), and the floorplan check in CI
-     - open: a quick global route of the placed assembler overflows 6,834 times, nearly all at the two memories' pin edges, and the full global route after the clock tree did not finish; the floorplan check passes
+     - open: with the south macro mirrored (MX) the full global route of the assembler after its clock tree ends at 10,471 overflow, M3 at 79% of its capacity over the whole block; detailed route not yet run; the floorplan check passes
    * - B3
      - One source point per bump, 50 um apart, was estimated at about 2.7%
        drop at 1.6 W/mm2, above the top's 2% share.
