@@ -46,6 +46,7 @@ reset regions       top       placed       stopped    stopped  n/a    n/a       
 reset fixed         top       placed       9.8        0        n/a    18,124     n/a   110,409
 tree, gates of 24   top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
 tree, gates of 12   top       clock tree   -476.1 (2) n/a      n/a    not run    n/a   n/a
+tree, routed (3)    top       global       -970.5 (2) -198.1   -289.1 0          n/a   n/a
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -54,6 +55,9 @@ minutes.
 (2) Before repair, at SS alone, on the partitions' placed views, whose
 clock pins carry no tree latency. Repair did not run, since the assembler
 has no fast view yet.
+
+(3) Global route of the tree's database outside the flow, without repair,
+with the slow corner alone (hold too).
 
 The slices have 32 directory entries in the rows above "20 entries, twice"
 and 20 from that row on. At the top they have 20 from "register region" on.

@@ -102,8 +102,26 @@ partition's fast view and the assembler has none yet::
 
     Error: cts_repair.tcl, 10 cannot read file build/wave_assembler/wave_assembler_FF.lib.
 
-Repair, hold at FF with both corners loaded, the trunk rule, global route
-and detailed route were therefore not run on this tree. The partitions'
+Repair, hold at FF with both corners loaded and the trunk rule were
+therefore not run on this tree.
+
+To judge routability, the tree's database was routed globally outside the
+flow, with the global-route stage's layers and adjustments and 50 rip-up
+iterations, but without repair. It converged with no overflow in 3 min 43 s
+on four threads::
+
+    M5             1506145        297744           19.77%             0 /  0 /  0
+    M6             2070250         83888            4.05%             0 /  0 /  0
+    M7             3399525        286349            8.42%             0 /  0 /  0
+    Total         11856180       1205985           10.17%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 728273 um
+
+Timing on those wires, at SS on the placed views and before any repair
+after the tree, read a worst setup slack of -970.5 ps (an AHB input into the
+counter copies of the `hclk` domain), -198.1 ns in total, and -289.1 ps of
+hold. The rst_n hops read -274.2 to -111.4 ps. Detailed route was not
+started, since setup is nowhere near met and the tree must first be
+repaired on views that carry the partitions' tree latency. The partitions'
 new outlines had not arrived, so the run is on the old abstracts. The flow
 was run stage by stage with the stage scripts and the environment that make
 gives them, because `make floorplan` at the top also rebuilds the
