@@ -57,3 +57,7 @@ write_db $out/4_cts.odb
 # Reports
 report_clock_tree $out/4_cts
 report_repaired $out/4_cts
+if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
+  source flow/$::env(LEVEL)/reports.tcl
+  report_top $out/4_cts
+}

@@ -29,6 +29,10 @@ estimate_parasitics -global_routing
 source flow/lib/report_timing.tcl
 report_clock_tree $out/5_1_grt
 report_repaired $out/5_1_grt
+if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
+  source flow/$::env(LEVEL)/reports.tcl
+  report_top $out/5_1_grt
+}
 congestion_picture $out/5_1_grt.congestion.png
 
 # Detailed route follows only on a clean or nearly clean global route, with

@@ -75,3 +75,7 @@ write_db $out/3_place.odb
 # Reports at the slow corner
 source flow/lib/report.tcl
 report_placed $out/3_place
+if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
+  source flow/$::env(LEVEL)/reports.tcl
+  report_top $out/3_place
+}

@@ -24,3 +24,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 source flow/lib/report_timing.tcl
 report_clock_tree $out/5_route
 report_repaired $out/5_route
+if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
+  source flow/$::env(LEVEL)/reports.tcl
+  report_top $out/5_route
+}
