@@ -104,10 +104,11 @@ proc protect_trunks {} {
     set level $next
     set trunks [concat $trunks $next]
   }
-  foreach net [lsort -unique $trunks] {
+  set trunks [lsort -unique $trunks]
+  foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  puts "Trunk rule on [llength [lsort -unique $trunks]] clock nets"
+  puts "Trunk rule on [llength $trunks] clock nets"
 }
 
 proc is_register_leaf {iterm} {

@@ -50,41 +50,10 @@ foreach {name net} [list clock_core_root $core_net clock_partition_root $partiti
   $inst setPlacementStatus PLACED
 }
 
-# Each partition pin gets a driver of its own beside it. The placed views
-# give the slice's clock pin 415 fF, the load of its unbuffered clock net,
-# and a tree buffer 280 um away brought it 4 ns late.
-set pin_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach iterm [$partition_net getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set name [[$iterm getInst] getName]_clock_driver
-  set inst [odb::dbInst_create $block $pin_driver $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$inst findITerm A] connect $partition_net
-  [$inst findITerm Y] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-split_clock_gates 12 ICGx4_ASAP7_75t_L
-detailed_placement -max_displacement {100 70}
-
-# Trees on the two nets of clk and on hclk. The gates drive their registers
-# directly. Insertion delay from the views is left out, since the views have
-# none worth using.
-clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none -no_insertion_delay
-
 # Buffer inserted between a pin and the net that drives it, placed at the pin
-proc delay_pin {iterm name} {
+proc delay_pin {iterm name master} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set driver_net [$iterm getNet]
@@ -96,6 +65,25 @@ proc delay_pin {iterm name} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Each partition pin gets a driver of its own beside it. The placed views
+# give the slice's clock pin 415 fF, the load of its unbuffered clock net,
+# and a tree buffer 280 um away brought it 4 ns late.
+foreach iterm [$partition_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    delay_pin $iterm [[$iterm getInst] getName]_clock_driver BUFx12_ASAP7_75t_L
+  }
+}
+
+split_clock_gates 12 ICGx4_ASAP7_75t_L
+detailed_placement -max_displacement {100 70}
+
+# Trees on the two nets of clk and on hclk. The gates drive their registers
+# directly. Insertion delay from the views is left out, since the views have
+# none worth using.
+clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none -no_insertion_delay
 
 # Mean arrival at the top's own register leaves on clk, and the lateness of
 # those leaves against each partition's leaves, at SS
@@ -131,7 +119,7 @@ set step 30.0
 set stages 0
 lassign [clock_balance $insertion] mean balance
 while {[tcl::mathfunc::min {*}[dict values $balance]] < -$step / 2} {
-  delay_pin [[$block findInst clock_core_root] findITerm A] clock_core_delay_$stages
+  delay_pin [[$block findInst clock_core_root] findITerm A] clock_core_delay_$stages BUFx4_ASAP7_75t_R
   incr stages
   if {$stages > 20} {
     error "top leaves still early after 20 stages"
@@ -143,7 +131,8 @@ puts [format "Top leaves at %.1f ps after %d stages ahead of the root" $mean $st
 foreach {name late} $balance {
   set added 0
   while {$late > $step / 2 && $added < 20} {
-    delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_delay_$added
+    delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_delay_$added \
+      BUFx4_ASAP7_75t_R
     incr added
     lassign [clock_balance $insertion] mean balance
     set late [dict get $balance $name]
