@@ -320,8 +320,33 @@ module drain_control #(
     .gated_clk   (data_clock)
   );
 
+  // The beat is gathered along a chain from bank 0 eastwards, so that each
+  // bank's read bits join it beside that bank and no more than one beat of
+  // wires crosses the south band anywhere. A single 4:1 mux drew all 1,024
+  // read bits to one spot under bank 2, where the global route overflowed.
+  // The kept wires stop synthesis from rebalancing the chain into a tree.
+  wire [3:0] lower_select = 4'b0001 << lower_bank;
+  wire [3:0] upper_select = 4'b0001 << upper_bank;
+
+  function [511:0] bank_beat;
+    input [255:0] data;
+    input         lower;
+    input         upper;
+    begin
+      bank_beat = {data & {256{upper}}, data & {256{lower}}};
+    end
+  endfunction
+
+  (* keep *) wire [511:0] beat_banks_01 =
+    bank_beat(read_register[255:0], lower_select[0], upper_select[0]) |
+    bank_beat(read_register[511:256], lower_select[1], upper_select[1]);
+  (* keep *) wire [511:0] beat_banks_012 =
+    beat_banks_01 | bank_beat(read_register[767:512], lower_select[2], upper_select[2]);
+  wire [511:0] beat_data =
+    beat_banks_012 | bank_beat(read_register[1023:768], lower_select[3], upper_select[3]);
+
   always @(posedge data_clock) begin
-    drain_data <= {read_register[upper_bank*256 +: 256], read_register[lower_bank*256 +: 256]};
+    drain_data <= beat_data;
   end
 
   // Flush
