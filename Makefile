@@ -30,7 +30,7 @@ PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.
   flow/lib/report.tcl $(SETUP)
 TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts.tcl flow/$(LEVEL)/clock.tcl \
   flow/lib/clock.tcl $(SETUP)
-CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl \
+CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)

@@ -9,6 +9,12 @@ set_thread_count $threads
 read_db $out/4_1_cts.odb
 read_both_corners
 
+# Scan chains again, each leaf net's flops in a row
+if {$scan_order eq "by_leaf"} {
+  source flow/lib/scan.tcl
+  stitch_scan_chains $scan_flop_cell $scan_chains by_leaf [unstitch_scan_chains $scan_flop_cell]
+}
+
 # Port budgets now count from the leaves' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

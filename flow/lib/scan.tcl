@@ -82,8 +82,9 @@ proc clock_root {iterm} {
 # south edge, so each chain takes a vertical strip of flops, runs north
 # through the strip's west half and back south through its east half, and
 # starts and ends near the edge. Strips go to ports in the ports' west to
-# east order.
-proc stitch_scan_chains {scan_name chains_by_clock} {
+# east order. Once the tree is built, order by_leaf keeps each leaf net's
+# flops together along the same path (see order_by_leaf).
+proc stitch_scan_chains {scan_name chains_by_clock {order location} {ends {}}} {
   set block [ord::get_db_block]
 
   set flops {}
@@ -118,12 +119,22 @@ proc stitch_scan_chains {scan_name chains_by_clock} {
       set strip [lrange $placed [expr {$chain * $count / $chains}] \
         [expr {($chain + 1) * $count / $chains - 1}]]
       set half [expr {[llength $strip] / 2}]
-      set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-      set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+      if {$order eq "by_leaf"} {
+        set path [order_by_leaf $strip [lindex $strip $half 0]]
+      } else {
+        set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+        set path [concat $north $south]
+      }
       set index [lindex $ports_by_x $chain 1]
 
-      set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-      foreach item [concat $north $south] {
+      if {[dict exists $ends $index]} {
+        lassign [dict get $ends $index] previous exit
+      } else {
+        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set exit ""
+      }
+      foreach item $path {
         set inst [lindex $item 3]
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -133,6 +144,10 @@ proc stitch_scan_chains {scan_name chains_by_clock} {
           $output connect $previous
         }
       }
+      if {$exit ne ""} {
+        $exit connect $previous
+        continue
+      }
       set port [$block findBTerm "scan_out\[$index\]"]
       set old [$port getNet]
       $port disconnect
@@ -140,6 +155,126 @@ proc stitch_scan_chains {scan_name chains_by_clock} {
       remove_dangling_driver $old
     }
   }
+}
+
+# A chain's flops grouped by the leaf net at their clock pins. Groups whose
+# centre lies west of split_x go north in order of height, the rest come
+# back south, and each group's flops follow one another in the same
+# direction. Chained by location alone, about one shift path in three joined
+# flops on different leaves and needed a hold buffer, since at FF the shift
+# path has only about 17 ps to spare against their skew.
+proc order_by_leaf {strip split_x} {
+  set groups [dict create]
+  foreach item $strip {
+    set leaf [[[lindex $item 3] findITerm CLK] getNet]
+    dict lappend groups [$leaf getName] $item
+  }
+
+  set north {}
+  set south {}
+  dict for {leaf items} $groups {
+    set x 0
+    set y 0
+    foreach item $items {
+      incr x [lindex $item 0]
+      incr y [lindex $item 1]
+    }
+    set count [llength $items]
+    set centre [list [expr {$x / $count}] [expr {$y / $count}] $leaf $items]
+    if {[lindex $centre 0] < $split_x} {
+      lappend north $centre
+    } else {
+      lappend south $centre
+    }
+  }
+
+  set path {}
+  foreach group [lsort -integer -index 1 [lsort -index 2 $north]] {
+    lappend path {*}[lsort -integer -index 1 [lsort -index 2 [lindex $group 3]]]
+  }
+  foreach group [lsort -integer -decreasing -index 1 [lsort -index 2 $south]] {
+    lappend path {*}[lsort -integer -decreasing -index 1 [lsort -index 2 [lindex $group 3]]]
+  }
+  return $path
+}
+
+# Take the chains apart: every scan flop's SI left open and the buffers
+# that fed only an SI removed. The port buffers stay. For each chain index
+# we return the net that fed its first SI and the pin or port that its last
+# flop drove, where stitch_scan_chains joins them again.
+proc unstitch_scan_chains {scan_name} {
+  set block [ord::get_db_block]
+  set ends [dict create]
+
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] match index]} {
+      continue
+    }
+    set net [$port getNet]
+    while 1 {
+      set next "NULL"
+      set found 0
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] getName] eq $scan_name && [[$load getMTerm] getName] eq "SI"} {
+          set found 1
+        } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$found} {
+        break
+      }
+      if {$next eq "NULL"} {
+        error "scan_in\[$index\] reaches no scan flop"
+      }
+      set net $next
+    }
+    dict set ends $index [list $net ""]
+  }
+
+  set entries [lmap {index end} $ends {lindex $end 0}]
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$port getName] match index]} {
+      continue
+    }
+    set exit $port
+    set net [$port getNet]
+    while 1 {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "scan_out\[$index\] has no driver"
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq $scan_name} {
+        break
+      }
+      set exit [$inst findITerm A]
+      set net [$exit getNet]
+    }
+    $exit disconnect
+    dict set ends $index [list [lindex [dict get $ends $index] 0] $exit]
+  }
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_name} {
+      set input [$inst findITerm SI]
+      lappend nets [$input getNet]
+      $input disconnect
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[lsearch -exact $entries $net] < 0} {
+      remove_dangling_driver $net
+    }
+  }
+  return $ends
 }
 
 # The RTL drives scan outputs low: drop the tie cells and buffers left alone
@@ -159,6 +294,9 @@ proc remove_dangling_driver {net} {
     }
     set inst [$driver getInst]
     set input [$inst findITerm A]
+    if {[[$inst getMaster] isSequential]} {
+      return
+    }
     set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net

@@ -6,3 +6,4 @@ set threads 4
 set grid partition
 set place_density 0.60
 set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23}}
+set scan_order by_leaf
