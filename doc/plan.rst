@@ -379,7 +379,14 @@ horizontal layers of the partition, M2 and M4, which roughly halves the share
 of tracks they take.
 
 Assembler. Each macro sits between logic bands, so its pins escape both ways,
-and is placed clear of every drain entry and of the east output.
+and is placed clear of every drain entry and of the east output. Both macros
+stand against the west edge, mirrored about their vertical axis, so that
+their pin channels face east towards the merge buffer and the east output
+rather than the drain 1 and 2 pins. The south macro is also mirrored about
+its horizontal axis (R180 in all), which brings its read pins next to the
+middle band, where the north macro's already are. Configuration, counts,
+flush and reset enter the west edge of the north band, because the macros
+close the west edge beside them.
 
 Outlines after the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +405,8 @@ the assembler, and 6.48 um of rows on the east edge and along the south edge
 for port buffers. Every channel between partitions stays within 12 um. The
 placement records in the runs folder give the figures of each run.
 
-Macros are never rotated, because their pins are on M4, which runs
-horizontally. No west-to-east signal of a partition crosses a macro, since
+Macros are never turned by 90 degrees, because their pins are on M4, which
+runs horizontally. Mirrors keep the pins on M4, and the assembler uses them. No west-to-east signal of a partition crosses a macro, since
 only vertical M5 is free over it.
 
 ======= =============================================================

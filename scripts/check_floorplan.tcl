@@ -33,7 +33,7 @@ set targets {
     bands {}
     chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23}}
     scan_ports 24
-    orientations {R0 MX}
+    orientations {MY R180}
   }
   wave_merger {
     utilization {}
@@ -53,6 +53,7 @@ if {![dict exists $targets $level]} {
 set target [dict get $targets $level]
 set utilization_tolerance 2.0
 set channel_min_um 13.0
+set channel_plan_um 14.04
 set channel_density_max 35.0
 set partition_channel_max_um 12.0
 set chain_max 599
@@ -211,9 +212,9 @@ if {![llength $macros]} {
   report PASS macros "[llength $macros] placed inside the core, on the grid, apart"
 }
 
-# Orientation: M4 pins run horizontally, so nothing is turned. A mirror
-# about the horizontal axis (MX) keeps the pins on M4 on the west edge, and
-# the assembler's south memory uses it to face its read pins to the middle band.
+# Orientation: M4 pins run horizontally, so nothing is turned by 90
+# degrees. Mirrors keep the pins on M4: MX and R180 put the read pins at the
+# top of the pin edge, MY and R180 put the pin edge on the east.
 set allowed [dict get $target orientations]
 set turned {}
 foreach inst $macros {
@@ -227,26 +228,36 @@ if {[llength $turned]} {
   report PASS orientation "[llength $macros] macros in [join $allowed { or }]"
 }
 
-# Pin channels west of each memory, kept for its pin wires and buffers
+# Pin channels beside each memory's pin edge, west in R0 and MX and east in
+# MY and R180, kept for its pin wires and buffers
 set faults {}
 set fullest 0.0
 set narrowest 1e9
 foreach inst $memories {
   lassign [dict get $boxes $inst] xl yl xh yh
-  set edge $core_xl
+  set east [expr {[$inst getOrient] in {MY R180}}]
+  set edge [expr {$east ? $core_xh : $core_xl}]
   foreach other $macros {
     lassign [dict get $boxes $other] oxl oyl oxh oyh
-    if {$oxh <= $xl && $oyh > $yl && $oyl < $yh} {
+    if {$oyh <= $yl || $oyl >= $yh} {
+      continue
+    }
+    if {$east && $oxl >= $xh} {
+      set edge [expr {min($edge, $oxl)}]
+    } elseif {!$east && $oxh <= $xl} {
       set edge [expr {max($edge, $oxh)}]
     }
   }
-  set width [um [expr {$xl - $edge}]]
+  set width [um [expr {$east ? $edge - $xh : $xl - $edge}]]
   set narrowest [expr {min($narrowest, $width)}]
   if {$width < $channel_min_um} {
     lappend faults [format "%s %.1f um wide" [$inst getName] $width]
     continue
   }
-  set channel [list $edge $yl $xl $yh]
+  # Density over the channel's planned width next to the pins, since east of
+  # the assembler's memories the free space runs on into the logic strip
+  set strip [expr {round(min($width, $channel_plan_um) * $micron)}]
+  set channel [expr {$east ? [list $xh $yl [expr {$xh + $strip}] $yh] : [list [expr {$xl - $strip}] $yl $xl $yh]}]
   set used 0.0
   foreach cell $cells {
     set used [expr {$used + [overlap_um2 $channel [dict get $boxes $cell]]}]

@@ -48,47 +48,54 @@ source $platform/openRoad/make_tracks.tcl
 
 # Logic bands of a quarter, a half and a quarter of the height left over by
 # the macros, north to south. The first macro (low half of each beat) is the
-# northern one. Each has a 14 um pin channel on its west. The bands are whole
-# 2.16 um steps, so that the macros sit on rows and their M4 pins on tracks.
+# northern one. The bands are whole 2.16 um steps, so that the macros sit on
+# rows and their M4 pins on tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
 set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
 set channel 14.04
-set macro_x [expr {$margin + $channel}]
+set macro_x $margin
 set south_macro_y [expr {$margin + $band}]
 set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
-place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $north_macro_y] \
-  -orientation R0
 
-# The south macro is mirrored about its horizontal axis (MX), which keeps its
-# M4 pins on the west edge and puts its read pins next to the middle band,
-# where the east output takes them. In R0 its 256 read bits climbed the pin
-# channel beside the write data, and a quick global route after the tree
-# overflowed 14,235 times, against 10,664 mirrored.
+# Both macros stand against the west edge, mirrored about their vertical
+# axis so that their M4 pins and the 14 um pin channel face east, towards
+# the merge buffer and the east output. With the pins west, the channels met
+# the drain 1 and 2 pins at the west ends of the middle band, and the quick
+# global route of the placement overflowed 5,734 times there and in the
+# channels, against 2,577 with the pins east. The south macro is turned as
+# well (R180, both mirrors), which puts its read pins next to the middle
+# band, as the north macro's are.
+place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $north_macro_y] \
+  -orientation MY
 place_macro -macro_name [[lindex $macros 1] getName] -location [list $macro_x $south_macro_y] \
-  -orientation MX
+  -orientation R180
 
 # Taps and end caps at the kit's 25 um, ahead of the keep-outs
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 2 -halo_width_y 2
 
-# Pin channels west of the macros at a quarter density
+# Pin channels east of the macros at a quarter density
+set channel_x [expr {$macro_x + $macro_width}]
 foreach y [list $north_macro_y $south_macro_y] {
-  create_blockage -region [list $margin $y $macro_x [expr {$y + $macro_height}]] -max_density 25
+  create_blockage -region [list $channel_x $y [expr {$channel_x + $channel}] [expr {$y + $macro_height}]] \
+    -max_density 25
 }
 
 # Pins: drain 0 on the north edge, drain 3 and scan on the south edge, drains
-# 1 and 2 on the west edge beside the middle band with configuration and
-# counts north of them, waves on the east edge at the middle
+# 1 and 2 on the west edge beside the middle band, waves on the east edge at
+# the middle. Configuration, counts, flush and reset take the west edge of
+# the north band, since the macros close the west edge beside them.
 set middle [expr {$die_height / 2.0}]
 set middle_low [expr {$south_macro_y + $macro_height}]
 set middle_high $north_macro_y
+set north_low [expr {$north_macro_y + $macro_height}]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "top:*" -pin_names [get_ports drain0_*]
 set_io_pin_constraint -region "bottom:*" -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
 set_io_pin_constraint -region "left:$middle-$middle_high" -pin_names [get_ports drain1_*]
 set_io_pin_constraint -region "left:$middle_low-$middle" -pin_names [get_ports drain2_*]
-set_io_pin_constraint -region "left:$middle_high-$die_height" \
+set_io_pin_constraint -region "left:$north_low-$die_height" \
   -pin_names [concat [get_ports cfg_*] [get_ports count_*] [get_ports flush_*] [get_ports rst_n]]
 set_io_pin_constraint -region "right:$middle_low-$middle_high" -pin_names [get_ports wave_*]
 
