@@ -13,19 +13,66 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# M4 and up carry no cell pins, so they keep less in reserve for pin access.
-# With 0.25 on every layer the slice overflowed 7,792 times after ten
-# rip-up iterations, and 4,047 with 0.15 from M4 up.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
-# Ten rip-up iterations: on a slice three rows taller, 50 ended at 13,176 overflow
-# after two hours, where ten ended at 2,330 in ten minutes
-global_route -allow_congestion -congestion_iterations 10 -verbose \
-  -congestion_report_file $out/5_1_grt.congestion.rpt
+# Reserve for pin access: 10% of M2 and M3, 5% from M4 up, where no cell
+# pins are. The kit's 25% on every layer suits rows at its 60% placement
+# density, and the slice's cells fill about a third of the area beside its
+# macros. On the slice's tree database, 25% and 15% left 944 overflow, 15%
+# and 10% left 166, and 10% and 5% left 6. Detailed routing judges whether
+# this reserve holds.
+set_global_routing_layer_adjustment M2-M3 0.10
+set_global_routing_layer_adjustment M4-$top_layer 0.05
+# The router writes its congestion report only while overflow remains, so
+# the overflow is read from the total of its own summary table
+proc route_overflow {output} {
+  set totals [regexp -all -inline -line \
+    {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output]
+  if {$totals eq {}} {
+    error "no congestion summary in the global route's output"
+  }
+  return [lindex $totals end]
+}
+
+# Twenty rip-up iterations. On a badly congested slice 50 spread detours for
+# two hours (13,176 overflow), so the count stays low. Layer assignment is
+# resistance-aware, so that long and critical nets go up to M4 and M5
+# (about 20 ohm/um against 46 on M2): on the slice's tree database the worst
+# setup slack before repair rose from -341.5 to -112.9 ps and the leaf skew
+# at SS fell from 189 to 110 ps.
+# A level's setup can turn this off with route_by_resistance 0.
+set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
+proc route {} {
+  global out overflow output aware
+  file delete $out/5_1_grt.congestion.rpt
+  tee -variable output "global_route -allow_congestion -congestion_iterations 20 $aware \
+    -verbose -congestion_report_file $out/5_1_grt.congestion.rpt"
+  set overflow [route_overflow $output]
+  estimate_parasitics -global_routing
+}
+route
+
+# Repair on the global route's wires, only on a clean route. After each
+# round the placement is legalized and the whole block routed again: an
+# incremental route put the moved nets back on M2 and M3 and took the
+# slice's worst slack after repair_design from -112.6 to -266.1 ps, where a
+# full route gave -107.5 ps.
+if {$overflow == 0} {
+  set_dont_use $dont_use
+  repair_design
+  detailed_placement
+  route
+  repair_timing -setup
+  detailed_placement
+  route
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  route
+  check_placement -verbose
+  global_connect
+}
 write_db $out/5_1_grt.odb
 
 # Reports
-estimate_parasitics -global_routing
 source flow/lib/report_timing.tcl
 report_clock_tree $out/5_1_grt
 report_repaired $out/5_1_grt
@@ -35,16 +82,11 @@ if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
 }
 congestion_picture $out/5_1_grt.congestion.png
 
-# Detailed route follows only on a clean or nearly clean global route, with
-# setup within reach of the extracted wires
-set overflow 0
-set report [open $out/5_1_grt.congestion.rpt]
-foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-  incr overflow $count
-}
-close $report
+# Detailed route follows only on a clean global route, with setup within
+# 60 ps. Setup reads 20 to 45 ps better on extracted wires than at global
+# route in this kit, and what is left goes to the routed database's repair.
 set setup [sta::worst_slack -max]
 puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]
-if {$overflow > 300 || $setup < -20} {
+if {$overflow > 0 || $setup < -60} {
   error "global route not fit for detailed route"
 }

@@ -4,7 +4,9 @@ source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
-set_thread_count $threads
+
+# Seven threads, so that both partitions route side by side on the 15 cores
+set_thread_count 7
 
 read_db $out/5_1_grt.odb
 read_both_corners
@@ -14,8 +16,8 @@ source $platform/setRC.tcl
 
 # The kit's technology has no antenna rules and no diode cell, so there is
 # no antenna repair here
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $out/5_route.drc.rpt -droute_end_iter 40 -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $out/5_route.drc.rpt -droute_end_iter 40 -verbose 1
 puts "Detailed route: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_route.odb
 
