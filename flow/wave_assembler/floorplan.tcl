@@ -52,13 +52,16 @@ source $platform/openRoad/make_tracks.tcl
 # rows and their M4 pins on tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
 set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
-set channel 14.04
+# The pin channels are 18.9 um wide. At 14 um the south one overflowed 568
+# times in a global route where its 256 read wires and its write wires meet
+# at its mouth on the middle band.
+set channel 18.9
 set macro_x $margin
 set south_macro_y [expr {$margin + $band}]
 set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
 
 # Both macros stand against the west edge, mirrored about their vertical
-# axis so that their M4 pins and the 14 um pin channel face east, towards
+# axis so that their M4 pins and the pin channel face east, towards
 # the merge buffer and the east output. With the pins west, the channels met
 # the drain 1 and 2 pins at the west ends of the middle band, and the quick
 # global route of the placement overflowed 5,734 times there and in the
@@ -84,15 +87,21 @@ foreach y [list $north_macro_y $south_macro_y] {
 # Pins: drain 0 on the north edge, drain 3 and scan on the south edge, drains
 # 1 and 2 on the west edge beside the middle band, waves on the east edge at
 # the middle. Configuration, counts, flush and reset take the west edge of
-# the north band, since the macros close the west edge beside them.
+# the north band, since the macros close the west edge beside them. The
+# north and south pins keep east of the pin channels: above or below a
+# macro their wires could only cross it on M5, and a global route with the
+# drain 0 and 3 pins along the whole edge overflowed 1,800 times where they
+# came down beside the middle band.
 set middle [expr {$die_height / 2.0}]
 set middle_low [expr {$south_macro_y + $macro_height}]
 set middle_high $north_macro_y
 set north_low [expr {$north_macro_y + $macro_height}]
+set clear_x [expr {$channel_x + $channel}]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
-set_io_pin_constraint -region "top:*" -pin_names [get_ports drain0_*]
-set_io_pin_constraint -region "bottom:*" -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
+set_io_pin_constraint -region "top:$clear_x-$die_width" -pin_names [get_ports drain0_*]
+set_io_pin_constraint -region "bottom:$clear_x-$die_width" \
+  -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
 set_io_pin_constraint -region "left:$middle-$middle_high" -pin_names [get_ports drain1_*]
 set_io_pin_constraint -region "left:$middle_low-$middle" -pin_names [get_ports drain2_*]
 set_io_pin_constraint -region "left:$north_low-$die_height" \
