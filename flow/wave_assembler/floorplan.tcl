@@ -52,10 +52,7 @@ source $platform/openRoad/make_tracks.tcl
 # rows and their M4 pins on tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
 set band [expr {floor($logic_height / 4.0 / 2.16) * 2.16}]
-# The pin channels are 18.9 um wide. At 14 um the south one overflowed 568
-# times in a global route where its 256 read wires and its write wires meet
-# at its mouth on the middle band.
-set channel 18.9
+set channel 14.04
 set macro_x $margin
 set south_macro_y [expr {$margin + $band}]
 set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
