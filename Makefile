@@ -28,8 +28,10 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS
   flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/lib/pdn_*.tcl) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
   flow/lib/report.tcl $(SETUP)
-TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts.tcl flow/$(LEVEL)/clock.tcl \
-  flow/lib/clock.tcl $(SETUP)
+PARTITION_TREES := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),\
+  $(if $(wildcard build/$(p)/6_final.odb),build/$(p)/5_route.clock.rpt,build/$(p)/4_cts.clock.rpt)))
+TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) $(PARTITION_TREES) flow/cts.tcl \
+  flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP)
 CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)

@@ -7,21 +7,24 @@ source flow/lib/clock.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Insertion delay of each partition's own tree, the mean leaf arrival at SS.
-# The partitions' timing views are written from their placed databases, so
-# their clock pins carry the delay of the unbuffered clock net (3 ns for the
-# slice) rather than a tree's. The figure comes from each partition's clock
-# tree report instead.
+# Insertion delay of each partition's own tree, the mean leaf arrival at SS,
+# from its detailed route's report once it is routed and from its tree's
+# report before that. A placed partition's view carries the delay of the
+# unbuffered clock net rather than a tree's.
 set insertion {}
 foreach design $blackboxes {
-  set report [open build/$design/4_cts.clock.rpt]
+  set file build/$design/4_cts.clock.rpt
+  if {[file exists build/$design/6_final.odb]} {
+    set file build/$design/5_route.clock.rpt
+  }
+  set report [open $file]
   set found [regexp {SS leaves \d+: min [\d.]+ mean ([\d.]+)} [read $report] match mean]
   close $report
   if {!$found} {
-    error "no SS leaf arrival in build/$design/4_cts.clock.rpt"
+    error "no SS leaf arrival in $file"
   }
   dict set insertion $design $mean
-  puts "Insertion of $design: $mean ps"
+  puts "Insertion of $design: $mean ps from $file"
 }
 
 # Partition clock pins go on a net of their own, the top's clock pins on
