@@ -113,6 +113,66 @@ three rows taller, trunk rule kept  10         2,330        n/a        10 min
 planned outline, full stage         10         3,479        -758.1     11 min
 =================================== ========== ============ ========== =========
 
+Third pass: bank mux, reserve and layer assignment
+--------------------------------------------------
+
+At a reserve of 10% on M2 and M3 and 5% above, the earlier tree database
+overflowed only 265 times, 200 of them in the south band under channel 2.
+That is where the bank mux sat: each half beat was one 4:1 mux per bit, so
+all 1,024 read bits were drawn to the median of their four banks. The mux
+is now a chain of AND-OR stages from bank 0 eastwards (drain control), with
+the two intermediate beats kept through synthesis so that they are not
+rebalanced into a tree. Each bank's read bits join the beat beside that
+bank, and no more than one beat of 512 wires crosses the south band
+anywhere. The quick global route of the placement fell to 576 overflow.
+
+The scan chains are now stitched again after the tree with each leaf
+net's flops in a row (see the placement records). That removed 771 hold
+cells (1,875 to 1,104, and 828 to 97 on SI pins) but did not change the
+overflow.
+
+Global-route reserve was set from these figures on the tree database::
+
+    reserve (M2-M3 / M4-M5)   overflow, 10 iterations
+    25% / 15%                 944
+    15% / 10%                 166
+    10% / 5%                  6
+
+The stage now holds back 10% and 5%. The slice's cells fill about a third
+of the area beside its macros, where the kit's 25% suits rows at its 60%
+placement density. Detailed routing is the judge of that choice.
+
+With the wires on their routed layers, setup at SS read -341.5 ps before
+repair, with the leaf skew up from 101 to 189 ps: long nets and leaf nets
+had gone to M2 and M3, at 46 and 36 ohm/um against 20 on M4 and M5.
+Resistance-aware layer assignment gave -112.9 ps and 110 ps of skew on the
+same database. The repair after the global route first used incremental
+routes, which put the moved nets back on M2 and M3 (-266.1 ps after
+repair_design); the stage now routes the whole block again after each
+round of repair (-107.5 ps at the same point)::
+
+    Global route: overflow 0, worst setup slack -57.5 ps
+
+The worst paths start at two west pin registers, ray_pin_quad[245] and
+[249], whose clock arrives 51 ps after the mean leaf behind the ray pin
+gate, and end 21 ps early at the input ring and the arbiter counts. The
+same gate's enable path from in_ray_valid had 0.7 ps to spare after the
+tree, so the gate cannot simply be clocked earlier. Detailed route now
+starts within 60 ps of setup, since setup in this kit reads 20 to 45 ps
+better on extracted wires than at global route.
+
+=================================== ========== ============ ========== =========
+run (tree's database)               iterations overflow     setup (ps) time
+=================================== ========== ============ ========== =========
+chained mux, 25% / 15%, quick       10         944          n/a        9 min
+chained mux, 15% / 10%, quick       10         166          n/a        3 min
+chained mux, 10% / 5%, quick        10         6            n/a        1 min
+10% / 5%, before repair             20         0            -341.5     2 min
+resistance-aware, before repair     20         0            -112.9     2 min
+full stage, incremental reroutes    20         1            -371.5     15 min
+full stage, full reroutes           20         0            -57.5      20 min
+=================================== ========== ============ ========== =========
+
 Not checked
 -----------
 

@@ -88,13 +88,61 @@ MX, quick                        10         10,664     n/a          8 min
 MX, full stage                   10         10,471     -376.4       27 min
 ================================ ========== ========== ============ =========
 
+Third pass: memories facing east, pins and layer assignment
+-----------------------------------------------------------
+
+The overflow after the mirror sat where the two pin channels on the west
+met the drain 1 and 2 pins at the west end of the middle band. Both
+memories now stand against the west edge, mirrored about their vertical
+axis (MY, and R180 for the south one, which keeps its read pins next to the
+middle band), so that their pin channels face east towards the merge
+buffer and the east output. That left the configuration and counter pins
+on the west edge beside the north memory with a 1 um strip to pass, so
+they moved to the west edge of the north band. The drain 0 and 3 pins then
+came down over the memories on M5 to reach the middle band, so they now
+keep east of the pin channels on the north and south edges.
+
+The scan chains are stitched again after the tree, each leaf net's flops in
+a row, which with the floorplan changes took the hold cells after the tree
+from 6,071 to 2,597. A squatter outline at the same area (1:2.0) was tried
+and dropped: its quick route of the placement overflowed 11,908 times
+against 5,734.
+
+=========================================== ================= =====================
+change (cumulative)                         placement, quick  tree database, 10 it.
+=========================================== ================= =====================
+south memory MX (last pass)                 5,734             2,196 (1)
+memories MY and R180, channels east         2,577             not run
+configuration pins to the north band        1,925             6,257 (2)
+north and south pins east of the channels   204               1,251
+channels 18.9 um wide (reverted)            119               4,742
+=========================================== ================= =====================
+
+(1) Before the scan chains were stitched again. (2) Resistance-aware layer
+assignment, which the slice uses.
+
+At 10% and 5% reserve the assembler does not route clean. The 1,251
+overflow of the best run lie at the mouth of the south memory's pin channel
+(568), where its 256 read wires leave for the east output and its write
+wires come in, at the west end of the middle band above that memory (306)
+and below the north memory (115). Resistance-aware assignment and twenty
+rip-up iterations both made it worse: the full stage with both ended its
+first twenty iterations at 3,707 and began again without the trunk rule,
+and the 18.9 um channels went from 4,742 at ten iterations to 34,040 at
+twenty, over and between the memories on the west edge. The assembler
+therefore routes without resistance-aware assignment. Its full stage was
+stopped in its rip-up loop, so no setup figure on routed wires exists for
+this floorplan.
+
 Not checked
 -----------
 
-Detailed route was not run. At 54% the assembler does not route on M2 to
-M5 with its present logic: even the wider trial overflowed 5,700 times.
-The hold cells at the pin registers are the largest lever left inside the
-outline (about three per input register); clocking the pin registers a
-little early, as the banks are, would remove most of them. Past that the
-utilization target itself is in question, and a lower one would be a
-listed miss.
+Detailed route was not run: no global route of the assembler has ended
+without overflow. The merge buffer holds 8,192 flops whose write buses and
+read muxes span the block, so M3 is near 70% used even where nothing
+overflows. The next steps are to split the south memory's read and write
+wires between two mouths of its channel (its read pins are at the top of
+its pin edge, where the write wires enter too) and to gather the merge
+buffer's read mux by slot as the slice's bank mux is gathered by bank.
+Past that the 54% utilization target is in question, and a lower one would
+be a listed miss.

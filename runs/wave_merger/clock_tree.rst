@@ -126,3 +126,24 @@ new outlines had not arrived, so the run is on the old abstracts. The flow
 was run stage by stage with the stage scripts and the environment that make
 gives them, because `make floorplan` at the top also rebuilds the
 partitions' views.
+
+Tree on the new partition outlines
+----------------------------------
+
+With the slice's chained bank mux and the assembler's memories facing east,
+the top was placed again on the partitions' placed views and its tree and
+repair stages ran through make. The tree balanced the top's leaves to the
+partitions' tree reports (slice 301.4 ps, assembler 293.0 ps)::
+
+    SS top leaves 1871: min 488.8 mean 648.2 max 814.0 skew 325.1 ps
+    SS u_slice_0/clk: 477.3 ps, 170.9 ps ahead of the top's mean leaf
+    SS u_assembler/clk: 473.3 ps, 174.9 ps ahead of the top's mean leaf
+
+After repair at both corners the worst setup slack at SS is -136.7 ps, on
+the scan path from scan_in[10] into slice 0, where the placed view gives a
+setup time of 173.9 ps at the partition pin, and hold at FF is met with
+5.0 ps. The partition pins arrive about 170 ps ahead of the top's mean leaf
+and the slices' own trees add 301 ps, so the partitions' leaves come about
+130 ps after the top's, and the top's leaves spread over 325 ps. Both need the partitions' routed views,
+whose clock pins carry their trees, before the top's tree can be judged;
+global and detailed route of the top were not run on this tree.
