@@ -13,14 +13,14 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# Reserve for pin access: 10% of M2 and M3, 5% from M4 up, where no cell
-# pins are. The kit's 25% on every layer suits rows at its 60% placement
-# density, and the slice's cells fill about a third of the area beside its
-# macros. On the slice's tree database, 25% and 15% left 944 overflow, 15%
-# and 10% left 166, and 10% and 5% left 6. Detailed routing judges whether
-# this reserve holds.
-set_global_routing_layer_adjustment M2-M3 0.10
-set_global_routing_layer_adjustment M4-$top_layer 0.05
+# Reserve for pin access: 15% of M2 and M3, 10% from M4 up, where no cell
+# pins are. On the slice's tree database 25% and 15% left 944 overflow, 15%
+# and 10% left 166, and 10% and 5% left 6 and then none in the full stage,
+# but the detailed route on that last one still had 8,644 violations after
+# eight iterations, shorts and end-of-line keep-outs on M2 to M4, so the
+# router needs more room than 10% and 5% leave.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-$top_layer 0.10
 # The router writes its congestion report only while overflow remains, so
 # the overflow is read from the total of its own summary table
 proc route_overflow {output} {

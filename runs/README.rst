@@ -27,6 +27,9 @@ drain pins south    slice     placed       2.7        0        n/a    7,524     
 gates split, tree   slice     clock tree   0.7        0        2.9    stopped    n/a   10,640
 three rows taller   slice     global route -1,709.9   n/a      n/a    13,176     n/a   not kept
 ten iterations      slice     global route -758.1     -366.3   -210.2 3,479      n/a   10,640
+chained mux, tree   slice     clock tree   -29.8      -0.34    5.0    n/a        n/a   10,495
+chained mux, GR     slice     global route -57.5      -2.43    -11.4  0          n/a   10,565
+first detailed      slice     detailed     stopped    stopped  n/a    0          8,644 n/a
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -36,6 +39,8 @@ placed again        assembler placed       1.7        0        n/a    6,834     
 gates split, tree   assembler clock tree   -16.7      -0.23    5.0    stopped    n/a   10,965
 south memory MX     assembler clock tree   0.07       0        5.0    n/a        n/a   10,963
 ten iterations      assembler global route -376.4     -858.1   -216.9 10,471     n/a   10,963
+pins east, tree     assembler clock tree   -10.9      n/a      2.7(4) n/a        n/a   not kept
+pins east, quick    assembler global route n/a        n/a      n/a    1,251      n/a   not kept
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -47,6 +52,7 @@ reset fixed         top       placed       9.8        0        n/a    18,124    
 tree, gates of 24   top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
 tree, gates of 12   top       clock tree   -476.1 (2) n/a      n/a    not run    n/a   n/a
 tree, routed (3)    top       global       -970.5 (2) -198.1   -289.1 0          n/a   n/a
+new outlines, tree  top       clock tree   -136.7 (2) -3.69    5.0    not run    n/a   110,667
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -58,6 +64,14 @@ has no fast view yet.
 
 (3) Global route of the tree's database outside the flow, without repair,
 with the slow corner alone (hold too).
+
+(4) From a timing session on the tree's database, since a later run
+overwrote the stage's report.
+
+From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
+above, with twenty rip-up iterations and repair on its own wires; the
+assembler's quick figure uses ten iterations. "first detailed" was stopped
+after its eighth iteration; DRC is its violation count then.
 
 The slices have 32 directory entries in the rows above "20 entries, twice"
 and 20 from that row on. At the top they have 20 from "register region" on.

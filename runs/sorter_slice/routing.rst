@@ -173,12 +173,35 @@ full stage, incremental reroutes    20         1            -371.5     15 min
 full stage, full reroutes           20         0            -57.5      20 min
 =================================== ========== ============ ========== =========
 
+First detailed route
+--------------------
+
+Detailed route started from that global route, on M2 to M5 with seven
+threads. Its first pass left 29,796 violations, spread over every layer,
+and each later iteration took seven to eleven minutes and removed only a
+few percent::
+
+    iteration    0       1       2       3       4      5      6      7      8
+    violations   29,796  18,113  18,739  11,939  10,529 9,716  9,277  8,942  8,644
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0    968    109    837     30    796     41    134
+    eolKeepOut           0    854      0    946      0   1491      0    294
+
+The run was stopped after 79 minutes, since at that rate it would not have
+come near zero. Shorts and end-of-line keep-outs on M2 to M4 everywhere
+say that the 10% and 5% reserve left the router too little room, so the
+global route's clean result at that reserve does not carry over. The
+violations were not located, because the router writes its report only at
+the end.
+
 Not checked
 -----------
 
-Detailed route was not run: the stage stops while overflow exceeds 300.
-The next fixes to try are a placement keep-out at the two channel mouths
-that carry the directory payload and bank 0's read data, and moving part
-of the bank mux under channel 1, both at the planned outline. Raising the
-band height beyond the utilization target is the fallback, and would be a
-listed miss of that target.
+No detailed route has finished, so there is no GDS, no extracted timing and
+no sign-off run of the slice. The next step is to route globally at 15% and
+10% (166 overflow with the chained mux) and remove the rest at the top of
+channel 2, where the directory's write payload turns down to the banks, and
+at the bottoms of the banks' pin channels, before detailed routing again.
+The two late west pin registers need their gate clocked earlier together
+with a faster enable path from in_ray_valid.
