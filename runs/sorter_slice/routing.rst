@@ -195,6 +195,23 @@ global route's clean result at that reserve does not carry over. The
 violations were not located, because the router writes its report only at
 the end.
 
+Back to 15% and 10%
+-------------------
+
+With the reserve at 15% and 10% the full stage ended its twenty
+iterations with overflow three times, dropping the trunk rule from a clock
+net each time, and stopped without repair::
+
+    Total          1960881        820302           41.83%             4 /  6 / 82
+    Global route: overflow 82, worst setup slack -360.8 ps
+
+Of the 82, 49 lie at the bottoms of bank 0 and channel 1 (x 40 to 80 um, y
+20 to 40 um), where the banks' read data turn into the south band, and the
+rest at the tops of channels 0 and 2 (directory write payload). The setup
+figure is before any repair on these wires. global_route.png in this folder
+is this run's congestion map; layout.png and congestion.png show the
+placement with the chained mux.
+
 Not checked
 -----------
 
