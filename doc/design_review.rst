@@ -156,7 +156,7 @@ run.
        is widened.
      - Global-route overflow and congestion map of the slice
        (runs/sorter_slice)
-     - open: with the bank mux chained from bank 0 eastwards the slice's global route after its tree has no overflow at 10% and 5% reserve (166 at 15% and 10%), but the first detailed route at that reserve was stopped with 8,644 violations after eight iterations
+     - open: with the bank mux chained from bank 0 eastwards the slice's global route after its tree has no overflow at 10% and 5% reserve (82 at 15% and 10%), but the first detailed route at that reserve was stopped with 8,644 violations after eight iterations
    * - B2
      - At 50 um the assembler was too narrow for a macro, its channel and the
        logic beside it, and one macro sat where slice 3's drain bus enters.
