@@ -114,12 +114,13 @@ change (cumulative)                         placement, quick  tree database, 10 
 south memory MX (last pass)                 5,734             2,196 (1)
 memories MY and R180, channels east         2,577             not run
 configuration pins to the north band        1,925             6,257 (2)
-north and south pins east of the channels   204               1,251
+north and south pins east of the channels   204 (3)           1,251
 channels 18.9 um wide (reverted)            119               4,742
 =========================================== ================= =====================
 
 (1) Before the scan chains were stitched again. (2) Resistance-aware layer
-assignment, which the slice uses.
+assignment, which the slice uses. (3) The same floorplan placed again later
+gave 235; layout.png and congestion.png in this folder are that placement.
 
 At 10% and 5% reserve the assembler does not route clean. The 1,251
 overflow of the best run lie at the mouth of the south memory's pin channel
