@@ -52,6 +52,7 @@ reset fixed         top       placed       9.8        0        n/a    18,124    
 tree, gates of 24   top       clock tree   -440.0 (2) n/a      n/a    not run    n/a   n/a
 tree, gates of 12   top       clock tree   -476.1 (2) n/a      n/a    not run    n/a   n/a
 tree, routed (3)    top       global       -970.5 (2) -198.1   -289.1 0          n/a   n/a
+new outlines        top       placed       1.7        0        n/a    20,289     n/a   110,388
 new outlines, tree  top       clock tree   -136.7 (2) -3.69    5.0    not run    n/a   110,667
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 

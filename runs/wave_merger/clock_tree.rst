@@ -131,8 +131,9 @@ Tree on the new partition outlines
 ----------------------------------
 
 With the slice's chained bank mux and the assembler's memories facing east,
-the top was placed again on the partitions' placed views and its tree and
-repair stages ran through make. The tree balanced the top's leaves to the
+the top was placed again on the partitions' placed views (setup +1.7 ps at SS
+on ideal clocks, 20,289 quick overflow; layout.png and congestion.png in
+this folder) and its tree and repair stages ran through make. The tree balanced the top's leaves to the
 partitions' tree reports (slice 301.4 ps, assembler 293.0 ps)::
 
     SS top leaves 1871: min 488.8 mean 648.2 max 814.0 skew 325.1 ps
