@@ -212,6 +212,12 @@ figure is before any repair on these wires. global_route.png in this folder
 is this run's congestion map; layout.png and congestion.png show the
 placement with the chained mux.
 
+A trial held the south band under each channel mouth (10.8 um deep, 5 um
+either side of the channel) at 40% cell density. Its quick route of the
+placement overflowed 905 times against 576, and its full stage at 15% and
+10% ended three rounds of twenty iterations with overflow, so it was
+stopped and not adopted.
+
 Not checked
 -----------
 
