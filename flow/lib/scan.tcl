@@ -58,12 +58,7 @@ proc clock_root {iterm} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
@@ -241,12 +236,7 @@ proc unstitch_scan_chains {scan_name} {
     set exit $port
     set net [$port getNet]
     while 1 {
-      set driver "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         error "scan_out\[$index\] has no driver"
       }
