@@ -1,4 +1,4 @@
-# Physical flow of the wave merger: make synth|floorplan|place|cts|route|final|views LEVEL=name
+# Physical flow of the wave merger: make synth|floorplan|place|cts|route|route_repair|final|views LEVEL=name
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -34,9 +34,11 @@ TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) $(PARTITION_TREE
   flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP)
 CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
-GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
-ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
-FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(SETUP)
+GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/lib/corners.tcl \
+  flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
+FINAL_INPUTS := $(BUILD)/5_3_repair.odb flow/final.tcl $(SETUP)
 
 # GDS from the DEF and the kit's cell layouts. The kit ships no layout for
 # fakeram7_64x256, only its LEF, Liberty and a stub model, and its own flow
@@ -76,7 +78,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global_route route final views abstract abstracts signoff ci-place clean
+.PHONY: synth floorplan place cts global_route route route_repair final views abstract abstracts signoff ci-place clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
@@ -98,8 +100,12 @@ global_route: cts
 route: global_route
 	$(call stage,$(BUILD)/5_route.odb,$(ROUTE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/route.tcl)
 
+# Repair on extracted wires, as an ECO on the routed database
+route_repair: route
+	$(call stage,$(BUILD)/5_3_repair.odb,$(REPAIR_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/route_repair.tcl)
+
 # Fill, the final database, DEF and netlist, then the GDS
-final: route $(PARTITION_GDS)
+final: route_repair $(PARTITION_GDS)
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)

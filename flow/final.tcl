@@ -5,7 +5,7 @@ source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $out/5_route.odb
+read_db $out/5_3_repair.odb
 
 # Kit fill and decap cells after routing, as the platform's own flow
 # fills an asap7 block

@@ -2,6 +2,7 @@
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/routing.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
 set_thread_count $threads
@@ -13,14 +14,10 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# Reserve for pin access: 15% of M2 and M3, 10% from M4 up, where no cell
-# pins are. On the slice's tree database 25% and 15% left 944 overflow, 15%
-# and 10% left 166, and 10% and 5% left 6 and then none in the full stage,
-# but the detailed route on that last one still had 8,644 violations after
-# eight iterations, shorts and end-of-line keep-outs on M2 to M4, so the
-# router needs more room than 10% and 5% leave.
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-$top_layer 0.10
+# Reserve for pin access, on M2 and M3 and then from M4 up, where no cell
+# pins are, from the level's setup as route_reserve
+set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
+set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
 # The router writes its congestion report only while overflow remains, so
 # the overflow is read from the total of its own summary table
 proc route_overflow {output} {
@@ -83,10 +80,12 @@ if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
 congestion_picture $out/5_1_grt.congestion.png
 
 # Detailed route follows only on a clean global route, with setup within
-# 60 ps. Setup reads 20 to 45 ps better on extracted wires than at global
-# route in this kit, and what is left goes to the routed database's repair.
+# 100 ps. Setup reads better on extracted wires than at global route in
+# this kit: the slice went from -57.5 ps here to +103.3 ps after its
+# detailed route, as its clock insertion fell from 345 to 158 ps. What is
+# left goes to the repair on the routed database.
 set setup [sta::worst_slack -max]
 puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]
-if {$overflow > 0 || $setup < -60} {
+if {$overflow > 0 || $setup < -100} {
   error "global route not fit for detailed route"
 }

@@ -2,11 +2,11 @@
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/routing.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
 
-# Seven threads, so that both partitions route side by side on the 15 cores
-set_thread_count 7
+set_thread_count $route_threads
 
 read_db $out/5_1_grt.odb
 read_both_corners
@@ -17,7 +17,7 @@ source $platform/setRC.tcl
 # The kit's technology has no antenna rules and no diode cell, so there is
 # no antenna repair here
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $out/5_route.drc.rpt -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $out/5_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 puts "Detailed route: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_route.odb
 
