@@ -19,11 +19,12 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 
-# Global placement, then scan chains by location. Routability mode stays
-# off: the worst congestion sits at the macro pin edges, where placement can
-# do nothing, so it inflated every cell by a quarter, never met its target
-# and left the slice diverging (GPL-0305).
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Global placement, then scan chains by location. Routability mode is off
+# unless a level's setup turns it on: in the slice the worst congestion sits
+# at the macro pin edges, where placement can do nothing, so it inflated
+# every cell by a quarter, never met its target and diverged (GPL-0305).
+set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density -pad_left 1 -pad_right 1
 source flow/lib/scan.tcl
 stitch_scan_chains $scan_flop_cell $scan_chains
 global_connect

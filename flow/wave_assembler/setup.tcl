@@ -11,3 +11,6 @@ set scan_order by_leaf
 # the global route's overflow of the tree database from 1,251 to 3,707,
 # on every layer
 set route_by_resistance 0
+# Routability-driven placement: the assembler's congestion lies in logic,
+# at the drain pins' registers and hold cells, which it spreads
+set place_routability 1

@@ -147,3 +147,65 @@ its pin edge, where the write wires enter too) and to gather the merge
 buffer's read mux by slot as the slice's bank mux is gathered by bank.
 Past that the 54% utilization target is in question, and a lower one would
 be a listed miss.
+
+Fourth pass: a larger core, routability-driven placement, a taller middle band
+------------------------------------------------------------------------------
+
+The assembler's overflow was not spread over the block. Every trial below
+was placed from the floorplan and taken through the tree, its repair and
+the full global-route stage at 10% and 5% reserve with twenty rip-up
+iterations, each in a worktree of its own on four threads. The first,
+at 47% utilization with the planned 1:2.6 shape (core 94.8 x 248.4 um),
+looked clean on the quick route of its placement (26) and then overflowed
+6,411 times in the full stage, after the router had dropped the trunk rule
+from three clock nets in turn (GRT-0273). Nearly all of it lay within 10 um
+of the west edge, between y = 80 and 180 um::
+
+    area (x, y in um)       overflow
+    0-10, 140-160           2,338
+    0-10, 120-140           1,583
+    0-10, 80-100              802
+    0-10, 160-180             732
+    0-10, 100-120             639
+
+That strip is the west edge of the middle band, where the drain 1 and 2
+pins enter. Counted on the routability trial's database, the 10 x 100 um
+strip held 1,957 hold cells, 934 flops and 551 port buffers. The drain
+ports carry a 30 ps hold margin (design review B4), so every pin register
+there takes two or three delay cells at FF, and they pile up at the pins.
+The quick route of the placement has no hold cells, which is why it looked
+clean.
+
+Two changes aim at that strip. Routability-driven placement (now a setting
+of the level, `place_routability`) inflates the cells where the router
+finds congestion, which here is logic and not a macro edge as in the
+slice. The middle band grows from half to two thirds of the height left
+by the memories, which lengthens the west edge that the drain 1 and 2 pins
+share from 77 to 103 um.
+
+================================================ ======= ========= =========== ==========
+trial (cumulative unless noted)                  quick   full      setup (ps)  hold cells
+================================================ ======= ========= =========== ==========
+54%, best of the third pass (10 iterations)      235     1,251     n/a         2,597
+47%, 1:2.6 (94.8 x 248.4 um)                     26      6,411     -267.7      n/a
+47%, 101.2 x 231.1 um (not cumulative)           45      stopped   n/a         n/a
+47%, 1:2.6, density 0.45 (not cumulative)        53      stopped   n/a         n/a
+47%, 1:2.6, routability-driven                   3       1,100     -173.9      4,385
+  middle band three fifths                       0       39        -138.2      n/a
+  memories on the east edge (R0, MX; dropped)    135     1,780     -308.7      n/a
+  middle band two thirds                         1       0         -60.3       2,686
+================================================ ======= ========= =========== ==========
+
+"stopped": the run was stopped in the router's loop of dropping the trunk
+rule, which begins only after twenty iterations left overflow. Setup is at
+SS after the stage's repair where overflow was 0, and before any repair
+otherwise. The trial with the memories on the east edge freed the whole
+west edge for the drain 1 and 2 pins, but then the memories' read data and
+the waves met at the east edge, and it overflowed there instead.
+
+The last trial is the flow's floorplan now. Its worst setup path after
+repair runs from the merge buffer's read beat into the south memory's
+write data (-60.3 ps), then from `drain3_valid` into the drain 3 pin
+gates' enables (-44.7 ps). Its utilization with the growth allowance is
+47%, below the 54% target and outside the check's 2% tolerance, so the
+floorplan check fails on it: a listed miss.
