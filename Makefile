@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
   flow/lib/report.tcl $(SETUP)
 PARTITION_TREES := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),\
-  $(if $(wildcard build/$(p)/6_final.odb),build/$(p)/5_route.clock.rpt,build/$(p)/4_cts.clock.rpt)))
+  $(if $(wildcard build/$(p)/6_final.odb),build/$(p)/5_3_repair.clock.rpt,build/$(p)/4_cts.clock.rpt)))
 TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) $(PARTITION_TREES) flow/cts.tcl \
   flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP)
 CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
@@ -107,6 +107,7 @@ route_repair: route
 # Fill, the final database, DEF and netlist, then the GDS
 final: route_repair $(PARTITION_GDS)
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+	$(call stage,$(BUILD)/6_final.png,$(BUILD)/6_final.odb flow/final_image.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/final_image.tcl)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
 	$(call stage,$(STREAM_OUT),$(STREAM_INPUTS),env GDS_ALLOW_EMPTY="$(STREAM_EMPTY)" klayout -zz \

@@ -1,7 +1,7 @@
 # Wave assembler routing
 
-# Five threads beside the slice's ten. The first pass to GDS stops the
-# detailed route after twenty iterations.
+# The first pass to GDS stops the detailed route after six iterations, as
+# in the slice, and again after the repair on extracted wires.
 set route_reserve {0.10 0.05}
-set route_threads 5
-set route_iterations 20
+set route_threads 7
+set route_iterations 6

@@ -8,14 +8,14 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # Insertion delay of each partition's own tree, the mean leaf arrival at SS,
-# from its detailed route's report once it is routed and from its tree's
-# report before that. A placed partition's view carries the delay of the
-# unbuffered clock net rather than a tree's.
+# from the report of the repair on its routed database once it is routed
+# and from its tree's report before that. A placed partition's view carries
+# the delay of the unbuffered clock net rather than a tree's.
 set insertion {}
 foreach design $blackboxes {
   set file build/$design/4_cts.clock.rpt
   if {[file exists build/$design/6_final.odb]} {
-    set file build/$design/5_route.clock.rpt
+    set file build/$design/5_3_repair.clock.rpt
   }
   set report [open $file]
   set found [regexp {SS leaves \d+: min [\d.]+ mean ([\d.]+)} [read $report] match mean]

@@ -1,5 +1,5 @@
 # Wave merger routing
 
 set route_reserve {0.15 0.10}
-set route_threads 14
-set route_iterations 40
+set route_threads 8
+set route_iterations 10

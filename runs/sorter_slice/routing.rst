@@ -218,13 +218,67 @@ placement overflowed 905 times against 576, and its full stage at 15% and
 10% ended three rounds of twenty iterations with overflow, so it was
 stopped and not adopted.
 
+First GDS
+---------
+
+For a first pass to GDS the slice went back to 10% and 5% reserve, where
+its global route is clean, and the detailed route now stops after six
+iterations (a setting of the level, with the reserve and the thread count).
+The global route repeated the earlier result, 0 overflow and -57.5 ps
+after repair, and the detailed route on ten threads repeated the earlier
+route's counts up to its sixth iteration::
+
+    [INFO DRT-0199]   Number of violations = 9277.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   1082    112    851     32    835     42    131
+    eolKeepOut           0    953      0   1018      0   1561      0    309
+    sorter_slice openroad -exit -no_init -threads 4 flow/route.tcl: 3007.78 s, 8861832 kB peak
+
+On extracted wires setup reads +103.3 ps at SS and hold -46.0 ps at FF
+(-4,611.5 ps in total), the worst hold paths all from the west input pins
+into their pin registers (`in_rast_quad[241]` into
+`u_input_fifo.rast_pin_quad[241]`). The tree's mean leaf arrival at SS fell
+from 345.1 ps on the global route's estimate to 158.1 ps extracted, with a
+leaf skew of 22.2 ps, and since the port budgets count from the mean leaf
+that moves every input and output path too. Neither figure has been held
+against the sign-off command's own extraction yet.
+
+The new repair stage on the routed database ran setup and hold repair on
+the extracted wires (48 cells resized, and the repair's own worst hold
+figure from -45.95 to -5.3 ps with its 5 ps margin)
+and then had to route the changed nets again. With only the wires of the
+nets on changed or moved cells destroyed, the router laid every net again
+from its guide over the wires left in place and counted 2,241,697
+violations in its first iteration, and the run then crashed (signal 11,
+"checkConnectivity break, net in_ray_quad[41]"). With every wire destroyed
+it routed the whole block again on the incremental global route's guides,
+and was stopped after four of six iterations at 21,688 violations, more
+than twice the 9,277 it started from. The stage therefore passes a routed
+database with violations on unrepaired, and repairs only a clean one.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+global route, 10% and 5%         0            n/a          -57.5      -11.4
+detailed route, six iterations   n/a          9,277        +103.3     -46.0
+repair, then full route again    n/a          21,688 (1)   n/a        -5.3 (2)
+================================ ============ ============ ========== ===========
+
+(1) After four of six iterations, when the run was stopped. (2) The
+repair's own figure on the moved cells, margin included, before the route.
+
+The final stage filled the rows and streamed the GDS from the routed
+database with its 9,277 violations (layout.png in this folder is the
+routed picture). The slice's views at SS, TT and FF were then written from
+it, one corner a session.
+
 Not checked
 -----------
 
-No detailed route has finished, so there is no GDS, no extracted timing and
-no sign-off run of the slice. The next step is to route globally at 15% and
-10% (166 overflow with the chained mux) and remove the rest at the top of
-channel 2, where the directory's write payload turns down to the banks, and
-at the bottoms of the banks' pin channels, before detailed routing again.
-The two late west pin registers need their gate clocked earlier together
-with a faster enable path from in_ray_valid.
+The detailed route is not clean, so the GDS cannot pass DRC or the LVS
+check's shorts. The cause is the reserve: at 10% and 5% the global route
+leaves the detailed router too little room on four layers, and at 15% and
+10% the global route still overflows 82 times. The repair stage has not
+run on a clean route, so its hold repair on a routed database is untried
+past the global route. The two late west pin registers need their gate
+clocked earlier together with a faster enable path from in_ray_valid.
