@@ -30,6 +30,8 @@ ten iterations      slice     global route -758.1     -366.3   -210.2 3,479     
 chained mux, tree   slice     clock tree   -29.8      -0.34    5.0    n/a        n/a   10,495
 chained mux, GR     slice     global route -57.5      -2.43    -11.4  0          n/a   10,565
 first detailed      slice     detailed     stopped    stopped  n/a    0          8,644 n/a
+six iterations (5)  slice     detailed     103.3      0        -46.0  0          9,277 10,565
+sign-off run (6)    slice     final        -152.3     -23.95   -27.8  n/a        9,277 10,565
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -41,6 +43,9 @@ south memory MX     assembler clock tree   0.07       0        5.0    n/a       
 ten iterations      assembler global route -376.4     -858.1   -216.9 10,471     n/a   10,963
 pins east, tree     assembler clock tree   -10.9      n/a      2.7(4) n/a        n/a   not kept
 pins east, quick    assembler global route n/a        n/a      n/a    1,251      n/a   not kept
+two-thirds band     assembler clock tree   -10.2      -0.078   5.0    n/a        n/a   10,584
+two-thirds band, GR assembler global route -39.3      -1.00    -7.3   0          n/a   10,604
+six iterations (5)  assembler detailed     104.6      0        -55.2  0          5,115 10,604
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -69,6 +74,12 @@ with the slow corner alone (hold too).
 (4) From a timing session on the tree's database, since a later run
 overwrote the stage's report.
 
+(5) On the flow's own extraction. The sign-off command's reading of the
+same slice is the next row.
+
+(6) The sign-off command's worst setup at SS and hold at FF on the final
+database, and the route's violation count.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -81,6 +92,7 @@ Hold is the worst hold slack in ps. "stopped" under overflow: the full
 global route did not converge and wrote no report (see the levels' routing
 records).
 
-The last row of each level is the current flow. The pictures of its last
-placed row are in the level's folder: layout.png shows the placement density with the macros, and
-congestion.png the quick global route.
+The last row of each level is the current flow. The pictures are in the
+level's folder: layout.png shows the routed layout where the level has one
+and the placement density before that, and congestion.png the quick global
+route of the last placement.
