@@ -386,7 +386,10 @@ rather than the drain 1 and 2 pins. The south macro is also mirrored about
 its horizontal axis (R180 in all), which brings its read pins next to the
 middle band, where the north macro's already are. Configuration, counts,
 flush and reset enter the west edge of the north band, because the macros
-close the west edge beside them.
+close the west edge beside them. The middle band takes two thirds of the
+height that the macros leave, and the north and south bands a sixth each,
+since the drain 1 and 2 pins, their pin registers and the hold cells of
+their ports' hold margin all sit along the middle band's west edge.
 
 Outlines after the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +401,11 @@ with 25% growth and the macros at 52%: its core is 189 x 112.3 um, about
 slice's west-east wiring, and overflowed six times as much in global routing.
 The assembler has twice the cells of its estimate, so at 54% it needs about
 20,400 um2. At the planned 55 um width its longest paths carried about 370 ps
-of buffered wire, so it is 88.4 x 231.1 um (1:2.6), which also keeps the block
-near 1:1.6. The top's die is 323.1 x 496.8 um (1:1.54): a 10.8 um west strip,
+of buffered wire, so it was planned at 88.4 x 231.1 um (1:2.6), which also
+keeps the block near 1:1.6. At that outline its global route never ended
+without overflow, so the assembler now stands at 47% with the same shape,
+a core of 94.8 x 248.4 um, which misses the 54% target. The top's die is
+329.2 x 496.8 um (1:1.51): a 10.8 um west strip,
 the slice column with 6.48 um channels between slices, a 10.8 um channel and
 the assembler, and 6.48 um of rows on the east edge and along the south edge
 for port buffers. Every channel between partitions stays within 12 um. The

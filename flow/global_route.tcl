@@ -52,17 +52,20 @@ route
 # incremental route put the moved nets back on M2 and M3 and took the
 # slice's worst slack after repair_design from -112.6 to -266.1 ps, where a
 # full route gave -107.5 ps.
+# Repair buffers that land over a partition at the top go to the nearest
+# channel, up to half a slice away: with the default window one stayed
+# unplaced (DPL-0036).
 if {$overflow == 0} {
   set_dont_use $dont_use
   repair_design
-  detailed_placement
+  detailed_placement -max_displacement {100 70}
   route
   repair_timing -setup
-  detailed_placement
+  detailed_placement -max_displacement {100 70}
   route
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
-  detailed_placement
+  detailed_placement -max_displacement {100 70}
   route
   check_placement -verbose
   global_connect

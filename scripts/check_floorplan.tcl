@@ -132,6 +132,12 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # A final database's fill and decap cells fill the rows after routing,
+  # so they count neither as cells nor in the pin channels
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   dict set boxes $inst [box [$inst getBBox]]
   if {[$master isBlock]} {
