@@ -47,15 +47,16 @@ proc route {} {
 }
 route
 
-# Repair on the global route's wires, only on a clean route. After each
-# round the placement is legalized and the whole block routed again: an
-# incremental route put the moved nets back on M2 and M3 and took the
-# slice's worst slack after repair_design from -112.6 to -266.1 ps, where a
-# full route gave -107.5 ps.
+# Repair on the global route's wires, only on a clean route and unless the
+# level's routing settings turn it off. After each round the placement is
+# legalized and the whole block routed again: an incremental route put the
+# moved nets back on M2 and M3 and took the slice's worst slack after
+# repair_design from -112.6 to -266.1 ps, where a full route gave -107.5 ps.
 # Repair buffers that land over a partition at the top go to the nearest
 # channel, up to half a slice away: with the default window one stayed
 # unplaced (DPL-0036).
-if {$overflow == 0} {
+set repair [expr {![info exists global_route_repair] || $global_route_repair}]
+if {$overflow == 0 && $repair} {
   set_dont_use $dont_use
   repair_design
   detailed_placement -max_displacement {100 70}

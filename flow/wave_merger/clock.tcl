@@ -144,16 +144,3 @@ foreach {name late} $balance {
     $name $added $late]
 }
 detailed_placement -max_displacement {100 70}
-
-# Reset hops
-# The net from each partition's reset register to its kept pin driver is
-# kept as well, now that the scan chains run through the register. Hold
-# repair on the partitions' routed views stopped on that net (RSZ-3009),
-# finding no load to buffer other than the kept driver.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set driver [[[$inst findITerm rst_n] getNet] getFirstOutput]
-  [[[$driver getInst] findITerm A] getNet] setDoNotTouch 1
-}

@@ -111,8 +111,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # placement, the registers of slices 0 and 2 sat far from their pins and the
 # hop took 274 and 243 ps. A region of their own for each pair made global
 # placement spread the rest of the top badly (-3.5 ns before repair), so
-# they are placed here instead. The inverter becomes INVx4 and is kept from
-# repair, so that no buffer joins the short wire to the pin.
+# they are placed here instead. The inverter becomes INVx4. It was kept
+# from repair at first, but then hold at the partitions' routed views missed
+# by up to 30 ps at their rst_n pins, and hold repair stopped on the kept
+# net (RSZ-3009). The hop has about 400 ps of setup to spare for hold cells.
 proc place_beside {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]
@@ -160,8 +162,6 @@ foreach partition [concat $slices [list $assembler]] {
     INV* {$driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]}
     BUF* {$driver swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]}
   }
-  $driver setDoNotTouch 1
-  $net setDoNotTouch 1
 
   # Just outside the edge that holds the pin, the register a little further
   lassign [$pin getAvgXY] found x y

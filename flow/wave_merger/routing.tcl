@@ -3,3 +3,9 @@
 set route_reserve {0.15 0.10}
 set route_threads 8
 set route_iterations 10
+
+# No repair on the global route's wires. After repair_design and
+# legalization the full route overflowed 17,248 times on M5 and M7 where the
+# first had been clean, and the top is repaired after its tree and again
+# on its routed database.
+set global_route_repair 0
