@@ -1,0 +1,67 @@
+Wave merger routing
+===================
+
+The top was built again from its floorplan on the partitions' routed
+views: each partition's LEF and its SS, TT and FF timing views were written
+from its final database, one corner a session, and the top's tree was
+balanced to the mean leaf arrival that the partitions' own reports give at
+SS (slice 158.1 ps, assembler 180.4 ps). The assembler's new outline
+(96.9 x 250.6 um) widens the top's die to 329.2 x 496.8 um.
+
+Reset hops
+----------
+
+The first repair after the tree stopped in hold repair::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'slice_reset_n\[2\]/QN'.
+
+The floorplan kept each partition's `rst_n` driver and its output net from
+repair, so that the hop from the reset register stays short. On the routed
+views hold at those pins now missed, and the only load of the register's
+net was the kept driver. Keeping the register's net as well failed twice:
+set in the floorplan it stopped the scan stitching (ODB-0373, the chain
+runs through the register), and set in the tree stage it left hold at the
+`rst_n` pins at -30.1 ps and at two scan inputs after the reset registers
+at -15.8 ps, since no hold cell could join a kept net. The hop has about
+400 ps of setup to spare, so the drivers are no longer kept. Hold after the
+tree's repair is then met at FF with 5.1 ps.
+
+Global route
+------------
+
+The first full route of the stage was clean. After repair_design the
+legalizer could not place one repair buffer that had landed over a
+partition (DPL-0036, `wire10644`), so the stage now legalizes with the
+same window as placement, up to half a slice. The full route after that
+repair then overflowed 17,248 times on the vertical layers, where the
+first had none::
+
+    M5             1505770        293045           19.46%             0 /  8 / 11729
+    M7             3965114        281092            7.09%             0 /  7 / 5512
+    Total         12938369       1196651            9.25%             3 / 15 / 17248
+
+The cause was not found; 40 buffers and 113 resized cells do not explain
+it by their own wires. The top's global route now runs without repair (a
+setting of the level), since the top is repaired after its tree and, on a
+clean route, on its routed database::
+
+    Global route: overflow 0, worst setup slack -60.9 ps
+
+=================================== ========== ============ =========== ==========
+run                                 overflow   setup (ps)   hold (ps)   hold cells
+=================================== ========== ============ =========== ==========
+tree, drivers kept                  n/a        n/a          stopped     n/a
+tree, register nets kept too        n/a        -68.9        -30.1       n/a
+tree, nothing kept                  n/a        -68.9        5.1         1,082
+global route with repair            17,248     stopped      stopped     n/a
+global route without repair         0          -60.9        -82.6       1,082
+=================================== ========== ============ =========== ==========
+
+The worst setup path after the tree runs from the configuration crossing's
+`cfg_hash[2]` into the quad distributor's credit counter. Its launch clock
+arrives at 484.9 ps and its capture clock at 249.7 ps, so the top's own
+tree is skewed by 235 ps between those two leaves, and the register
+leaves of both clocks spread from 133 to 503 ps at SS on the global
+route's wires. That is the
+next thing to mend at the top, before the timing of its data paths.
