@@ -59,6 +59,9 @@ tree, gates of 12   top       clock tree   -476.1 (2) n/a      n/a    not run   
 tree, routed (3)    top       global       -970.5 (2) -198.1   -289.1 0          n/a   n/a
 new outlines        top       placed       1.7        0        n/a    20,289     n/a   110,388
 new outlines, tree  top       clock tree   -136.7 (2) -3.69    5.0    not run    n/a   110,667
+routed views, tree  top       clock tree   -68.9      -3.05    5.1    n/a        n/a   113,781
+routed views, GR    top       global route -60.9      -2.77    -82.6  0          n/a   113,781
+ten iterations (5)  top       detailed     75.0       0        -205.6 0          1,329 113,781
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30

@@ -65,3 +65,31 @@ tree is skewed by 235 ps between those two leaves, and the register
 leaves of both clocks spread from 133 to 503 ps at SS on the global
 route's wires. That is the
 next thing to mend at the top, before the timing of its data paths.
+
+Detailed route and GDS
+----------------------
+
+The detailed route ran its ten iterations on eight threads in 71 minutes
+(6.5 GB) and ended with 1,329 violations, nearly all on M2 to M5 in the
+port-buffer rows and channels beside the partitions::
+
+    iteration    0      1      2      3      4      5      6      7      8      9
+    violations   8,836  3,555  3,214  1,997  1,816  1,767  1,582  1,579  1,511  1,491
+
+On the flow's own extraction setup reads +75.0 ps at SS and hold -205.6 ps
+at FF (-49.8 ns in total), worst at the scan inputs passed through to
+slice 1 and at the quad distributor's outputs into the slices. The repair
+on the routed database was skipped, since the route is not clean, and the
+top's global route ran without repair, so hold was last repaired on the
+placement's estimate after the tree.
+The final stage merged both partitions' GDS into the top's (layout.png in
+this folder).
+
+Not checked
+-----------
+
+The flow's extraction is not to be trusted for setup: on both partitions
+it read about +104 ps where sign-off read -141 to -152 ps. Flat timing on
+the routed views, the IR drop with bump pads and the flat hold at FF come
+from the sign-off run and the project's own scripts.
+
