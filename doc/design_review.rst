@@ -181,7 +181,7 @@ run.
      - Each receiving partition's input budget carries a hold margin, so it
        repairs hold at its own port registers.
      - The partitions' input budgets, and flat timing at FF
-     - budgets written (30 ps hold margin); flat timing at FF not yet run
+     - open: flat timing at FF on the routed views (scripts/flat_timing.tcl) reads hold across the slices' boundaries at -57.5 to -84.4 ps, into their west pin registers, against -27.8 ps in the slice alone; across the assembler's, +21.2 ps against -16.5 ps alone. Neither level's hold was repaired on routed wires.
    * - R1
      - A first half read that loses to a write, with beats timed from the
        grant alone, puts wrong data into a granted wave.

@@ -123,6 +123,8 @@ import json, sys
 report = json.load(open(sys.argv[1]))
 ir = report.get("checks", {}).get("ir", {})
 figure = ir.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+if isinstance(figure, dict):
+    figure = figure.get("value")
 if ir.get("status") not in ("pass", "fail") or figure is None:
     print("none", ir.get("status", "not run"))
 else:
