@@ -46,6 +46,7 @@ pins east, quick    assembler global route n/a        n/a      n/a    1,251     
 two-thirds band     assembler clock tree   -10.2      -0.078   5.0    n/a        n/a   10,584
 two-thirds band, GR assembler global route -39.3      -1.00    -7.3   0          n/a   10,604
 six iterations (5)  assembler detailed     104.6      0        -55.2  0          5,115 10,604
+sign-off run (6)    assembler final        -141.4     -29.46   -16.5  n/a        5,115 10,604
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -62,6 +63,7 @@ new outlines, tree  top       clock tree   -136.7 (2) -3.69    5.0    not run   
 routed views, tree  top       clock tree   -68.9      -3.05    5.1    n/a        n/a   113,781
 routed views, GR    top       global route -60.9      -2.77    -82.6  0          n/a   113,781
 ten iterations (5)  top       detailed     75.0       0        -205.6 0          1,329 113,781
+sign-off run (6)    top       final        -115.3     -6.83    -25.1  n/a        1,329 113,781
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30

@@ -88,6 +88,14 @@ this folder).
 Not checked
 -----------
 
+The first full sign-off run of the top (14 cores) judged every group up
+to the routing rules and mutants, then stopped inside its DRC windows (156
+of 330 done) without a verdict, so DRC and LVS of the top are not judged.
+From that run: setup -115.3 ps at SS (110 endpoints), hold -100.5 ps at SS
+and -25.1 ps at FF, port register skew 147.4 ps, clock slew 163.6 ps at
+TT, and IR drop 9.09% at the assembler, whose wider outline the bump
+points laid out for the earlier die do not cover.
+
 The flow's extraction is not to be trusted for setup: on both partitions
 it read about +104 ps where sign-off read -141 to -152 ps. Flat timing on
 the routed views, the IR drop with bump pads and the flat hold at FF come
