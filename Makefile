@@ -88,7 +88,7 @@ floorplan: synth $(ABSTRACTS)
 
 place: floorplan
 	$(call stage,$(BUILD)/3_place.odb,$(PLACE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
-	$(call stage,$(BUILD)/3_place.layout.png,$(BUILD)/3_place.odb flow/image.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/image.tcl)
+	$(call stage,$(BUILD)/3_place.layout.png,$(BUILD)/3_place.odb flow/image.tcl flow/lib/report_timing.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/image.tcl)
 
 cts: place
 	$(call stage,$(BUILD)/4_1_cts.odb,$(TREE_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/cts.tcl)
@@ -107,7 +107,7 @@ route_repair: route
 # Fill, the final database, DEF and netlist, then the GDS
 final: route_repair $(PARTITION_GDS)
 	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
-	$(call stage,$(BUILD)/6_final.png,$(BUILD)/6_final.odb flow/final_image.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/final_image.tcl)
+	$(call stage,$(BUILD)/6_final.png,$(BUILD)/6_final.odb flow/final_image.tcl flow/lib/report_timing.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/final_image.tcl)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
 	$(call stage,$(STREAM_OUT),$(STREAM_INPUTS),env GDS_ALLOW_EMPTY="$(STREAM_EMPTY)" klayout -zz \

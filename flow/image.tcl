@@ -11,10 +11,7 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.15
 global_route -allow_congestion -congestion_iterations 5
 
-set die [[ord::get_db_block] getDieArea]
-set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
-  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set width [expr {round(400.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+source flow/lib/report_timing.tcl
 
 # Placement density, with the macros and partitions drawn in outline
 gui::fit
@@ -27,7 +24,7 @@ gui::set_heatmap Placement GridX 2
 gui::set_heatmap Placement GridY 2
 gui::set_heatmap Placement ShowLegend 1
 gui::set_heatmap Placement rebuild
-save_image -area $area -width $width $out/3_place.layout.png
+save_die_image $out/3_place.layout.png 400
 
 # Global-route congestion
 gui::set_display_controls "Heat Maps/Placement Density" visible false
@@ -35,4 +32,4 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area $area -width $width $out/3_place.congestion.png
+save_die_image $out/3_place.congestion.png 400

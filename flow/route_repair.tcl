@@ -63,10 +63,10 @@ if {$violations > 0} {
   detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
   puts "Detailed route after repair: [drt::detailed_route_num_drvs] violations"
   write_db $out/5_3_repair.odb
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "After repair: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
   [sta::worst_slack -max] $setup_before [sta::worst_slack -min] $hold_before]
 source flow/lib/report_timing.tcl

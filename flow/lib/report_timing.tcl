@@ -62,12 +62,17 @@ proc report_repaired {prefix} {
   tee -quiet -append -file $prefix.area.rpt {report_cell_usage -verbose}
 }
 
-# Global-route congestion picture, in a session with the GUI
-proc congestion_picture {file} {
+# Picture of the whole die as the GUI shows it, at most pixels wide
+proc save_die_image {file pixels} {
   set die [[ord::get_db_block] getDieArea]
   set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-  set width [expr {round(400.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+  set width [expr {round($pixels * min(1.0, double([$die dx]) / [$die dy]))}]
+  save_image -area $area -width $width $file
+}
+
+# Global-route congestion picture, in a session with the GUI
+proc congestion_picture {file} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -75,5 +80,5 @@ proc congestion_picture {file} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   gui::set_heatmap Routing rebuild
-  save_image -area $area -width $width $file
+  save_die_image $file 400
 }
