@@ -30,6 +30,9 @@ if {$source eq "3_place"} {
   read_sdc $::env(SDC)
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/6_final_$corner.spef
+
+  # extract_parasitics leaves the timing engine without wires: read them back
+  read_spef $out/6_final_$corner.spef
   puts "Views of $design at $corner from the routed database, wires extracted"
 }
 

@@ -22,7 +22,7 @@ puts "Detailed route: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_route.odb
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $out/5_route.spef
 source flow/lib/report_timing.tcl
 report_clock_tree $out/5_route
 report_repaired $out/5_route

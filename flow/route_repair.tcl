@@ -15,7 +15,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
 set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $out/5_route.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -63,7 +63,7 @@ if {$violations > 0} {
   detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
   puts "Detailed route after repair: [drt::detailed_route_num_drvs] violations"
   write_db $out/5_3_repair.odb
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_extracted_parasitics $out/5_3_repair.spef
 }
 
 # Reports on extracted wires

@@ -71,8 +71,17 @@ module bank_arbiter (
     end
   end
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_waited && write_valid && !write_go));
       assert (!(first_half_request && second_half_request));
     end

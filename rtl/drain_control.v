@@ -383,9 +383,18 @@ module drain_control #(
     end
   end
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The assembler grants again only after the last beat of its previous grant.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!grant_taken || (drain_request && !active_valid));
     end
   end

@@ -294,9 +294,18 @@ module drain_scheduler (
     end
   end
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Protocol checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(slice_valid & ~busy)));
       assert (!(start_beats & active & !(beat_pass & (beat == 2'd3))));
     end

@@ -101,9 +101,18 @@ module input_skid (
     end
   end
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   // A flush starts only after the markers of the previous one have left
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(flush_start && marker_pending));
     end
   end

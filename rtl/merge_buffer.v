@@ -346,9 +346,18 @@ module merge_buffer (
   assign send_header = header;
   assign flush_pending = |(flushed & is_waiting);
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Protocol checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_beat & !(|write_entry)));
       assert (!(read_start & !(|(launched & ~is_free & ~is_filling & ~is_waiting))));
     end

@@ -115,6 +115,15 @@ module quad_distributor (
     end
   end
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_seen <= 1'b1;
+  end
+
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : g_credit
       wire [3:0] credit_kept;
@@ -139,7 +148,7 @@ module quad_distributor (
 
       // A slice returns at most the credits it was given
       always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && reset_seen) begin
           assert (credit[4*slice +: 4] <= 4'd8);
         end
       end

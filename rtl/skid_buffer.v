@@ -89,9 +89,18 @@ module skid_buffer (
 
   assign read_header = headers[21*read_head +: 21];
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Protocol checks
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(write & reading));
   end
 

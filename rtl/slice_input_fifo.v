@@ -181,8 +181,17 @@ module slice_input_fifo (
   // The top's credits bound the occupancy, so an overflow is a protocol fault.
   wire [4:0] occupancy = {1'b0, ring_count} + {3'b000, arrivals};
 
+  // The checks wait for a first reset, since the registers hold arbitrary
+  // values before it in a simulation that fills them at random.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (occupancy <= 5'd8);
       assert (!read || head_valid);
     end

@@ -90,6 +90,12 @@ module wave_merger (
   wire [31:0]   count_waves;
   wire [31:0]   count_partials;
   wire [31:0]   count_merges;
+  wire [63:0]   assembler_header;
+
+  // The header's bits 63 to 21 are zero. They are tied here rather than
+  // taken from the assembler, whose timing view gives its constant outputs
+  // no arc, so that the top's ports are constants and not untimed outputs.
+  assign wave_header = {43'd0, assembler_header[20:0]};
 
   // Configuration and flush
   wire [25:0]   cfg_hash;
@@ -473,7 +479,7 @@ module wave_merger (
     .wave_first        (wave_first),
     .wave_last         (wave_last),
     .wave_data         (wave_data),
-    .wave_header       (wave_header),
+    .wave_header       (assembler_header),
     .wave_credit       (wave_credit),
     .cfg_merge_timeout (cfg_merge_timeout),
     .flush_done        (flush_done),

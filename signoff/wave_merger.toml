@@ -210,3 +210,25 @@ sources.VSS = [
   ["M9", 286.480, 399.471], ["M9", 286.480, 401.471], ["M9", 286.480, 403.471], ["M9", 286.480, 405.471], ["M9", 286.480, 407.471], ["M9", 286.480, 409.471], ["M9", 286.480, 411.471], ["M9", 286.480, 413.471],
   ["M9", 286.480, 449.471], ["M9", 286.480, 451.471], ["M9", 286.480, 453.471], ["M9", 286.480, 455.471], ["M9", 286.480, 457.471], ["M9", 286.480, 459.471], ["M9", 286.480, 461.471], ["M9", 286.480, 463.471],
 ]
+
+# Header bits 63 to 21 are zero by the interface
+[[allow]]
+what = "constant_output"
+names = [
+  "wave_header[21]", "wave_header[22]", "wave_header[23]", "wave_header[24]", "wave_header[25]", "wave_header[26]",
+  "wave_header[27]", "wave_header[28]", "wave_header[29]", "wave_header[30]", "wave_header[31]", "wave_header[32]",
+  "wave_header[33]", "wave_header[34]", "wave_header[35]", "wave_header[36]", "wave_header[37]", "wave_header[38]",
+  "wave_header[39]", "wave_header[40]", "wave_header[41]", "wave_header[42]", "wave_header[43]", "wave_header[44]",
+  "wave_header[45]", "wave_header[46]", "wave_header[47]", "wave_header[48]", "wave_header[49]", "wave_header[50]",
+  "wave_header[51]", "wave_header[52]", "wave_header[53]", "wave_header[54]", "wave_header[55]", "wave_header[56]",
+  "wave_header[57]", "wave_header[58]", "wave_header[59]", "wave_header[60]", "wave_header[61]", "wave_header[62]",
+  "wave_header[63]",
+]
+reason = "the east header's bits 63 to 21 are defined as zero and tied at the top"
+
+# AHB inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+  "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer is active whenever HTRANS[1] is set, since the slave treats SEQ as NONSEQ, and the widest register, the 26-bit hash key, leaves write data bits 31 to 26 unused"

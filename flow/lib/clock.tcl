@@ -72,10 +72,11 @@ proc hang_macro_clocks {macros lead} {
 }
 
 # Double width and spacing on the trunks next to the root: the clock port's
-# net and the nets of the two buffer levels below it. With the rule on every
-# net that drives no register leaf (75 nets in the slice), the global router
-# dropped it net by net while overflow remained and started its rip-up
-# iterations again each time, for over an hour.
+# net and the nets of the three buffer levels below it. With two levels, a
+# net of the third level in the routed slice had 87 ps of wire delay at SS.
+# With the rule on every net that drives no register leaf (75 nets in the
+# slice), the global router dropped it net by net while overflow remained
+# and started its rip-up iterations again each time, for over an hour.
 proc protect_trunks {} {
   create_ndr -name clock_trunk -spacing {M4 *2 M5 *2} -width {M4 *2 M5 *2}
   set level {}
@@ -86,7 +87,7 @@ proc protect_trunks {} {
     }
   }
   set trunks $level
-  for {set depth 0} {$depth < 2} {incr depth} {
+  for {set depth 0} {$depth < 3} {incr depth} {
     set next {}
     foreach net $level {
       foreach iterm [$net getITerms] {
@@ -200,4 +201,68 @@ proc split_clock_gates {size master} {
     }
   }
   puts "Clock gates: [llength $gates], $copies copies added"
+}
+
+# The builder balances the gates' clock pins against the free registers'
+# clock pins, so a gated register comes a gate's delay later than a free
+# one: 28 ps at SS in the placed slice, where nine registers in ten are
+# gated. The branch of the free registers gets buffers at its root until its
+# mean arrival is within half a buffer of the gated registers' mean. The
+# first guess of a buffer's delay, 25 ps, is a BUFx12 at SS with its wire.
+proc delay_free_registers {master} {
+  set root [[ord::get_db_block] findInst clkbuf_regs_0_]
+  if {$root eq "NULL"} {
+    puts "No branch of free registers"
+    return
+  }
+  set_propagated_clock [all_clocks]
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set gated {}
+    set free {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        lappend gated [get_property $pin arrival_max_rise]
+      } else {
+        lappend free [get_property $pin arrival_max_rise]
+      }
+    }
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set gap [expr {$gated_mean - $free_mean}]
+    puts [format "Gated registers %d at %.1f ps, free registers %d at %.1f ps, %d buffers added" \
+      [llength $gated] $gated_mean [llength $free] $free_mean $added]
+    if {$added > 0} {
+      set step [expr {$last_gap - $gap}]
+    } else {
+      set step 25.0
+    }
+    if {$gap < $step / 2.0 || $added >= 4} {
+      break
+    }
+    set last_gap $gap
+    incr added
+    delay_pin [$root findITerm A] free_register_delay_$added $master
+  }
+}
+
+# A buffer of its own ahead of one clock pin, placed on the pin
+proc delay_pin {iterm name master} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }

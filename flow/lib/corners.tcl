@@ -14,3 +14,15 @@ proc read_both_corners {} {
     }
   }
 }
+
+# Extracted wires at both corners. extract_parasitics alone leaves the
+# timing engine without wire parasitics, so the SPEF is written and read
+# back, once for each corner.
+proc read_extracted_parasitics {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}

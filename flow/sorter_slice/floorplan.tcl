@@ -87,23 +87,27 @@ create_blockage -max_density 60 -region [list \
 # over the south half, that strip held 2,000 of the 3,330 overflow of the
 # quick global route.
 set middle [expr {$die_height / 2.0}]
+
+# Quad pins on every second track. At one track each the 524 quad pins took
+# 25 um of the edge, and their pin registers and hold cells packed beside
+# them held 6,380 of the 9,277 violations left by the detailed route.
+source flow/lib/pins.tcl
+place_west_bus_pins {in_ray_quad in_rast_quad} [expr {$middle + 1.0}] 2
+
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "left:$middle-$die_height" \
-  -pin_names [concat [get_ports in_*] [get_ports cfg_*] [get_ports rst_n]]
+  -pin_names [concat [get_ports {in_*_valid in_*_marker in_credit}] [get_ports cfg_*] [get_ports rst_n]]
 set_io_pin_constraint -region "right:0-$macro_y" \
   -pin_names [concat [get_ports drain_*] [get_ports count_*]]
 set_io_pin_constraint -region "bottom:*" -pin_names [get_ports scan_*]
 
-# Quad and beat buses in bit order, so that the top's buses run straight in
-foreach bus {in_rast_quad in_ray_quad drain_data} {
-  set bits [llength [get_ports $bus*]]
-  set names {}
-  for {set bit 0} {$bit < $bits} {incr bit} {
-    lappend names "$bus\[$bit\]"
-  }
-  set_io_pin_constraint -group -order -pin_names $names
+# Beat bus in bit order, so that the top's bus runs straight in
+set names {}
+for {set bit 0} {$bit < [llength [get_ports drain_data*]]} {incr bit} {
+  lappend names "drain_data\[$bit\]"
 }
+set_io_pin_constraint -group -order -pin_names $names
 
 # Scan ports in pairs, in index order
 set names {}

@@ -7,5 +7,5 @@
 # six, and the detailed route after the repair on extracted wires after six
 # more.
 set route_reserve {0.10 0.05}
-set route_threads 10
+set route_threads 8
 set route_iterations 6

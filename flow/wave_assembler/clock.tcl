@@ -6,7 +6,9 @@ set_wire_rc -clock -layer M5
 
 source flow/lib/clock.tcl
 set macros [unhook_macro_clocks]
-split_clock_gates 24 ICGx4_ASAP7_75t_L
+# Gates of at most 12 registers. With 24 the gates' outputs read up to 152
+# ps of slew at TT after routing, against the 60 ps limit.
+split_clock_gates 12 ICGx4_ASAP7_75t_L
 detailed_placement
 
 # The tree is built on the root net alone, so that the gates drive their
@@ -14,6 +16,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets clk -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none
+delay_free_registers BUFx12_ASAP7_75t_L
 
 # The skid macros are hung 50 ps ahead of the mean register leaf, about 30 ps
 # once their own wire and load count, so that the launching flops' own

@@ -99,19 +99,30 @@ set middle_low [expr {$south_macro_y + $macro_height}]
 set middle_high $north_macro_y
 set north_low [expr {$north_macro_y + $macro_height}]
 set clear_x [expr {$channel_x + $channel}]
+
+# Drain 1 and 2 data pins on every second track, from the low end of their
+# halves of the middle band's west edge. At one track each, the data pins,
+# their pin registers and hold cells packed into 25 um of the edge held 4,400
+# of the 5,115 violations left by the detailed route.
+source flow/lib/pins.tcl
+place_west_bus_pins drain2_data [expr {$middle_low + 0.5}] 2
+place_west_bus_pins drain1_data [expr {$middle + 0.6}] 2
+
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "top:$clear_x-$die_width" -pin_names [get_ports drain0_*]
 set_io_pin_constraint -region "bottom:$clear_x-$die_width" \
   -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
-set_io_pin_constraint -region "left:$middle-$middle_high" -pin_names [get_ports drain1_*]
-set_io_pin_constraint -region "left:$middle_low-$middle" -pin_names [get_ports drain2_*]
+set_io_pin_constraint -region "left:$middle-$middle_high" \
+  -pin_names [get_ports -filter {name !~ drain1_data*} drain1_*]
+set_io_pin_constraint -region "left:$middle_low-$middle" \
+  -pin_names [get_ports -filter {name !~ drain2_data*} drain2_*]
 set_io_pin_constraint -region "left:$north_low-$die_height" \
   -pin_names [concat [get_ports cfg_*] [get_ports count_*] [get_ports flush_*] [get_ports rst_n]]
 set_io_pin_constraint -region "right:$middle_low-$middle_high" -pin_names [get_ports wave_*]
 
 # Beat buses in bit order, so that the top's buses run straight in
-foreach bus {drain0_data drain1_data drain2_data drain3_data wave_data} {
+foreach bus {drain0_data drain3_data wave_data} {
   set bits [llength [get_ports $bus*]]
   set names {}
   for {set bit 0} {$bit < $bits} {incr bit} {

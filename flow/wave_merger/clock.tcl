@@ -53,22 +53,6 @@ foreach {name net} [list clock_core_root $core_net clock_partition_root $partiti
   $inst setPlacementStatus PLACED
 }
 
-# Buffer inserted between a pin and the net that drives it, placed at the pin
-proc delay_pin {iterm name master} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set driver_net [$iterm getNet]
-  $iterm disconnect
-  [$inst findITerm A] connect $driver_net
-  [$inst findITerm Y] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 # Each partition pin gets a driver of its own beside it. The placed views
 # give the slice's clock pin 415 fF, the load of its unbuffered clock net,
 # and a tree buffer 280 um away brought it 4 ns late.
