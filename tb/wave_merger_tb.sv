@@ -1048,6 +1048,7 @@ module wave_merger_tb;
         if (elapsed < earliest) earliest = elapsed;
         if (elapsed > latest) latest = elapsed;
       end
+      if (latest < 0) return;
       $display("%s: %0d quads left %0d to %0d cycles after they were taken, %0d to %0d allowed", what, tags.size(),
                earliest, latest, low, high);
       if (earliest < low || latest > high) begin
@@ -1383,6 +1384,7 @@ module wave_merger_tb;
       longint window_takes;
       longint window_idle;
       longint busy_start;
+      longint start;
       int rate;
       int first_wave;
       int counts [SLICES];
@@ -1544,6 +1546,33 @@ module wave_merger_tb;
         send_key(s % 2, shader, tile, 1 + s, 1'b0, RESET_HASH, tags);
       end
       check_left_within(tags, TICK_CYCLES * 129, TICK_CYCLES * 131 + 40, "merge timeout in every entry");
+
+      // Merge timeout behind queued complete buckets. Held credits fill the skid buffer and every directory
+      // with complete buckets, and both lanes then keep that queue standing at full rate. A merge entry is
+      // sent east at its timeout, so a lone partial bucket taken in the middle of the queue may wait behind
+      // a few waves granted before it, but not until the queue runs out. The 100 cycles beyond the two
+      // timeouts cover its turn in the slice and at the east port.
+      wait_all_left(3000);
+      write_timeout(3, 2);
+      wait_config_settled();
+      credit_hold = 1'b1;
+      queue_spread_buckets(100, RESET_HASH, 1'b0);
+      shader = fresh_shader();
+      key_for_slice(2, RESET_HASH, shader, tile, 1'b1);
+      tags.delete();
+      send_key(RAY, shader, tile, 1, 1'b0, RESET_HASH, tags);
+      queue_spread_buckets(150, RESET_HASH, 1'b0);
+      start = cycle;
+      while (lanes_blocked < 100 && cycle - start < 3000) @(negedge clk);
+      if (lanes_blocked < 100) fail("bench fault: the lanes never stopped with credits held");
+      credit_hold = 1'b0;
+      start = cycle;
+      while (!model.by_tag.exists(tags[0]) && cycle - start < 5000) @(negedge clk);
+      if (!model.by_tag.exists(tags[0])) fail("the lone partial quad behind the queue was never taken");
+      check_left_within(tags, TICK_CYCLES * 3, TICK_CYCLES * 5 + 100,
+                        "merge timeout behind queued complete buckets");
+      if (lane_queue[RAY].size() == 0) fail("bench fault: the queue of complete buckets ran dry");
+      wait_lanes_idle(20000);
 
       // One key over four slices
       wait_all_left(3000);
