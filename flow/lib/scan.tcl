@@ -244,6 +244,12 @@ proc unstitch_scan_chains {scan_name} {
       if {[[$inst getMaster] getName] eq $scan_name} {
         break
       }
+
+      # A buffer that also drives logic stays, and the chain is cut below it.
+      # Cut above it, the logic went with the chain to its new last flop.
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        break
+      }
       set exit [$inst findITerm A]
       set net [$exit getNet]
     }
