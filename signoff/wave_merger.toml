@@ -102,7 +102,6 @@ sources.VDD = [
   ["M9", 23.980, 324.471], ["M9", 23.980, 326.471], ["M9", 23.980, 328.471], ["M9", 23.980, 330.471], ["M9", 23.980, 332.471], ["M9", 23.980, 334.471], ["M9", 23.980, 336.471], ["M9", 23.980, 338.471],
   ["M9", 23.980, 374.471], ["M9", 23.980, 376.471], ["M9", 23.980, 378.471], ["M9", 23.980, 380.471], ["M9", 23.980, 382.471], ["M9", 23.980, 384.471], ["M9", 23.980, 386.471], ["M9", 23.980, 388.471],
   ["M9", 23.980, 424.471], ["M9", 23.980, 426.471], ["M9", 23.980, 428.471], ["M9", 23.980, 430.471], ["M9", 23.980, 432.471], ["M9", 23.980, 434.471], ["M9", 23.980, 436.471], ["M9", 23.980, 438.471],
-  ["M9", 23.980, 474.471], ["M9", 23.980, 476.471], ["M9", 23.980, 478.471], ["M9", 23.980, 480.471], ["M9", 23.980, 482.471], ["M9", 23.980, 484.471], ["M9", 23.980, 486.471], ["M9", 23.980, 488.471],
   ["M9", 73.980, 24.471], ["M9", 73.980, 26.471], ["M9", 73.980, 28.471], ["M9", 73.980, 30.471], ["M9", 73.980, 32.471], ["M9", 73.980, 34.471], ["M9", 73.980, 36.471], ["M9", 73.980, 38.471],
   ["M9", 73.980, 74.471], ["M9", 73.980, 76.471], ["M9", 73.980, 78.471], ["M9", 73.980, 80.471], ["M9", 73.980, 82.471], ["M9", 73.980, 84.471], ["M9", 73.980, 86.471], ["M9", 73.980, 88.471],
   ["M9", 73.980, 124.471], ["M9", 73.980, 126.471], ["M9", 73.980, 128.471], ["M9", 73.980, 130.471], ["M9", 73.980, 132.471], ["M9", 73.980, 134.471], ["M9", 73.980, 136.471], ["M9", 73.980, 138.471],
@@ -112,7 +111,6 @@ sources.VDD = [
   ["M9", 73.980, 324.471], ["M9", 73.980, 326.471], ["M9", 73.980, 328.471], ["M9", 73.980, 330.471], ["M9", 73.980, 332.471], ["M9", 73.980, 334.471], ["M9", 73.980, 336.471], ["M9", 73.980, 338.471],
   ["M9", 73.980, 374.471], ["M9", 73.980, 376.471], ["M9", 73.980, 378.471], ["M9", 73.980, 380.471], ["M9", 73.980, 382.471], ["M9", 73.980, 384.471], ["M9", 73.980, 386.471], ["M9", 73.980, 388.471],
   ["M9", 73.980, 424.471], ["M9", 73.980, 426.471], ["M9", 73.980, 428.471], ["M9", 73.980, 430.471], ["M9", 73.980, 432.471], ["M9", 73.980, 434.471], ["M9", 73.980, 436.471], ["M9", 73.980, 438.471],
-  ["M9", 73.980, 474.471], ["M9", 73.980, 476.471], ["M9", 73.980, 478.471], ["M9", 73.980, 480.471], ["M9", 73.980, 482.471], ["M9", 73.980, 484.471], ["M9", 73.980, 486.471], ["M9", 73.980, 488.471],
   ["M9", 123.980, 24.471], ["M9", 123.980, 26.471], ["M9", 123.980, 28.471], ["M9", 123.980, 30.471], ["M9", 123.980, 32.471], ["M9", 123.980, 34.471], ["M9", 123.980, 36.471], ["M9", 123.980, 38.471],
   ["M9", 123.980, 74.471], ["M9", 123.980, 76.471], ["M9", 123.980, 78.471], ["M9", 123.980, 80.471], ["M9", 123.980, 82.471], ["M9", 123.980, 84.471], ["M9", 123.980, 86.471], ["M9", 123.980, 88.471],
   ["M9", 123.980, 124.471], ["M9", 123.980, 126.471], ["M9", 123.980, 128.471], ["M9", 123.980, 130.471], ["M9", 123.980, 132.471], ["M9", 123.980, 134.471], ["M9", 123.980, 136.471], ["M9", 123.980, 138.471],
@@ -122,7 +120,6 @@ sources.VDD = [
   ["M9", 123.980, 324.471], ["M9", 123.980, 326.471], ["M9", 123.980, 328.471], ["M9", 123.980, 330.471], ["M9", 123.980, 332.471], ["M9", 123.980, 334.471], ["M9", 123.980, 336.471], ["M9", 123.980, 338.471],
   ["M9", 123.980, 374.471], ["M9", 123.980, 376.471], ["M9", 123.980, 378.471], ["M9", 123.980, 380.471], ["M9", 123.980, 382.471], ["M9", 123.980, 384.471], ["M9", 123.980, 386.471], ["M9", 123.980, 388.471],
   ["M9", 123.980, 424.471], ["M9", 123.980, 426.471], ["M9", 123.980, 428.471], ["M9", 123.980, 430.471], ["M9", 123.980, 432.471], ["M9", 123.980, 434.471], ["M9", 123.980, 436.471], ["M9", 123.980, 438.471],
-  ["M9", 123.980, 474.471], ["M9", 123.980, 476.471], ["M9", 123.980, 478.471], ["M9", 123.980, 480.471], ["M9", 123.980, 482.471], ["M9", 123.980, 484.471], ["M9", 123.980, 486.471], ["M9", 123.980, 488.471],
   ["M9", 173.980, 24.471], ["M9", 173.980, 26.471], ["M9", 173.980, 28.471], ["M9", 173.980, 30.471], ["M9", 173.980, 32.471], ["M9", 173.980, 34.471], ["M9", 173.980, 36.471], ["M9", 173.980, 38.471],
   ["M9", 173.980, 74.471], ["M9", 173.980, 76.471], ["M9", 173.980, 78.471], ["M9", 173.980, 80.471], ["M9", 173.980, 82.471], ["M9", 173.980, 84.471], ["M9", 173.980, 86.471], ["M9", 173.980, 88.471],
   ["M9", 173.980, 124.471], ["M9", 173.980, 126.471], ["M9", 173.980, 128.471], ["M9", 173.980, 130.471], ["M9", 173.980, 132.471], ["M9", 173.980, 134.471], ["M9", 173.980, 136.471], ["M9", 173.980, 138.471],
@@ -132,7 +129,6 @@ sources.VDD = [
   ["M9", 173.980, 324.471], ["M9", 173.980, 326.471], ["M9", 173.980, 328.471], ["M9", 173.980, 330.471], ["M9", 173.980, 332.471], ["M9", 173.980, 334.471], ["M9", 173.980, 336.471], ["M9", 173.980, 338.471],
   ["M9", 173.980, 374.471], ["M9", 173.980, 376.471], ["M9", 173.980, 378.471], ["M9", 173.980, 380.471], ["M9", 173.980, 382.471], ["M9", 173.980, 384.471], ["M9", 173.980, 386.471], ["M9", 173.980, 388.471],
   ["M9", 173.980, 424.471], ["M9", 173.980, 426.471], ["M9", 173.980, 428.471], ["M9", 173.980, 430.471], ["M9", 173.980, 432.471], ["M9", 173.980, 434.471], ["M9", 173.980, 436.471], ["M9", 173.980, 438.471],
-  ["M9", 173.980, 474.471], ["M9", 173.980, 476.471], ["M9", 173.980, 478.471], ["M9", 173.980, 480.471], ["M9", 173.980, 482.471], ["M9", 173.980, 484.471], ["M9", 173.980, 486.471], ["M9", 173.980, 488.471],
   ["M9", 223.980, 24.471], ["M9", 223.980, 26.471], ["M9", 223.980, 28.471], ["M9", 223.980, 30.471], ["M9", 223.980, 32.471], ["M9", 223.980, 34.471], ["M9", 223.980, 36.471], ["M9", 223.980, 38.471],
   ["M9", 223.980, 74.471], ["M9", 223.980, 76.471], ["M9", 223.980, 78.471], ["M9", 223.980, 80.471], ["M9", 223.980, 82.471], ["M9", 223.980, 84.471], ["M9", 223.980, 86.471], ["M9", 223.980, 88.471],
   ["M9", 223.980, 124.471], ["M9", 223.980, 126.471], ["M9", 223.980, 128.471], ["M9", 223.980, 130.471], ["M9", 223.980, 132.471], ["M9", 223.980, 134.471], ["M9", 223.980, 136.471], ["M9", 223.980, 138.471],
@@ -142,7 +138,6 @@ sources.VDD = [
   ["M9", 223.980, 324.471], ["M9", 223.980, 326.471], ["M9", 223.980, 328.471], ["M9", 223.980, 330.471], ["M9", 223.980, 332.471], ["M9", 223.980, 334.471], ["M9", 223.980, 336.471], ["M9", 223.980, 338.471],
   ["M9", 223.980, 374.471], ["M9", 223.980, 376.471], ["M9", 223.980, 378.471], ["M9", 223.980, 380.471], ["M9", 223.980, 382.471], ["M9", 223.980, 384.471], ["M9", 223.980, 386.471], ["M9", 223.980, 388.471],
   ["M9", 223.980, 424.471], ["M9", 223.980, 426.471], ["M9", 223.980, 428.471], ["M9", 223.980, 430.471], ["M9", 223.980, 432.471], ["M9", 223.980, 434.471], ["M9", 223.980, 436.471], ["M9", 223.980, 438.471],
-  ["M9", 223.980, 474.471], ["M9", 223.980, 476.471], ["M9", 223.980, 478.471], ["M9", 223.980, 480.471], ["M9", 223.980, 482.471], ["M9", 223.980, 484.471], ["M9", 223.980, 486.471], ["M9", 223.980, 488.471],
   ["M9", 273.980, 24.471], ["M9", 273.980, 26.471], ["M9", 273.980, 28.471], ["M9", 273.980, 30.471], ["M9", 273.980, 32.471], ["M9", 273.980, 34.471], ["M9", 273.980, 36.471], ["M9", 273.980, 38.471],
   ["M9", 273.980, 74.471], ["M9", 273.980, 76.471], ["M9", 273.980, 78.471], ["M9", 273.980, 80.471], ["M9", 273.980, 82.471], ["M9", 273.980, 84.471], ["M9", 273.980, 86.471], ["M9", 273.980, 88.471],
   ["M9", 273.980, 124.471], ["M9", 273.980, 126.471], ["M9", 273.980, 128.471], ["M9", 273.980, 130.471], ["M9", 273.980, 132.471], ["M9", 273.980, 134.471], ["M9", 273.980, 136.471], ["M9", 273.980, 138.471],
@@ -152,7 +147,15 @@ sources.VDD = [
   ["M9", 273.980, 324.471], ["M9", 273.980, 326.471], ["M9", 273.980, 328.471], ["M9", 273.980, 330.471], ["M9", 273.980, 332.471], ["M9", 273.980, 334.471], ["M9", 273.980, 336.471], ["M9", 273.980, 338.471],
   ["M9", 273.980, 374.471], ["M9", 273.980, 376.471], ["M9", 273.980, 378.471], ["M9", 273.980, 380.471], ["M9", 273.980, 382.471], ["M9", 273.980, 384.471], ["M9", 273.980, 386.471], ["M9", 273.980, 388.471],
   ["M9", 273.980, 424.471], ["M9", 273.980, 426.471], ["M9", 273.980, 428.471], ["M9", 273.980, 430.471], ["M9", 273.980, 432.471], ["M9", 273.980, 434.471], ["M9", 273.980, 436.471], ["M9", 273.980, 438.471],
-  ["M9", 273.980, 474.471], ["M9", 273.980, 476.471], ["M9", 273.980, 478.471], ["M9", 273.980, 480.471], ["M9", 273.980, 482.471], ["M9", 273.980, 484.471], ["M9", 273.980, 486.471], ["M9", 273.980, 488.471],
+  ["M9", 323.980, 24.471], ["M9", 323.980, 26.471], ["M9", 323.980, 28.471], ["M9", 323.980, 30.471], ["M9", 323.980, 32.471], ["M9", 323.980, 34.471], ["M9", 323.980, 36.471], ["M9", 323.980, 38.471],
+  ["M9", 323.980, 74.471], ["M9", 323.980, 76.471], ["M9", 323.980, 78.471], ["M9", 323.980, 80.471], ["M9", 323.980, 82.471], ["M9", 323.980, 84.471], ["M9", 323.980, 86.471], ["M9", 323.980, 88.471],
+  ["M9", 323.980, 124.471], ["M9", 323.980, 126.471], ["M9", 323.980, 128.471], ["M9", 323.980, 130.471], ["M9", 323.980, 132.471], ["M9", 323.980, 134.471], ["M9", 323.980, 136.471], ["M9", 323.980, 138.471],
+  ["M9", 323.980, 174.471], ["M9", 323.980, 176.471], ["M9", 323.980, 178.471], ["M9", 323.980, 180.471], ["M9", 323.980, 182.471], ["M9", 323.980, 184.471], ["M9", 323.980, 186.471], ["M9", 323.980, 188.471],
+  ["M9", 323.980, 224.471], ["M9", 323.980, 226.471], ["M9", 323.980, 228.471], ["M9", 323.980, 230.471], ["M9", 323.980, 232.471], ["M9", 323.980, 234.471], ["M9", 323.980, 236.471], ["M9", 323.980, 238.471],
+  ["M9", 323.980, 274.471], ["M9", 323.980, 276.471], ["M9", 323.980, 278.471], ["M9", 323.980, 280.471], ["M9", 323.980, 282.471], ["M9", 323.980, 284.471], ["M9", 323.980, 286.471], ["M9", 323.980, 288.471],
+  ["M9", 323.980, 324.471], ["M9", 323.980, 326.471], ["M9", 323.980, 328.471], ["M9", 323.980, 330.471], ["M9", 323.980, 332.471], ["M9", 323.980, 334.471], ["M9", 323.980, 336.471], ["M9", 323.980, 338.471],
+  ["M9", 323.980, 374.471], ["M9", 323.980, 376.471], ["M9", 323.980, 378.471], ["M9", 323.980, 380.471], ["M9", 323.980, 382.471], ["M9", 323.980, 384.471], ["M9", 323.980, 386.471], ["M9", 323.980, 388.471],
+  ["M9", 323.980, 424.471], ["M9", 323.980, 426.471], ["M9", 323.980, 428.471], ["M9", 323.980, 430.471], ["M9", 323.980, 432.471], ["M9", 323.980, 434.471], ["M9", 323.980, 436.471], ["M9", 323.980, 438.471],
 ]
 sources.VSS = [
   ["M9", 36.480, 49.471], ["M9", 36.480, 51.471], ["M9", 36.480, 53.471], ["M9", 36.480, 55.471], ["M9", 36.480, 57.471], ["M9", 36.480, 59.471], ["M9", 36.480, 61.471], ["M9", 36.480, 63.471],

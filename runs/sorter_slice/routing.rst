@@ -282,3 +282,60 @@ leaves the detailed router too little room on four layers, and at 15% and
 run on a clean route, so its hold repair on a routed database is untried
 past the global route. The two late west pin registers need their gate
 clocked earlier together with a faster enable path from in_ray_valid.
+
+Second pass to GDS: wires read back, quad pins spread
+-----------------------------------------------------
+
+The flow's figures after detailed routing were not on extracted wires.
+`extract_parasitics` fills the database, but the timing engine reads
+parasitics only from a SPEF, so the route and repair stages timed the
+block without wires. Loading the first routed database again with the
+SPEF written and read back at each corner gave exactly sign-off's
+figures::
+
+    extract only: setup 103.3 ps, hold -46.0 ps, latency 65.3 to 175.3 ps
+    spef read:    setup -152.3 ps, hold -22.8 ps, latency 150.5 to 436.0 ps
+
+The route and repair stages and the partition views now write and read
+the SPEF. Every earlier "detailed" figure in these records is therefore
+a figure without wires.
+
+The first route's violations were not spread over the block: 6,380 of its
+9,277 lay within 20 um of the west edge between y = 70 and 100 um, where
+the 524 quad pins stood on every M4 track in 25 um of edge, beside their
+pin registers and about two delay cells each for the ports' hold margin.
+The quad pins now take every second track from the middle of the west
+edge up (57 to 107 um). With the same reserve and six iterations on eight
+threads the route ended at 2,745 violations, 1,100 of them still at the
+west edge::
+
+    iteration    0       1       2       3      4      5      6
+    violations   25,207  13,072  11,597  5,621  3,963  3,200  2,745
+
+The clock changed at the same time: gates of at most 12 registers (from
+24) and the trunk rule on the third buffer level too. At SS on placement
+wires the gated registers' mean arrival was 28 ps after the free
+registers', and one buffer at the root of the free registers' branch took
+the gap to 5 ps. The leaf skew after the tree's repair was 107.0 ps
+(placement wires), 128.2 ps at global route and 132.3 ps extracted.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+first GDS, wires read back       0            9,277        -152.3     -22.8
+tree, pins on every second track n/a          n/a          -57.8      -8.2
+global route                     0            n/a          -79.6      -1.9
+detailed route, six iterations   n/a          2,745        -120.9     -18.5
+================================ ============ ============ ========== ===========
+
+The routed worst paths at SS run from the drain's active register into the
+drain data (-120.9 ps), from the input ring's empty flag into the drain's
+bucket requests, and from the directory's write payload and the grant into
+the banks' pins. The repair on the routed database was skipped again, as
+the route is not clean.
+
+The scan script's restitching after the tree was found to cut a chain's
+exit above a buffer that also drove logic (in the assembler). The slice's
+restitched netlist is byte-identical with the fixed script, so its
+floorplan, placement and tree-repair stages were kept and their stage
+hashes written for the new script rather than run again.
