@@ -43,15 +43,18 @@ foreach master [list [[lindex $slices 0] getMaster] [$assembler getMaster]] {
 lassign [size_of [lindex $slices 0]] slice_width slice_height
 lassign [size_of $assembler] assembler_width assembler_height
 
-# Outline. The west strip is 10.8 um, the channels between slices 6.48 um
+# Outline. The west strip is 16.2 um, the channels between slices 6.48 um
 # and the one between the column and the assembler 10.8 um. Rows of 6.48 um
 # run along the south edge and east of the assembler, for the buffers of the
 # scan and wave ports: without them the wave port buffers went to the west of
 # the assembler and their wires crossed it twice on M6. Partition heights
 # are whole 2.16 um steps, and their origins are multiples of 0.432 um in x
 # and 2.16 um in y, so that their M4 and M5 pins land on the top's tracks and
-# their edges on rows.
-set strip 10.8
+# their edges on rows. At 10.8 um the strip beside slice 0 packed the
+# register block and the raster lane's logic at up to 170 cells in 16 um2,
+# and that spot held 1,316 of the 1,329 violations left by the detailed
+# route.
+set strip 16.2
 set channel 6.48
 set gap 10.8
 set port_rows 6.48
@@ -84,12 +87,14 @@ set assembler_x [expr {floor(($margin + $core_width - $port_rows - $assembler_wi
 set assembler_y [expr {$column_y + floor(($column_height - $assembler_height) / 2.0 / 2.16) * 2.16}]
 place_macro -macro_name [$assembler getName] -location [list $assembler_x $assembler_y] -orientation R0
 
-# The register block's registers are held at the strip's north end, under
-# the AHB pins. Left free they spread along the channel between slices 0 and
-# 1, up to 280 um from the pins, and the AHB inputs missed by 45 to 65 ps.
+# The register block's registers are held in the strip beside slice 0,
+# under the AHB pins. Left free they spread along the channel between slices
+# 0 and 1, up to 280 um from the pins, and the AHB inputs missed by 45 to 65
+# ps. In the strip's north 64.8 um alone they piled up at the region's south
+# edge.
 set region [odb::dbRegion_create $block register_block]
 odb::dbBox_create $region [expr {round($margin * $micron)}] \
-  [expr {round(($margin + $core_height - 64.8) * $micron)}] \
+  [expr {round(($column_y + 3 * ($slice_height + $channel)) * $micron)}] \
   [expr {round($slice_x * $micron)}] [expr {round(($margin + $core_height) * $micron)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region register_block]
@@ -185,8 +190,8 @@ foreach partition [concat $slices [list $assembler]] {
 }
 
 # Pins: quads on the west edge, raster lanes north of ray lanes, clock and
-# reset at mid-height; AHB on the north edge above the register block at the
-# strip's north end; waves beside the assembler's own east pins; scan south
+# reset at mid-height; AHB on the north edge above the strip and the
+# register block; waves beside the assembler's own east pins; scan south
 set middle [expr {$die_height / 2.0}]
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
@@ -194,7 +199,7 @@ place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {floor($middle / 0.0
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "left:$middle-$die_height" -pin_names [get_ports rast_*]
 set_io_pin_constraint -region "left:0-$middle" -pin_names [get_ports ray_*]
-set_io_pin_constraint -region "top:0-40" \
+set_io_pin_constraint -region "top:0-$slice_x" \
   -pin_names [concat [get_ports hclk] [get_ports hresetn] [get_ports ahb_*]]
 set wave_low [expr {$assembler_y + 0.25 * $assembler_height}]
 set wave_high [expr {$assembler_y + 0.75 * $assembler_height}]
