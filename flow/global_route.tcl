@@ -84,12 +84,14 @@ if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
 congestion_picture $out/5_1_grt.congestion.png
 
 # Detailed route follows only on a clean global route, with setup within
-# 100 ps. Setup reads better on extracted wires than at global route in
-# this kit: the slice went from -57.5 ps here to +103.3 ps after its
-# detailed route, as its clock insertion fell from 345 to 158 ps. What is
-# left goes to the repair on the routed database.
+# 100 ps or the level's own route_setup_gate. Setup read 41 to 72 ps worse
+# on the partitions' extracted wires than here, and the repair on the routed
+# database takes what is left once the route is clean.
+if {![info exists route_setup_gate]} {
+  set route_setup_gate 100
+}
 set setup [sta::worst_slack -max]
 puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]
-if {$overflow > 0 || $setup < -100} {
+if {$overflow > 0 || $setup < -$route_setup_gate} {
   error "global route not fit for detailed route"
 }

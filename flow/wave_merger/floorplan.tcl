@@ -88,14 +88,16 @@ set assembler_y [expr {$column_y + floor(($column_height - $assembler_height) / 
 place_macro -macro_name [$assembler getName] -location [list $assembler_x $assembler_y] -orientation R0
 
 # The register block's registers are held in the strip beside slice 0,
-# under the AHB pins. Left free they spread along the channel between slices
+# below the AHB pins. Left free they spread along the channel between slices
 # 0 and 1, up to 280 um from the pins, and the AHB inputs missed by 45 to 65
-# ps. In the strip's north 64.8 um alone they piled up at the region's south
-# edge.
+# ps. The legalizer keeps other cells out of the region, so its north 21.6
+# um stay free for the AHB port buffers: with the region up to the core's
+# edge their 80 buffers found no site within reach, and with the region in
+# the strip's north 64.8 um the cells kept out piled up at its south edge.
 set region [odb::dbRegion_create $block register_block]
 odb::dbBox_create $region [expr {round($margin * $micron)}] \
   [expr {round(($column_y + 3 * ($slice_height + $channel)) * $micron)}] \
-  [expr {round($slice_x * $micron)}] [expr {round(($margin + $core_height) * $micron)}]
+  [expr {round($slice_x * $micron)}] [expr {round(($margin + $core_height - 21.6) * $micron)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region register_block]
 foreach inst [$block getInsts] {

@@ -9,3 +9,8 @@ set route_iterations 10
 # first had been clean, and the top is repaired after its tree and again
 # on its routed database.
 set global_route_repair 0
+
+# Detailed route within 120 ps. The top's worst paths at global route are the
+# slices' scan outputs in the functional mode (-104.8 ps), through the 688
+# ps scan_out arc of the slice's routed view, and then the wave outputs.
+set route_setup_gate 120

@@ -209,3 +209,49 @@ write data (-60.3 ps), then from `drain3_valid` into the drain 3 pin
 gates' enables (-44.7 ps). Its utilization with the growth allowance is
 47%, below the 54% target and outside the check's 2% tolerance, so the
 floorplan check fails on it: a listed miss.
+
+Fifth pass: wires read back, drain pins spread
+----------------------------------------------
+
+The flow's figures after detailed routing had been taken without wires:
+the timing engine reads parasitics only from a SPEF, and the stages
+extracted without reading one back (see the slice's routing record). They
+now write and read it at each corner, and the partition views carry their
+wires.
+
+The first route's violations lay at the drain 1 and 2 pins: 4,400 of
+5,115 within 10 um of the west edge between y = 80 and 160 um, where the
+1,024 data pins stood on every M4 track, each with its pin register and
+two or three delay cells. The data pins now take every second track, from
+the low end of each half of the middle band's west edge. The clock gates
+hold at most 12 registers (from 24), the trunk rule reaches the third
+buffer level, and the free registers' branch has one buffer at its root,
+which took their mean arrival at SS from 16.2 ps ahead of the gated
+registers' to 7.4 ps behind.
+
+With the same reserve and six iterations on seven threads the route ended
+at 803 violations, about half of them still at the west edge::
+
+    iteration    0       1       2       3      4      5      6
+    violations   38,535  14,025  12,407  2,998  1,548  1,045  803
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+tree, pins on every second track n/a          n/a          -19.5      5.0
+global route                     0            n/a          -27.9      -5.5
+detailed route, six iterations   n/a          803          -100.0     -13.3
+================================ ============ ============ ========== ===========
+
+Setup falls by 72 ps from the global route's estimate to the extracted
+wires. The worst paths run from the merge buffer's read beat into the skid
+memories' write data (-100.0 ps) and from `drain3_count` into its pin
+register. The repair on the routed database was skipped, as the route is
+not clean.
+
+The first build of this pass failed sign-off's equivalence on bit 30 of 33
+registers and a memory input: restitching the scan chains after the tree
+had cut a chain's exit above a buffer that also drove `g_pin[2].beat[30]`'s
+logic, and that logic followed the chain to its new last flop. The scan
+script was mended and the assembler built again from its floorplan; the
+figures above are from that build.
