@@ -156,7 +156,7 @@ run.
        is widened.
      - Global-route overflow and congestion map of the slice
        (runs/sorter_slice)
-     - open: with the bank mux chained from bank 0 eastwards the slice's global route after its tree has no overflow at 10% and 5% reserve (82 at 15% and 10%); the detailed route at that reserve, stopped after six iterations, left 9,277 violations in the GDS
+     - open: with the bank mux chained from bank 0 eastwards the slice's global route after its tree has no overflow at 10% and 5% reserve (82 at 15% and 10%); the detailed route at that reserve, stopped after six iterations, left 2,745 violations in the GDS with the quad pins on every second track (9,277 with a pin on every track)
    * - B2
      - At 50 um the assembler was too narrow for a macro, its channel and the
        logic beside it, and one macro sat where slice 3's drain bus enters.
@@ -165,7 +165,7 @@ run.
        east output, and the outline was recomputed.
      - Global-route overflow and congestion map of the assembler
        (runs/wave_assembler), and the floorplan check in CI
-     - open: at 47% utilization (target 54%), with routability-driven placement and a middle band of two thirds, the assembler's global route after its tree has no overflow at 10% and 5% reserve; the detailed route, stopped after six iterations, left 5,115 violations in the GDS; the floorplan check fails on utilization
+     - open: at 47% utilization (target 54%), with routability-driven placement and a middle band of two thirds, the assembler's global route after its tree has no overflow at 10% and 5% reserve; the detailed route, stopped after six iterations, left 803 violations in the GDS with the drain data pins on every second track (5,115 with a pin on every track); the floorplan check fails on utilization
    * - B3
      - One source point per bump, 50 um apart, was estimated at about 2.7%
        drop at 1.6 W/mm2, above the top's 2% share.

@@ -32,6 +32,10 @@ chained mux, GR     slice     global route -57.5      -2.43    -11.4  0         
 first detailed      slice     detailed     stopped    stopped  n/a    0          8,644 n/a
 six iterations (5)  slice     detailed     103.3      0        -46.0  0          9,277 10,565
 sign-off run (6)    slice     final        -152.3     -23.95   -27.8  n/a        9,277 10,565
+pins spread, tree   slice     clock tree   -57.8      -1.80    -8.2   n/a        n/a   10,606
+pins spread, GR     slice     global route -79.6      -5.00    -1.9   0          n/a   10,667
+wires read (7)      slice     detailed     -120.9     -25.85   -18.5  0          2,745 10,667
+sign-off run (6)    slice     final        -120.9     -24.67   -18.5  n/a        2,745 10,667
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -47,6 +51,10 @@ two-thirds band     assembler clock tree   -10.2      -0.078   5.0    n/a       
 two-thirds band, GR assembler global route -39.3      -1.00    -7.3   0          n/a   10,604
 six iterations (5)  assembler detailed     104.6      0        -55.2  0          5,115 10,604
 sign-off run (6)    assembler final        -141.4     -29.46   -16.5  n/a        5,115 10,604
+pins spread, tree   assembler clock tree   -19.5      -0.12    5.0    n/a        n/a   10,967
+pins spread, GR     assembler global route -27.9      -0.14    -5.5   0          n/a   11,004
+wires read (7)      assembler detailed     -100.0     -40.79   -13.3  0          803   11,004
+sign-off run (6)    assembler final        -100.0     -40.85   -12.3  n/a        803   11,004
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -79,11 +87,17 @@ with the slow corner alone (hold too).
 (4) From a timing session on the tree's database, since a later run
 overwrote the stage's report.
 
-(5) On the flow's own extraction. The sign-off command's reading of the
-same slice is the next row.
+(5) Timed without wires: the stage extracted them but did not read the
+SPEF back, so these figures are not on extracted wires (see the slice's
+routing record). The sign-off command's reading of the same database is
+the next row.
 
 (6) The sign-off command's worst setup at SS and hold at FF on the final
 database, and the route's violation count.
+
+(7) On extracted wires, with the SPEF read back at both corners. The
+quad and drain data pins stand on every second track, the clock gates
+hold at most 12 registers, and the trunk rule reaches the third level.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
