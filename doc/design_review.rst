@@ -173,7 +173,7 @@ run.
      - Partly fixed. The sources are bump pads on the M9 straps. The split
        between the levels stays until the partitions' own drop is measured.
      - The top's IR check, in the next milestone
-     - not yet run
+     - open: with bump pads on the new outline the top reads 7.69% on VDD and 9.68% on VSS at the assembler (273.3, 246.2 um), against 0.48% in the assembler alone (sign-off runs of this pass)
    * - B4
      - Flop to flop across an abutting channel, with two trees built apart,
        hold had about 2 ps of margin at FF before the trees' mismatch.
@@ -181,7 +181,7 @@ run.
      - Each receiving partition's input budget carries a hold margin, so it
        repairs hold at its own port registers.
      - The partitions' input budgets, and flat timing at FF
-     - open: flat timing at FF on the routed views (scripts/flat_timing.tcl) reads hold across the slices' boundaries at -57.5 to -84.4 ps, into their west pin registers, against -27.8 ps in the slice alone; across the assembler's, +21.2 ps against -16.5 ps alone. Neither level's hold was repaired on routed wires.
+     - open: flat timing at FF on the routed views (scripts/flat_timing.tcl) reads hold across slice 1's boundary at -46.4 ps, into the top's configuration crossing, and +4.8 to +39.3 ps across the other slices', against -18.5 ps in the slice alone; across the assembler's, -4.0 ps against -12.3 ps alone. Neither level's hold was repaired on routed wires.
    * - R1
      - A first half read that loses to a write, with beats timed from the
        grant alone, puts wrong data into a granted wave.

@@ -125,7 +125,7 @@ ir = report.get("checks", {}).get("ir", {})
 figure = ir.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
 if isinstance(figure, dict):
     figure = figure.get("value")
-if ir.get("status") not in ("pass", "fail") or figure is None:
+if ir.get("status") not in ("pass", "fail", "open") or figure is None:
     print("none", ir.get("status", "not run"))
 else:
     print(float(figure), ir["status"])

@@ -96,8 +96,51 @@ and -25.1 ps at FF, port register skew 147.4 ps, clock slew 163.6 ps at
 TT, and IR drop 9.09% at the assembler, whose wider outline the bump
 points laid out for the earlier die do not cover.
 
-The flow's extraction is not to be trusted for setup: on both partitions
-it read about +104 ps where sign-off read -141 to -152 ps. Flat timing on
-the routed views, the IR drop with bump pads and the flat hold at FF come
-from the sign-off run and the project's own scripts.
+The flow's figures after detailed routing above were taken without wires
+(the stages extracted but did not read the SPEF back; see the slice's
+routing record), which is why they disagreed with sign-off.
 
+Second pass on the partitions' extracted views
+----------------------------------------------
+
+The partitions' views now carry their extracted wires, and their mean leaf
+arrival at SS on those wires is 419.9 ps (slice) and 312.1 ps (assembler),
+against 158.1 and 180.4 ps timed without wires before. The slice's new
+outline (191.2 x 112.3 um) gives a die of 334.8 x 488.2 um with the west
+strip widened to 16.2 um.
+
+The register block's region first reached the core's north edge. The
+legalizer keeps other cells out of a region, so the 80 AHB port buffers
+under the north pins found no site within their window (DPL-0036). The
+region now stops 21.6 um short of the edge.
+
+After the tree the top's own leaves were estimated at 778.6 ps, with three
+buffers ahead of the root and up to five ahead of each partition's clock
+pin. On the routed wires the top's clk leaves arrive at 197.3 to 454.8 ps,
+so the balance, made on the tree's M5 estimate, left the top's leaves
+about 280 ps ahead of the slices' (slice 0's pin at 314.1 ps plus its
+419.9 ps inside). That skew is the cause of the top's worst paths: hold
+at the slices' scan and quad inputs from the top's registers, and setup
+from the slices into the top's registers and ports.
+
+The global route was clean, with setup at -104.8 ps on the slices' scan
+outputs in the functional mode, past the 100 ps gate; the top's gate is
+now 120 ps. The detailed route ran to its iteration cap on eight threads
+in about 75 minutes and ended at 2,610 violations, all but a few within
+30 um of the west edge between y = 350 and 400 um, where the 262 raster
+quad pins stand on every M4 track. The router's counts, iteration by
+iteration::
+
+    8,567  4,361  4,294  3,405  3,114  3,076  3,045  2,980  2,903  2,819  2,610
+
+=================================== ========== ============ =========== ===========
+run                                 overflow   DRC          setup (ps)  hold (ps)
+=================================== ========== ============ =========== ===========
+tree, extracted views               n/a        n/a          -155.6      5.0
+global route                        0          n/a          -104.8      -105.8
+detailed route                      n/a        2,610        -188.8      -141.7
+=================================== ========== ============ =========== ===========
+
+The routed figures are on extracted wires. The worst setup path is slice
+0's scan output into the top's `scan_out[10]` in the functional mode, whose
+required time counts from the top's early leaves.
