@@ -72,6 +72,10 @@ routed views, tree  top       clock tree   -68.9      -3.05    5.1    n/a       
 routed views, GR    top       global route -60.9      -2.77    -82.6  0          n/a   113,781
 ten iterations (5)  top       detailed     75.0       0        -205.6 0          1,329 113,781
 sign-off run (6)    top       final        -115.3     -6.83    -25.1  n/a        1,329 113,781
+extracted views     top       clock tree   -155.6     -1.41    5.0    n/a        n/a   112,089
+extracted views, GR top       global route -104.8     -1.50    -105.8 0          n/a   112,089
+wires read (7)      top       detailed     -188.8     -2.79    -141.7 0          2,610 112,089
+sign-off run (6)    top       final        -182.9     -1.58    -100.0 n/a        2,610 112,089
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30

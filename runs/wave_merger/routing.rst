@@ -144,3 +144,5 @@ detailed route                      n/a        2,610        -188.8      -141.7
 The routed figures are on extracted wires. The worst setup path is slice
 0's scan output into the top's `scan_out[10]` in the functional mode, whose
 required time counts from the top's early leaves.
+congestion.png in this folder is this run's global-route congestion map,
+and layout.png the routed top with both partitions.
