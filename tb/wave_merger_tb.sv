@@ -14,7 +14,7 @@ module wave_merger_tb;
 
   // Ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic rast_valid = 1'b0;
   wire rast_ready;
   quad_t rast_quad = '0;
@@ -206,7 +206,7 @@ module wave_merger_tb;
 
     // Next input values, which the module's blocks copy to the ports. Verilator does not wake the
     // logic behind a port that a class method writes, so a clock gate would open a cycle late.
-    static logic next_rst_n = 1'b0;
+    static logic next_rst_n = 1'b1;
     static logic next_hresetn = 1'b0;
     static logic next_rast_valid = 1'b0;
     static quad_t next_rast_quad = '0;
@@ -289,6 +289,8 @@ module wave_merger_tb;
       end
 
       // Ready around reset
+      // With no bound in the specification, ready must be low from the second edge after rst_n
+      // falls, as the synchronizer's asynchronous clear and the top's reset register give it.
       if (!rst_n && edges_since_assert >= 2 && (rast_ready || ray_ready)) begin
         fail("a west ready is high while the core is in reset");
       end
@@ -1120,14 +1122,20 @@ module wave_merger_tb;
     endtask
 
     // Power-up
+    // rst_n falls just after time zero rather than starting low, because the reset synchronizer
+    // clears on its falling edge, which a reset low from time zero never gives in this simulator.
     static task power_up(real core_length_ns, int fabric_cycles);
-      next_rst_n = 1'b0;
+      real asserted_ns;
       next_hresetn = 1'b0;
       drive();
+      #(0.1);
+      next_rst_n = 1'b0;
+      drive();
+      asserted_ns = $realtime;
       repeat (fabric_cycles) @(posedge hclk);
       @(negedge hclk);
       fabric_reset_release();
-      while ($realtime < core_length_ns || near_edge($realtime)) #(0.05);
+      while ($realtime < asserted_ns + core_length_ns || near_edge($realtime)) #(0.05);
       core_reset_release();
       wait_cycles(FIRST_EDGE_AFTER_RESET + 2);
     endtask
