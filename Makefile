@@ -24,8 +24,9 @@ CONSTRAINTS := $(wildcard constraints/$(LEVEL).*.sdc)
 PARTITIONS := sorter_slice wave_assembler
 ABSTRACTS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_SS.lib))
 SYNTH_INPUTS := $(DESIGN) $(RTL_FILES) flow/synth.tcl $(SETUP)
+GRID := flow/lib/pdn_$(if $(filter wave_merger,$(LEVEL)),top,partition).tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(ABSTRACTS) flow/floorplan.tcl \
-  flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/lib/pdn_*.tcl) $(SETUP)
+  flow/$(LEVEL)/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl $(GRID) $(SETUP)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.tcl flow/lib/scan.tcl \
   flow/lib/report.tcl $(SETUP)
 PARTITION_TREES := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),\

@@ -289,8 +289,9 @@ Resets
 
 `rst_n` resets the core: every quad, bucket, merge entry, wave and credit in
 flight is dropped, the `clk` copy of the configuration returns to its reset
-values and the counters clear. `rast_ready` and `ray_ready` stay low until the
-core has left reset, and `wave_valid` is low. The AHB registers keep their
+values and the counters clear. `rast_ready` and `ray_ready` are low from the
+second `clk` edge after `rst_n` falls until the core has left reset, and
+`wave_valid` is low. The AHB registers keep their
 values, STATUS shows the core in reset, and when the core leaves reset the
 register block sends the whole configuration again, so the core runs with the
 values that AHB reads back. A flush in flight ends with the reset and

@@ -35,6 +35,14 @@ report_clock_tree $out/4_cts.pre_repair
 # ps worse than the block alone, so hold keeps 5 ps in hand.
 repair_clock_nets
 repair_design
+
+# The gates split at the tree hang their copies' SE pins on the gate's own
+# scan enable net, which placement repaired before they existed. The
+# functional mode holds scan_en low, so its nets are repaired with the case
+# analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Timing repair on the routed database, as an ECO on extracted wires
+# Timing repair on extracted wires, and the final detailed route
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
@@ -20,53 +20,57 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# The repair needs a clean detailed route. Where the route left violations
-# the database passes on unrepaired, since the full route again made them
-# worse: on the slice 9,277 violations were 21,688 four iterations into
-# the route after the repair.
-set report [open $out/5_route.drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "Detailed route: $violations violations"
-if {$violations > 0} {
-  puts "Repair skipped: the detailed route is not clean"
+# A level whose routing settings turn the repair off passes its routed
+# database on as it is
+if {[info exists route_repair] && !$route_repair} {
+  puts "Repair turned off for $design"
   write_db $out/5_3_repair.odb
+  file copy -force $out/5_route.drc.rpt $out/5_3_repair.drc.rpt
 } else {
+  # Every wire goes and the global route is laid again, so that the repair
+  # times the nets it leaves on their extracted wires and the nets it changes
+  # on the new global route. The repair cannot keep the detailed wires: the
+  # global router routes no net that has wires, and the repair then stops on
+  # the first such net that it changes (RSZ-0074 on the slice). The global
+  # route replaces the extracted wires with its own, so they are read again.
   set block [ord::get_db_block]
-  set cells_routed [llength [$block getInsts]]
-
-  # Repair, with the global route following the moved cells. The guides
-  # restored from the routed database read a little congestion where the
-  # detailed route left the global route's paths, so the incremental route
-  # may end with some.
-  global_route -start_incremental
-  set_dont_use $dont_use
-  repair_timing -setup -skip_gate_cloning
-  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  global_connect
-
-  # Every wire goes, and the detailed route lays the whole block again on the
-  # updated guides. With only the touched nets' wires destroyed, it routed
-  # every net from its guide over the wires left in place and counted 2.2
-  # million violations in its first iteration on the slice.
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [expr {[llength [$block getInsts]] - $cells_routed}] cells added"
+  global_route -allow_congestion -congestion_iterations 20 -verbose
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/5_route.spef
+  }
 
-  detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  # Repair, with the global route following the moved cells
+  set cells_routed [llength [$block getInsts]]
+  global_route -start_incremental
+  set_dont_use $dont_use
+  repair_timing -setup -skip_gate_cloning
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {100 70}
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+  global_connect
+  puts "Repair: [expr {[llength [$block getInsts]] - $cells_routed}] cells added"
+
+  # The final detailed route runs to its own cap where the level gives one,
+  # since the first one only has to lay wires for the extraction
+  set iterations $route_iterations
+  if {[info exists repair_route_iterations]} {
+    set iterations $repair_route_iterations
+  }
+  detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1
   puts "Detailed route after repair: [drt::detailed_route_num_drvs] violations"
   write_db $out/5_3_repair.odb
-  read_extracted_parasitics $out/5_3_repair.spef
 }
 
 # Reports on extracted wires
+read_extracted_parasitics $out/5_3_repair.spef
 puts [format "After repair: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
   [sta::worst_slack -max] $setup_before [sta::worst_slack -min] $hold_before]
 source flow/lib/report_timing.tcl

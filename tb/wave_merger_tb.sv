@@ -289,8 +289,6 @@ module wave_merger_tb;
       end
 
       // Ready around reset
-      // With no bound in the specification, ready must be low from the second edge after rst_n
-      // falls, as the synchronizer's asynchronous clear and the top's reset register give it.
       if (!rst_n && edges_since_assert >= 2 && (rast_ready || ray_ready)) begin
         fail("a west ready is high while the core is in reset");
       end

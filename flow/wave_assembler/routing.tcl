@@ -1,7 +1,8 @@
 # Wave assembler routing
 
-# The first pass to GDS stops the detailed route after six iterations, as
-# in the slice, and again after the repair on extracted wires.
+# Up to 30 iterations of detailed route. Stopped at six in the first
+# passes, the last left 803 violations, falling by about a quarter an
+# iteration.
 set route_reserve {0.10 0.05}
 set route_threads 7
-set route_iterations 6
+set route_iterations 30

@@ -62,15 +62,24 @@ foreach iterm [$partition_net getITerms] {
   }
 }
 
-split_clock_gates 12 ICGx4_ASAP7_75t_L
+split_clock_gates 8 ICGx5_ASAP7_75t_L
 detailed_placement -max_displacement {100 70}
 
-# Trees on the two nets of clk and on hclk. The gates drive their registers
-# directly. Insertion delay from the views is left out, since the views have
-# none worth using.
+# Trees on the two nets of clk and on hclk, with wires cut for 60 ps of slew
+# at SS as in the partitions. The gates drive their registers directly.
+# Insertion delay from the views is left out, since the views have none
+# worth using.
+configure_cts_characterization -max_slew 60
 clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none -no_insertion_delay
+
+# The long clock wires are buffered before the balance. The repair stage did
+# it afterwards and took the top's mean leaf from 700.3 to 516.8 ps at SS,
+# so that a balance made on the unbuffered tree left the top's leaves about
+# 280 ps ahead of the slices' on the routed wires.
+estimate_parasitics -placement
+repair_clock_nets
 
 # Mean arrival at the top's own register leaves on clk, and the lateness of
 # those leaves against each partition's leaves, at SS

@@ -96,7 +96,7 @@ place_macro -macro_name [$assembler getName] -location [list $assembler_x $assem
 # the strip's north 64.8 um the cells kept out piled up at its south edge.
 set region [odb::dbRegion_create $block register_block]
 odb::dbBox_create $region [expr {round($margin * $micron)}] \
-  [expr {round(($column_y + 3 * ($slice_height + $channel)) * $micron)}] \
+  [lindex [[lindex $slices 0] getLocation] 1] \
   [expr {round($slice_x * $micron)}] [expr {round(($margin + $core_height - 21.6) * $micron)}]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region register_block]
@@ -199,8 +199,8 @@ place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048
   -pin_size {0.1 0.024} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 - 0.468}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
-set_io_pin_constraint -region "left:$middle-$die_height" -pin_names [get_ports rast_*]
-set_io_pin_constraint -region "left:0-$middle" -pin_names [get_ports ray_*]
+set_io_pin_constraint -region "left:$middle-$die_height" -pin_names [get_ports {rast_valid rast_ready}]
+set_io_pin_constraint -region "left:0-$middle" -pin_names [get_ports {ray_valid ray_ready}]
 set_io_pin_constraint -region "top:0-$slice_x" \
   -pin_names [concat [get_ports hclk] [get_ports hresetn] [get_ports ahb_*]]
 set wave_low [expr {$assembler_y + 0.25 * $assembler_height}]
@@ -208,15 +208,21 @@ set wave_high [expr {$assembler_y + 0.75 * $assembler_height}]
 set_io_pin_constraint -region "right:$wave_low-$wave_high" -pin_names [get_ports wave_*]
 set_io_pin_constraint -region "bottom:*" -pin_names [get_ports scan_*]
 
-# Quad and beat buses in bit order
-foreach bus {rast_quad ray_quad wave_data} {
-  set bits [llength [get_ports $bus*]]
-  set names {}
-  for {set bit 0} {$bit < $bits} {incr bit} {
-    lappend names "$bus\[$bit\]"
-  }
-  set_io_pin_constraint -group -order -pin_names $names
+# Quad pins on every third track, the raster lane's beside slice 1 and the
+# ray lane's beside slices 2 and 3. On every track the 262 raster quad pins
+# took 12.6 um of the edge at the foot of the register block's region, and
+# that spot held nearly all of the 2,610 violations that the detailed route
+# left.
+source flow/lib/pins.tcl
+place_west_bus_pins rast_quad 300.0 3
+place_west_bus_pins ray_quad 103.0 3
+
+# Beat bus in bit order
+set names {}
+for {set bit 0} {$bit < [llength [get_ports wave_data*]]} {incr bit} {
+  lappend names "wave_data\[$bit\]"
 }
+set_io_pin_constraint -group -order -pin_names $names
 
 # Scan ports in pairs, in index order
 set names {}
