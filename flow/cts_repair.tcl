@@ -43,22 +43,26 @@ repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair buffers that land over a partition at the top go to the nearest
+# channel, as in placement. With the default window two stayed unplaced at
+# the top (DPL-0036).
 repair_timing -setup
-detailed_placement
+detailed_placement -max_displacement {100 70}
 estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement {100 70}
 estimate_parasitics -placement
 
 # One pass left the west pin registers of a slice three rows taller 45 ps
 # short at FF (RSZ-0064), so hold gets a second pass on legal positions
 repair_timing -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement {100 70}
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 5
-detailed_placement
+detailed_placement -max_displacement {100 70}
 optimize_mirroring
 check_placement -verbose
 global_connect

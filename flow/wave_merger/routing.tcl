@@ -1,14 +1,18 @@
 # Wave merger routing
 
 set route_reserve {0.15 0.10}
-set route_threads 8
+set route_threads 14
 set route_iterations 10
 
 # No repair on the global route's wires. After repair_design and
 # legalization the full route overflowed 17,248 times on M5 and M7 where the
-# first had been clean, and the top is repaired after its tree and again
-# on its routed database.
+# first had been clean.
 set global_route_repair 0
+
+# No repair on the routed database either, since it lays the whole route
+# again and the top's detailed route alone takes about 75 minutes on eight
+# threads. The top is repaired after its tree only.
+set route_repair 0
 
 # Detailed route within 120 ps. The top's worst paths at global route are the
 # slices' scan outputs in the functional mode (-104.8 ps), through the 688
