@@ -1,7 +1,7 @@
 # Wave merger routing
 
 set route_reserve {0.15 0.10}
-set route_threads 14
+set route_threads 8
 set route_iterations 10
 
 # No repair on the global route's wires. After repair_design and
