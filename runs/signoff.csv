@@ -15,18 +15,18 @@ sorter_slice,timed_endpoints,25888
 sorter_slice,wire_length_um,437257
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
-wave_assembler,cell_area_um2,7803.1
+wave_assembler,cell_area_um2,8088.17
 wave_assembler,core_area_um2,23554.3
 wave_assembler,die_area_um2,24300.3
 wave_assembler,excepted_endpoints,0
 wave_assembler,exceptions,2
-wave_assembler,hold_slack_ns,-0.012325
+wave_assembler,hold_slack_ns,-0.014452
 wave_assembler,period_ns,0.943
-wave_assembler,power_mw,28.2224
-wave_assembler,setup_slack_ns,-0.100044
+wave_assembler,power_mw,30.0883
+wave_assembler,setup_slack_ns,-0.07572
 wave_assembler,synth_cells,35641
-wave_assembler,timed_endpoints,50720
-wave_assembler,wire_length_um,729004
+wave_assembler,timed_endpoints,51638
+wave_assembler,wire_length_um,732314
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
 wave_merger,cell_area_um2,1591.12

@@ -255,3 +255,63 @@ had cut a chain's exit above a buffer that also drove `g_pin[2].beat[30]`'s
 logic, and that logic followed the chain to its new last flop. The scan
 script was mended and the assembler built again from its floorplan; the
 figures above are from that build.
+
+Third pass: scan enable, slew-cut tree and repair on extracted wires
+---------------------------------------------------------------------
+
+The changes are those of the slice's third pass (see its routing record).
+The tree repair buffers the scan enable nets with the case analysis lifted
+(28 buffers on 8 nets), the tree's wires are cut for 60 ps of slew at SS,
+the gates are split into copies of at most 8 registers on ICGx5, and the
+repair on the routed database always runs and lays the final route.
+
+The first detailed route ran its 30 iterations on seven threads (80
+minutes, 13.8 GB). It was below 60 violations from the twelfth and ended
+at 21::
+
+    iteration    0       1       2       3      4      5      ...  12  ...  30
+    violations   38,918  14,135  13,370  3,281  1,453  1,020       57       21
+
+Most of the rest lie on M4 at the clock pin, where the trunk rule's double
+width and spacing on the port's net meets the `drain2_shader` pins on the
+next tracks, and at the west edge of the second skid memory, where the
+rule's wires jog (Rect Only). The clock pin needs free tracks beside it.
+
+The repair on those extracted wires took the worst setup from -109.6 to
+-47.3 ps on its own estimate and added 182 cells. The final route, from
+scratch on the new global route, ended its 30 iterations at 22 violations
+of the same kinds; the stage took 83 minutes (17.7 GB)::
+
+    iteration    0       1       2       3      4    ...  21  ...  30
+    violations   40,604  15,073  14,039  2,986  1,217     29       22
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+tree                             n/a          n/a          -18.1      5.0
+global route                     0            n/a          -40.9      -2.6
+first detailed route             n/a          21           -109.6     -5.6
+repair and final route           n/a          22           -75.7      -9.0
+sign-off run                     n/a          22           -75.7      -14.5
+================================ ============ ============ ========== ===========
+
+The worst setup paths now run from the merge buffer's read beat into the
+skid memories' write data (-75.7 ps) and from the drain valid inputs into
+their pin gates' enables (-72.5 ps), whose fanout grew with the smaller
+gate copies. Setup still falls by about 30 ps from the repair's estimate
+to the final route's extracted wires.
+
+The full sign-off run on this build (recorded) leaves routing, DRC, LVS,
+slack, clocks and electrical open; gate simulation now passes from every
+start. From the last pass, route shorts fell from 90 to 4 and DRC to 10
+M4.W.3 markers in the route's wires, the database wires missing from the
+stream are gone, and the SE pins no longer appear. Clock slew at TT fails
+on 30 pins at 105.1 ps (from 510 at 94.2 ps), port register skew on one
+register at 50.4 ps against 47.2 ps, and hold at FF on 14 drain data pin
+registers at -14.5 ps. Slew now fails on 403 signal pins, up to 0.49 ns at
+SS on a BUFx6f net of 78 loads: the final route is followed by no
+electrical repair, which the repair stage needs before its timing repair.
+
+Not checked: the repair's estimate against the final route net by net,
+and whether the drain valid inputs' gate enables lost their slack to the
+smaller gate copies or to the route.
