@@ -40,7 +40,13 @@ if {[info exists route_repair] && !$route_repair} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -allow_congestion -congestion_iterations 20 -verbose
+
+  # Layers are assigned as in the global route stage. Assigned by length
+  # alone, the slice's route put its free registers' clock branch on M2 and
+  # M3, and the final route read 690 ps of slew there and 276.6 ps of leaf
+  # skew.
+  set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
+  global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   foreach corner {SS FF} {
     read_spef -corner $corner $out/5_route.spef
   }
@@ -53,7 +59,7 @@ if {[info exists route_repair] && !$route_repair} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 70}
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion {*}$aware
   check_placement -verbose
   global_connect
   puts "Repair: [expr {[llength [$block getInsts]] - $cells_routed}] cells added"
