@@ -5,6 +5,9 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/routing.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
+if {[info exists repair_route_threads]} {
+  set route_threads $repair_route_threads
+}
 set_thread_count $route_threads
 
 read_db $out/5_route.odb

@@ -7,7 +7,8 @@ set route_threads 8
 
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
-# repair, runs up to 40: stopped at six, the last pass left 2,745
-# violations, still falling by about 15% an iteration.
+# repair, stops after 16 on 14 threads: run to 40 on eight, it took 100
+# minutes and ended at 20 violations, with 170 left after the sixteenth.
 set route_iterations 8
-set repair_route_iterations 40
+set repair_route_iterations 16
+set repair_route_threads 14
