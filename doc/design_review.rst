@@ -173,7 +173,7 @@ run.
      - Partly fixed. The sources are bump pads on the M9 straps. The split
        between the levels stays until the partitions' own drop is measured.
      - The top's IR check, in the next milestone
-     - open: with bump pads on the new outline the top reads 7.69% on VDD and 9.68% on VSS at the assembler (273.3, 246.2 um), against 0.48% in the assembler alone (sign-off runs of this pass)
+     - open: the top reads 7.69% on VDD and 9.68% on VSS at the assembler (sign-off run of the second pass; the third pass's top was not signed off). The check feeds each hardened partition's whole current into the middle of each of its M5 pin straps, and at the assembler that point lies 6 to 9 um from the nearest stack down from M8, whose 0.12 um strap there carries 45.8 of the 53.8 mV that the last pass read on VDD; the stacks themselves (about 1.4 ohm each) and the M8 and M9 feed give the rest, with the VSS strap at x = 311.5 um fed by no bump. A second hot spot is physical: 82 INVx4 driving slice 1's west pins in the top's west strip read 4.4% and 4.7%. A grid with M8 pairs over each partition's middle, M9 straps 6 um wide and M5 straps 0.216 um at 2.7 um read 2.29% and 1.95% in trials with the check on copies of the last pass's routed top; it is not adopted, since its routing cost was not measured
    * - B4
      - Flop to flop across an abutting channel, with two trees built apart,
        hold had about 2 ps of margin at FF before the trees' mismatch.

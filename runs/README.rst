@@ -36,6 +36,11 @@ pins spread, tree   slice     clock tree   -57.8      -1.80    -8.2   n/a       
 pins spread, GR     slice     global route -79.6      -5.00    -1.9   0          n/a   10,667
 wires read (7)      slice     detailed     -120.9     -25.85   -18.5  0          2,745 10,667
 sign-off run (6)    slice     final        -120.9     -24.67   -18.5  n/a        2,745 10,667
+slew cut, tree (8)  slice     clock tree   -51.8      -1.42    -29.8  n/a        n/a   10,723
+slew cut, GR (8)    slice     global route -69.2      -5.27    4.4    0          n/a   10,785
+first route (8)     slice     detailed     -123.4     -40.26   -16.9  0          2,378 10,785
+by length (11)      slice     detailed     -364.9     -107.41  -182.6 0          20    10,805
+final route (12)    slice     detailed     stopped    stopped  n/a    0          889   n/a
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -55,6 +60,11 @@ pins spread, tree   assembler clock tree   -19.5      -0.12    5.0    n/a       
 pins spread, GR     assembler global route -27.9      -0.14    -5.5   0          n/a   11,004
 wires read (7)      assembler detailed     -100.0     -40.79   -13.3  0          803   11,004
 sign-off run (6)    assembler final        -100.0     -40.85   -12.3  n/a        803   11,004
+slew cut, tree (8)  assembler clock tree   -18.1      -0.16    5.0    n/a        n/a   11,206
+slew cut, GR (8)    assembler global route -40.9      -2.61    -2.6   0          n/a   11,241
+first route (8)     assembler detailed     -109.6     -49.27   -5.6   0          21    11,241
+final route (8)     assembler detailed     -75.7      -11.63   -9.0   0          22    11,289
+sign-off run (6)    assembler final        -75.7      -10.47   -14.5  n/a        22    11,289
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -76,6 +86,11 @@ extracted views     top       clock tree   -155.6     -1.41    5.0    n/a       
 extracted views, GR top       global route -104.8     -1.50    -105.8 0          n/a   112,089
 wires read (7)      top       detailed     -188.8     -2.79    -141.7 0          2,610 112,089
 sign-off run (6)    top       final        -182.9     -1.58    -100.0 n/a        2,610 112,089
+trial, GR (10)      top       global route -98.9      n/a      -6.1   0          n/a   not kept
+trial, route (10)   top       detailed     not timed  n/a      n/a    0          405   not kept
+slew cut, tree (9)  top       clock tree   -143.1     -0.69    5.1    n/a        n/a   112,166
+slew cut, GR (9)    top       global route -101.8     -0.58    -6.7   0          n/a   112,166
+quad pins (9)       top       detailed     -119.5     -2.13    -31.3  0          344   112,166
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -102,6 +117,29 @@ database, and the route's violation count.
 (7) On extracted wires, with the SPEF read back at both corners. The
 quad and drain data pins stand on every second track, the clock gates
 hold at most 12 registers, and the trunk rule reaches the third level.
+
+(8) Third pass: the tree's wires cut for 60 ps of slew at SS, clock gates
+of at most 8 registers, the scan enable nets repaired after the tree.
+"first route" lays the wires that the repair reads; "final route" is the
+repair on those extracted wires followed by the whole route again.
+
+(9) Third pass at the top, on the last pass's partition views (see the
+top's routing record): quad pins on every third track, and the balance
+made after the tree's wire repair. Timed on the assembler's new views, the
+routed top read -91.2 ps of setup and -31.3 ps of hold.
+
+(10) A trial of the third pass's top changes, with the stage scripts run
+by hand into a scratch folder on the last pass's partition views; its
+detailed route was stopped after four iterations and not timed.
+
+(11) The final route after the routed repair, with the repair's global
+routes assigning layers by length alone where the slice's global route
+stage is resistance-aware; the free registers' clock branch went onto M2
+and M3.
+
+(12) Layers assigned as in the global route stage, stopped during its
+iteration 14 to land the session; the count is after iteration 13. The
+slice's build keeps the final database of the row above.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

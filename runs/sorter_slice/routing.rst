@@ -339,3 +339,83 @@ exit above a buffer that also drove logic (in the assembler). The slice's
 restitched netlist is byte-identical with the fixed script, so its
 floorplan, placement and tree-repair stages were kept and their stage
 hashes written for the new script rather than run again.
+
+Third pass: scan enable, slew-cut tree and repair on extracted wires
+--------------------------------------------------------------------
+
+Sign-off had failed the slice's SE pins at 2.69 ns of slew. The tree stage
+splits each clock gate into copies, and the copies hang on the gate's own
+scan enable net, which placement had repaired before they existed, while
+the functional mode holds `scan_en` low by case analysis, so no later
+repair saw the net. The tree repair now buffers the scan enable nets with
+the case analysis lifted, as placement does (11 buffers on 5 nets).
+
+Clock slew at TT had failed on 87 pins, up to 220.7 ps. A probe on the
+routed database found three groups over 60 ps: the branch of the free
+registers (up to 262 ps at its leaf buffers), a level of the main tree
+(up to 129 ps) and gate copies of 12 registers (up to 85 ps). The builder
+had cut its wires for the kit's 320 ps limit. It now cuts them for 60 ps
+at SS, and the gates are split into copies of at most 8 on ICGx5.
+
+The repair on the routed database had never run, since it waited for a
+clean route. It now always runs, and its route is the final one. Keeping
+the detailed wires through the repair was tried first on the last routed
+slice and failed three ways: the global router routes no net that already
+has wires, so the repair stopped on the first such net that it changed
+(RSZ-0074); without a global route the router's callback crashed on the
+first resized cell (signal 11); and with the guides cleared the repair
+again stopped on RSZ-0074. The stage therefore removes every wire, lays
+the global route again, reads the extracted wires back and repairs on
+them, with the nets it changes timed on the new global route, and then
+routes the whole block. On the last routed slice the repair took the
+worst setup from -120.9 to -38.5 ps before the new route.
+
+The first detailed route now only lays wires for that extraction and
+stops after eight iterations (55 minutes on eight threads)::
+
+    iteration    0       1       2       3      4      5      6      7      8
+    violations   26,369  13,965  12,852  5,839  4,249  3,554  3,010  2,709  2,378
+
+On its extracted wires setup read -123.4 ps and hold -16.9 ps, and the
+repair took setup to -54.9 ps on its own estimate with 106 cells added.
+The final route then ran its 40 iterations from scratch and ended at 20
+violations, but timing fell apart: setup -364.9 ps, hold -182.6 ps and
+276.6 ps of leaf skew at SS. The repair stage's global routes had
+assigned layers by length alone, where the slice's global route stage is
+resistance-aware, and the branch of the free registers' clock went mostly
+onto M2 and M3 (103 M2 and 58 M3 segments against 13 on M4 and M5), with
+690 ps of slew at its leaf buffers. The worst setup paths ran from
+`in_ray_valid` into the ray pin gates' enables through three BUFx2 and
+BUFx3 load splitters that the repair had added on its estimate. The
+repair's global routes now assign layers as the global route stage does.
+
+The repair ran again from the same first route, with the same 106 cells,
+and the final route was to stop after 16 iterations on 14 threads. Its
+iterations grew slow (nine minutes for iteration 13), and it was stopped
+during iteration 14, at 889 violations, so that the session could land
+between runs::
+
+    iteration    0       1       2       3      4      5      6      7      8      9      10     11     12   13
+    violations   27,971  14,395  14,058  6,775  5,136  4,324  3,720  3,216  2,781  2,373  1,626  1,240  971  889
+
+It fell more slowly than the route by length (1,052 after iteration 8
+there, 2,781 here), perhaps because more wires now go to M4 and M5; that
+was not checked. The slice's
+build keeps the final database of the route by length, so its repair
+stage is out of date and runs again in the next build.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+tree                             n/a          n/a          -51.8      -29.8
+global route                     0            n/a          -69.2      4.4
+first detailed route             n/a          2,378        -123.4     -16.9
+final route, layers by length    n/a          20           -364.9     -182.6
+final route, stopped             n/a          889          n/a        n/a
+================================ ============ ============ ========== ===========
+
+The slice was not put through a sign-off run in this pass. Not checked
+therefore:
+the clock slew, port skew and SE slew at sign-off's corners (the
+assembler's run no longer shows SE pins), gate simulation on these
+netlists, and DRC and LVS of this GDS.

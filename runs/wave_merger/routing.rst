@@ -146,3 +146,87 @@ The routed figures are on extracted wires. The worst setup path is slice
 required time counts from the top's early leaves.
 congestion.png in this folder is this run's global-route congestion map,
 and layout.png the routed top with both partitions.
+
+Third pass: quad pins spread, tree balanced after its wire repair
+-----------------------------------------------------------------
+
+The balance of the top's leaves against the partitions' was made before
+the tree repair's `repair_clock_nets`, which then buffered the long clock
+wires and took the top's mean leaf at SS from 700.3 to 516.8 ps on the same
+placement wires. That, and not the M5 estimate, left the top's leaves about
+280 ps ahead of the slices' on the routed wires. The tree stage now buffers
+the long clock wires right after the builder and balances afterwards. The
+raster quad pins, which stood on every M4 track at the foot of the register
+block's region, now take every third track beside slice 1 (300 to 338 um),
+and the ray quad pins likewise beside slices 2 and 3 (103 to 141 um). The
+gates are split into copies of 8 on ICGx5, the tree is cut for 60 ps of
+slew at SS, and the tree repair buffers the scan enable nets, as in the
+partitions.
+
+A trial of these changes on the last pass's partition views, with the
+stage scripts run by hand into a scratch folder, balanced the top's leaves
+at 737.9 ps after nine stages ahead of the root and read at global route::
+
+    Global route: overflow 0, worst setup slack -98.9 ps
+    worst slack min -6.1
+
+against -104.8 and -105.8 ps before. Its detailed route, stopped after
+four iterations, fell much faster than the last pass's, and its 405
+violations all lay at the foot of the register block's region beside
+slice 0's south-west corner (x = 15 to 24 um, y = 366 to 369 um), on the
+AHB registers' nets and `hclk`::
+
+    iteration    0      1      2      3    4
+    this trial   6,396  1,670  1,258  623  405
+    last pass    8,567  4,361  4,294  3,405  3,114
+
+The top's routed repair now stays off (a setting of the level), since the
+repair lays the whole route again and the top's detailed route alone took
+about 75 minutes. The top was then built through make on the same
+partition views as the trial. The partitions' new LEF abstracts came out
+byte-identical with those, and their new timing views arrived during the
+top's detailed route, so the top's flow timed the partitions on the last
+pass's views while sign-off times it on the new ones.
+
+Through make, the top's tree ran nine stages ahead of the root and its
+global route was clean with setup at -101.8 ps and hold at -6.7 ps. The
+detailed route ran its ten iterations on eight threads in 35 minutes
+(7.2 GB) and ended at 344 violations, all but six at the same foot of the
+register block's region::
+
+    iteration    0       1      2      3    4    5    6    7    8    9    10
+    violations   10,258  3,147  2,205  961  657  455  426  360  352  345  344
+
+The routed top read -119.5 ps of setup and -31.3 ps of hold on extracted
+wires with the views it was built on. Timed again in the repair stage, by
+then on the assembler's new views, setup read -91.2 ps, worst at the
+assembler's reset hop (the view asks for 506.6 ps of setup at its `rst_n`
+pin), then the raster skid's read pointer into the quad distributor
+(-70.1 ps) and slice 0's scan output (-45.1 ps); hold read -31.3 ps at
+slice 3's scan inputs.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+last pass, detailed route        0            2,610        -188.8     -141.7
+trial, global route              0            n/a          -98.9      -6.1
+tree                             n/a          n/a          -143.1     5.1
+global route                     0            n/a          -101.8     -6.7
+detailed route, ten iterations   n/a          344          -119.5     -31.3
+================================ ============ ============ ========== ===========
+
+The balance is still made on placement wires. On the global route's wires
+the assembler's clock pin arrived at 331.8 ps against 417.2 ps estimated,
+about 85 ps early, while the top's leaves stayed near their estimate. The
+cause is not traced (the top's clock may run on M6 and M7, where the
+estimate takes M5). The next step is a balance on the global route's
+clock wires.
+
+The top was not put through a sign-off run in this pass: the run needs the
+slice's final views, and the slice's final route was stopped (see its
+routing record). The top's GDS still merges the slice's second-pass GDS,
+and its SPEF and views were written by the abstract stage's script run by
+hand. Not checked therefore: the top's DRC, LVS, IR, clock slew, port skew
+and SE slew on this build.
+layout.png and congestion.png in this folder are now this pass's routed
+top and its global-route congestion map.
