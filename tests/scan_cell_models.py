@@ -7,7 +7,7 @@ import re
 import sys
 
 # Cells with a model of their own in the bench's file list
-OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_L", "fakeram7_64x256"}
+OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_L", "ICGx5_ASAP7_75t_L", "fakeram7_64x256"}
 
 
 def read_liberty(paths, wanted):
