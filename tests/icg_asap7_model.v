@@ -17,36 +17,3 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
-
-// The drives that the clock tree's gate copies use
-module ICGx4_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  ICGx1_ASAP7_75t_R u_gate (
-    .CLK  (CLK),
-    .ENA  (ENA),
-    .SE   (SE),
-    .GCLK (GCLK)
-  );
-
-endmodule
-
-module ICGx5_ASAP7_75t_L (
-  input  CLK,
-  input  ENA,
-  input  SE,
-  output GCLK
-);
-
-  ICGx1_ASAP7_75t_R u_gate (
-    .CLK  (CLK),
-    .ENA  (ENA),
-    .SE   (SE),
-    .GCLK (GCLK)
-  );
-
-endmodule

@@ -7,7 +7,11 @@ import re
 import sys
 
 # Cells with a model of their own in the bench's file list
-OWN_MODELS = {"ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_L", "ICGx5_ASAP7_75t_L", "fakeram7_64x256"}
+OWN_MODELS = {"ICGx1_ASAP7_75t_R", "fakeram7_64x256"}
+
+# Every other drive of the kit's clock gate wraps the modelled one
+CLOCK_GATE = "ICGx1_ASAP7_75t_R"
+CLOCK_GATE_PINS = {("CLK", "INPUT"), ("ENA", "INPUT"), ("SE", "INPUT"), ("GCLK", "OUTPUT")}
 
 
 def read_liberty(paths, wanted):
@@ -80,6 +84,14 @@ def model(name, pins, body):
     return "\n".join(lines)
 
 
+def clock_gate(name):
+    lines = [f"module {name} (CLK, ENA, SE, GCLK);"]
+    lines += ["  input CLK;", "  input ENA;", "  input SE;", "  output GCLK;"]
+    lines.append(f"  {CLOCK_GATE} u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));")
+    lines.append("endmodule")
+    return "\n".join(lines)
+
+
 def stub(name, pins):
     buses = {}
     for pin, direction in pins:
@@ -115,6 +127,8 @@ def main():
             continue
         if kind == "block":
             modules.append(stub(name, pins))
+        elif name.startswith("ICG") and set(pins) == CLOCK_GATE_PINS:
+            modules.append(clock_gate(name))
         elif name in cells:
             modules.append(model(name, pins, cells[name]))
         elif not any(direction == "OUTPUT" for pin, direction in pins):
