@@ -53,7 +53,8 @@ repair_timing -setup
 # blockages of the floorplan as hard ones, so they go once global placement
 # has spread the cells.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] < 100} {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }

@@ -54,10 +54,13 @@ if {[info exists route_repair] && !$route_repair} {
     read_spef -corner $corner $out/5_route.spef
   }
 
-  # Repair, with the global route following the moved cells
+  # Repair, with the global route following the moved cells. Slew and
+  # capacitance come first: with timing repair alone the assembler's sign-off
+  # found 403 pins over the slew limit on extracted wires.
   set cells_routed [llength [$block getInsts]]
   global_route -start_incremental
   set_dont_use $dont_use
+  repair_design
   repair_timing -setup -skip_gate_cloning
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5

@@ -80,6 +80,23 @@ set arbiter_east [expr {$margin + 3 * $pitch + $channel + 4.0}]
 create_blockage -max_density 60 -region [list \
   $arbiter_x [expr {$macro_top - 10.8}] $arbiter_east [expr {$macro_top + 10.8}]]
 
+# Pin registers beside the quad pins. The north band's west end takes all
+# 524 quad bits and packed its first 6 um at 75%, and that corner held 900
+# of the 2,378 violations left after eight iterations of detailed route.
+# The first 2.16 um stay free, so that the pin wires can change layer ahead
+# of the first cells, and the next 12 um are kept at half density.
+set core_top [expr {$margin + $core_height}]
+set pin_clear [expr {$margin + 2.16}]
+create_blockage -region [list $margin $macro_top $pin_clear $core_top]
+create_blockage -max_density 50 -region [list $pin_clear $macro_top [expr {$margin + $channel}] $core_top]
+
+# South mouths of the pin channels, where each bank's read data turns east
+# into the south band. They held about 870 violations of that route.
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$margin + $index * $pitch}]
+  create_blockage -max_density 50 -region [list $x [expr {$macro_y - 8.64}] [expr {$x + $channel}] $macro_y]
+}
+
 # Pins: quad lanes, configuration, reset and clock on the west edge in the
 # north half, drain and counts on the east edge beside the south band, scan
 # on the south edge. Bank 3 reaches the east edge, so drain pins beside it
@@ -94,7 +111,8 @@ set middle [expr {$die_height / 2.0}]
 source flow/lib/pins.tcl
 place_west_bus_pins {in_ray_quad in_rast_quad} [expr {$middle + 1.0}] 2
 
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+set clock_y [expr {floor($middle / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "left:$middle-$die_height" \
   -pin_names [concat [get_ports {in_*_valid in_*_marker in_credit}] [get_ports cfg_*] [get_ports rst_n]]
@@ -116,4 +134,7 @@ for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
 }
 set_io_pin_constraint -group -order -pin_names $names
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# No pin on the three tracks either side of clk, whose wire at the top
+# carries the trunk rule's double width and spacing
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+  -exclude left:[expr {$clock_y - 0.15}]-[expr {$clock_y + 0.17}]

@@ -108,7 +108,8 @@ source flow/lib/pins.tcl
 place_west_bus_pins drain2_data [expr {$middle_low + 0.5}] 2
 place_west_bus_pins drain1_data [expr {$middle + 0.6}] 2
 
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+set clock_y [expr {floor($middle / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 set_io_pin_constraint -region "top:$clear_x-$die_width" -pin_names [get_ports drain0_*]
 set_io_pin_constraint -region "bottom:$clear_x-$die_width" \
@@ -138,4 +139,8 @@ for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
 }
 set_io_pin_constraint -group -order -pin_names $names
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# No pin on the three tracks either side of clk, whose wire here and at the
+# top carries the trunk rule's double width and spacing. With drain pins on
+# the next tracks, the final route kept violations at the clock pin.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+  -exclude left:[expr {$clock_y - 0.15}]-[expr {$clock_y + 0.17}]
