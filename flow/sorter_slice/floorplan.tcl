@@ -83,11 +83,13 @@ create_blockage -max_density 60 -region [list \
 # Pin registers beside the quad pins. The north band's west end takes all
 # 524 quad bits and packed its first 6 um at 75%, and that corner held 900
 # of the 2,378 violations left after eight iterations of detailed route.
-# The first 2.16 um stay free, so that the pin wires can change layer ahead
-# of the first cells, and the next 12 um are kept at half density.
+# The first 2.16 um beside the end caps stay free, so that the pin wires
+# can change layer ahead of the first cells, and the next 12 um are kept at
+# half density.
 set core_top [expr {$margin + $core_height}]
-set pin_clear [expr {$margin + 2.16}]
-create_blockage -region [list $margin $macro_top $pin_clear $core_top]
+set end_cap [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($micron)}]
+set pin_clear [expr {$margin + $end_cap + 2.16}]
+create_blockage -region [list [expr {$margin + $end_cap}] $macro_top $pin_clear $core_top]
 create_blockage -max_density 50 -region [list $pin_clear $macro_top [expr {$margin + $channel}] $core_top]
 
 # South mouths of the pin channels, where each bank's read data turns east
