@@ -391,25 +391,34 @@ height that the macros leave, and the north and south bands a sixth each,
 since the drain 1 and 2 pins, their pin registers and the hold cells of
 their ports' hold margin all sit along the middle band's west edge.
 
-Outlines after the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
 
-The synthesized areas replace the first estimates. The slice keeps its
-189 um width, set by the macro row, and its height follows from the cell area
-with 25% growth and the macros at 52%: its core is 189 x 112.3 um, about
-1.7:1. A 2:1 outline thinned the north and south bands, which carry all of the
-slice's west-east wiring, and overflowed six times as much in global routing.
-The assembler has twice the cells of its estimate, so at 54% it needs about
-20,400 um2. At the planned 55 um width its longest paths carried about 370 ps
-of buffered wire, so it was planned at 88.4 x 231.1 um (1:2.6), which also
-keeps the block near 1:1.6. At that outline its global route never ended
-without overflow, so the assembler now stands at 47% with the same shape,
-a core of 94.8 x 248.4 um, which misses the 54% target. The top's die is
-329.2 x 496.8 um (1:1.51): a 10.8 um west strip,
-the slice column with 6.48 um channels between slices, a 10.8 um channel and
-the assembler, and 6.48 um of rows on the east edge and along the south edge
-for port buffers. Every channel between partitions stays within 12 um. The
-placement records in the runs folder give the figures of each run.
+The synthesized areas replace the first estimates, and the outlines below
+are the ones frozen with the RTL. The slice keeps its 189 um width, set by
+the macro row, and its height follows from the cell area with 25% growth and
+the macros at 52%, which gives about 1.7:1. A 2:1 outline thinned the north
+and south bands, which carry all of the slice's west-east wiring, and
+overflowed six times as much in global routing. The assembler has twice the
+cells of its estimate, so at 54% it needs about 20,400 um2. At the planned
+55 um width its longest paths carried about 370 ps of buffered wire, so it
+was planned at 88.4 x 231.1 um (1:2.6). At that outline its global route
+never ended without overflow, so the assembler is sized at 47% with the same
+shape, which misses the 54% target. The top is a 16.2 um west strip, the
+slice column with 6.48 um channels between slices, a 10.8 um channel and the
+assembler, and 6.48 um of rows on the east edge and along the south edge for
+port buffers. The column of four slices sets its height, and it comes out at
+1:1.46 rather than the 1:1.6 of the first plan. Every channel between
+partitions stays within 12 um. The placement records in the runs folder give
+the figures of each run.
+
+================ ============ =========== ================= =================== ======
+level            target       sized at    core (um)         die (um)            shape
+================ ============ =========== ================= =================== ======
+`sorter_slice`   52%          52%         189.0 x 110.16    191.16 x 112.32     1.7:1
+`wave_assembler` 54%          47%         94.824 x 248.4    96.984 x 250.56     1:2.6
+`wave_merger`    n/a          n/a         321.84 x 475.2    334.8 x 488.16      1:1.46
+================ ============ =========== ================= =================== ======
 
 Macros are never turned by 90 degrees, because their pins are on M4, which
 runs horizontally. Mirrors keep the pins on M4, and the assembler uses them. No west-to-east signal of a partition crosses a macro, since
@@ -500,6 +509,19 @@ entries hold 8,192 flops with their slot multiplexers, and the slice carries
 about 5,400 flops against some 4,800 planned, since its input FIFO counts its
 two pin registers on top of the eight entries. Timing repair adds a further
 10 to 15% at every level. We cut no function to reach the estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. Every level has
+been through synthesis, placement, its clock tree, routing to GDS and a full
+sign-off run, and the bench meets 90% line and branch coverage at every
+level. From here on an RTL change needs a reason from a report, a review or
+a failing test, and its commit message gives that reason. The outlines in
+the section Outlines at RTL freeze are frozen with it. The paths still
+failing setup at the freeze, the assembler's merge read beat into its skid
+memories and the slice's drain data, are closed in the layout unless a
+report shows that they cannot be.
 
 ECO readiness
 -------------
