@@ -31,8 +31,9 @@ PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(ABSTRACTS) flow/place.
   flow/lib/report.tcl $(SETUP)
 PARTITION_TREES := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),\
   $(if $(wildcard build/$(p)/6_final.odb),build/$(p)/5_3_repair.clock.rpt,build/$(p)/4_cts.clock.rpt)))
+# The top's tree stage also routes globally, for its balance
 TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) $(PARTITION_TREES) flow/cts.tcl \
-  flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP)
+  flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP) $(if $(filter wave_merger,$(LEVEL)),flow/$(LEVEL)/routing.tcl)
 CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)

@@ -63,6 +63,41 @@ foreach iterm [$partition_net getITerms] {
 }
 
 split_clock_gates 8 ICGx5_ASAP7_75t_L
+
+# Clock cells that serve only the register block join its group, so that
+# the legalizer keeps them in its region rather than at its edge: gate
+# copies now, tree buffers once the tree is built
+proc join_register_block {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup register_block]
+  while {1} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inside 1
+      foreach load [[$output getNet] getITerms] {
+        set own [[$load getInst] getGroup]
+        if {$load ne $output && ($own eq "NULL" || [$own getName] ne "register_block")} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        $group addInst $inst
+        incr added
+      }
+    }
+    if {$added == 0} {
+      return
+    }
+  }
+}
+join_register_block
 detailed_placement -max_displacement {100 70}
 
 # Trees on the two nets of clk and on hclk, with wires cut for 60 ps of slew
@@ -80,11 +115,12 @@ clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_A
 # 280 ps ahead of the slices' on the routed wires.
 estimate_parasitics -placement
 repair_clock_nets
+join_register_block
 
 # Mean arrival at the top's own register leaves on clk, and the lateness of
 # those leaves against each partition's leaves, at SS
-proc clock_balance {insertion} {
-  estimate_parasitics -placement
+proc clock_balance {insertion {wires placement}} {
+  estimate_parasitics -$wires
   set sum 0
   set leaves 0
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -135,5 +171,28 @@ foreach {name late} $balance {
   }
   puts [format "Partition %s: %d stages at its pin, top leaves %.1f ps late against its leaves" \
     $name $added $late]
+}
+detailed_placement -max_displacement {100 70}
+
+# The balance again on the global route's wires. The partitions' branches
+# go up to M6 and M7 there (11.9 ohm/um against the estimate's 19.3 on M5),
+# and the last build's assembler pin came 85 ps earlier than estimated,
+# while the top's leaves held their estimate. Each partition that is early
+# on those wires gets a stage of about 40 ps at its pin for each 40 ps; the
+# stages go in after the route, so they are not timed again here.
+source flow/$::env(LEVEL)/routing.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
+set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
+global_route -allow_congestion
+lassign [clock_balance $insertion global_routing] mean balance
+foreach {name late} $balance {
+  set stages [expr {max(0, int(round($late / 40.0)))}]
+  for {set index 0} {$index < $stages} {incr index} {
+    delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_route_delay_$index \
+      BUFx4_ASAP7_75t_R
+  }
+  puts [format "Partition %s on global route wires: top leaves at %.1f ps, %.1f ps late, %d stages added" \
+    $name $mean $late $stages]
 }
 detailed_placement -max_displacement {100 70}

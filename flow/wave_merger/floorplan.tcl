@@ -108,6 +108,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The register block's own logic joins the group: every cell whose loads
+# all lie in the group, and the inverters after its registers, which give
+# only QN. Kept out of the region by the legalizer, these cells piled up at
+# its foot at up to full density, where the detailed route left 338 of its
+# 344 violations.
+proc in_group {inst group} {
+  set own [$inst getGroup]
+  return [expr {$own ne "NULL" && [$own getName] eq [$group getName]}]
+}
+set joined 0
+while {1} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set loads 0
+    set inside 1
+    set driven_by_group 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$net getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm} {
+            incr loads
+            set inside [expr {$inside && [in_group [$load getInst] $group]}]
+          }
+        }
+      } elseif {[$net getFirstOutput] ne "NULL" && [in_group [[$net getFirstOutput] getInst] $group]} {
+        set driven_by_group 1
+      }
+    }
+    set inverter [string match INV* [$master getName]]
+    if {($inside && $loads > 0) || ($inverter && $driven_by_group)} {
+      $group addInst $inst
+      incr added
+    }
+  }
+  incr joined $added
+  if {$added == 0} {
+    break
+  }
+}
+puts "Register block: [llength [$group getInsts]] cells in its region, $joined of them logic"
+
 # Taps and end caps at the kit's 25 um
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1 -halo_width_y 1
@@ -195,7 +247,8 @@ foreach partition [concat $slices [list $assembler]] {
 # reset at mid-height; AHB on the north edge above the strip and the
 # register block; waves beside the assembler's own east pins; scan south
 set middle [expr {$die_height / 2.0}]
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 + 0.012}]] \
+set clock_y [expr {floor($middle / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] \
   -pin_size {0.1 0.024} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {floor($middle / 0.048) * 0.048 - 0.468}]] \
   -pin_size {0.1 0.024} -force_to_die_boundary
@@ -231,4 +284,7 @@ for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
 }
 set_io_pin_constraint -group -order -pin_names $names
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# No pin on the three tracks either side of clk, whose port net carries
+# the trunk rule's double width and spacing
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+  -exclude left:[expr {$clock_y - 0.15}]-[expr {$clock_y + 0.17}]
