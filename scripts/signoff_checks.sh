@@ -50,6 +50,11 @@ for level in $levels; do
     openroad -exit -no_init -threads $threads scripts/check_targets.tcl
 done
 
+# Top IR drop with the partitions' current along their straps, in place of
+# sign-off's feed of each partition at the middle of its straps
+check ir-top env DATABASE="$(database_of wave_merger)" SIGNOFF_RUN=build/signoff-run/wave_merger \
+  IR_TOP_BUILD=$work/ir_top openroad -exit -no_init -threads 1 scripts/ir_top.tcl
+
 # Scan shift through every chain, and the reset check from an unknown start
 for level in $levels; do
   check scan-shift-$level env SCAN_SHIFT_BUILD=$work/scan_shift/$level \
