@@ -56,11 +56,16 @@ if {[info exists route_repair] && !$route_repair} {
 
   # Repair, with the global route following the moved cells. Slew and
   # capacitance come first: with timing repair alone the assembler's sign-off
-  # found 403 pins over the slew limit on extracted wires.
+  # found 403 pins over the slew limit on extracted wires. The scan enable
+  # nets are repaired with the functional mode's case analysis lifted, since
+  # they fan out to every clock gate's SE pin and read 0.56 ns of slew there.
   set cells_routed [llength [$block getInsts]]
   global_route -start_incremental
   set_dont_use $dont_use
   repair_design
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_gate_cloning
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
