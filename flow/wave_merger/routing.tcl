@@ -14,7 +14,8 @@ set global_route_repair 0
 # threads. The top is repaired after its tree only.
 set route_repair 0
 
-# Detailed route within 120 ps. The top's worst paths at global route are the
-# slices' scan outputs in the functional mode (-104.8 ps), through the 688
-# ps scan_out arc of the slice's routed view, and then the wave outputs.
-set route_setup_gate 120
+# Detailed route within 130 ps. The worst paths at global route run from
+# rast_valid into the raster skid's gate copies (-127.2 ps), behind a hold
+# buffer of 149 ps that the repair put on the port's net ahead of the split
+# to the gates' enables, so they are left to the next pass's repair.
+set route_setup_gate 130
