@@ -41,6 +41,11 @@ slew cut, GR (8)    slice     global route -69.2      -5.27    4.4    0         
 first route (8)     slice     detailed     -123.4     -40.26   -16.9  0          2,378 10,785
 by length (11)      slice     detailed     -364.9     -107.41  -182.6 0          20    10,805
 final route (12)    slice     detailed     stopped    stopped  n/a    0          889   n/a
+pin room, tree      slice     clock tree   0.3        n/a      5.0    n/a        n/a   10,747
+pin room, GR        slice     global route -30.0      n/a      -1.0   0          n/a   10,820
+first route (13)    slice     detailed     -125.1     n/a      -11.5  0          1,053 10,820
+final route (13)    slice     detailed     -80.2      n/a      -11.1  0          140   10,837
+sign-off run (6)    slice     final        -87.8      -11.32   -3.1   n/a        140   10,837
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -65,6 +70,11 @@ slew cut, GR (8)    assembler global route -40.9      -2.61    -2.6   0         
 first route (8)     assembler detailed     -109.6     -49.27   -5.6   0          21    11,241
 final route (8)     assembler detailed     -75.7      -11.63   -9.0   0          22    11,289
 sign-off run (6)    assembler final        -75.7      -10.47   -14.5  n/a        22    11,289
+clock pin, tree     assembler clock tree   -21.7      n/a      5.0    n/a        n/a   11,186
+clock pin, GR       assembler global route -26.1      n/a      -4.3   0          n/a   11,240
+first route (13)    assembler detailed     -107.3     n/a      -10.2  0          6     11,240
+final route (13)    assembler detailed     -146.8     n/a      -5.7   0          11    11,288
+sign-off run (6)    assembler final        -139.1     -16.54   -9.8   n/a        11    11,288
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -140,6 +150,11 @@ and M3.
 (12) Layers assigned as in the global route stage, stopped during its
 iteration 14 to land the session; the count is after iteration 13. The
 slice's build keeps the final database of the row above.
+
+(13) Fourth pass: the slice's cells kept off the quad pins and at half
+density under the pin channels' mouths, free tracks beside each partition's
+clock pin, and `repair_design` in the routed repair. TNS was not taken from
+the stage reports in this pass.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

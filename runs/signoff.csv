@@ -1,32 +1,32 @@
 name,figure,value
 sorter_slice,bench_latency_cycles,10
 sorter_slice,bench_quads_per_kcycle,2000
-sorter_slice,cell_area_um2,4362.57
+sorter_slice,cell_area_um2,4532.83
 sorter_slice,core_area_um2,20820.2
 sorter_slice,die_area_um2,21471.1
 sorter_slice,excepted_endpoints,0
 sorter_slice,exceptions,2
-sorter_slice,hold_slack_ns,-0.018453
+sorter_slice,hold_slack_ns,-0.003149
 sorter_slice,period_ns,0.943
-sorter_slice,power_mw,38.2929
-sorter_slice,setup_slack_ns,-0.120928
+sorter_slice,power_mw,39.5016
+sorter_slice,setup_slack_ns,-0.087821
 sorter_slice,synth_cells,24618
-sorter_slice,timed_endpoints,25888
-sorter_slice,wire_length_um,437257
+sorter_slice,timed_endpoints,26324
+sorter_slice,wire_length_um,451790
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
-wave_assembler,cell_area_um2,8088.17
+wave_assembler,cell_area_um2,8087.34
 wave_assembler,core_area_um2,23554.3
 wave_assembler,die_area_um2,24300.3
 wave_assembler,excepted_endpoints,0
 wave_assembler,exceptions,2
-wave_assembler,hold_slack_ns,-0.014452
+wave_assembler,hold_slack_ns,-0.009779
 wave_assembler,period_ns,0.943
-wave_assembler,power_mw,30.0883
-wave_assembler,setup_slack_ns,-0.07572
+wave_assembler,power_mw,29.9414
+wave_assembler,setup_slack_ns,-0.139127
 wave_assembler,synth_cells,35641
 wave_assembler,timed_endpoints,51638
-wave_assembler,wire_length_um,732314
+wave_assembler,wire_length_um,740409
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
 wave_merger,cell_area_um2,1591.12

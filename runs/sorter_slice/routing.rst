@@ -419,3 +419,97 @@ therefore:
 the clock slew, port skew and SE slew at sign-off's corners (the
 assembler's run no longer shows SE pins), gate simulation on these
 netlists, and DRC and LVS of this GDS.
+
+Fourth pass: room beside the quad pins and under the channel mouths
+-------------------------------------------------------------------
+
+The last first route's 2,378 violations were not spread evenly. About 900
+lay in the north band's west end, where all 524 quad pins come in on every
+second M4 track and their pin registers packed the first 6 um at 75%, and
+about 870 at the south mouths of the four pin channels, where each bank's
+read data turns east into the south band. The floorplan now keeps the
+first 2.16 um beside the end caps free of cells along the north band, holds
+the next 12 um at half density, and holds 8.64 um under each channel mouth
+at half density. The placer had removed every floorplan blockage after
+global placement; it now keeps the hard ones. The pins beside `clk` moved
+off its three neighbouring tracks on either side. The first try put the
+clear strip over the end caps and failed the placement check on 123 of
+them; the strip now starts after them.
+
+Placed, the west end's first 6 um bin fell from 75% to 25 to 34%, and the
+tree, global route and first route all came out better than in the third
+pass::
+
+    Global route: overflow 0, worst setup slack -30.0 ps
+
+    iteration    0       1      2      3      4      5      6      7      8
+    this pass    22,126  9,913  8,791  2,988  2,026  1,658  1,479  1,303  1,053
+    third pass   26,369  13,965 12,852 5,839  4,249  3,554  3,010  2,709  2,378
+
+Of the 1,053 left, none lie at the quad pins any more. Bank 0's north-west
+corner holds 186, the south band under the east half of bank 2 and under
+bank 3's channel about 430, and the south mouths of channels 1 and 2 about
+220. The south band carries the read beat chain eastwards under banks 2
+and 3 to the drain, and that traffic, not the cell density, is what the
+router still finds tight there.
+
+On the first route's extracted wires setup read -125.1 ps and hold
+-11.5 ps. The repair fixed slew on 109 nets, added 155 cells in all and
+was followed by the whole route again, which this time fell steadily to
+140 violations at its cap of 16 iterations::
+
+    iteration    0       1       2      3      4      5      6      7      8      9    10   11   12   13   14   15
+    violations   24,925  11,342  9,902  3,466  2,166  1,734  1,389  1,239  1,119  982  764  503  331  299  247  199
+
+    Detailed route after repair: 140 violations
+    After repair: setup -80.2 ps (was -125.1), hold -11.1 ps (was -11.5)
+
+The repair stage took 91 minutes on 14 threads. Its run was stopped in its
+report step, after the database and the SPEF had been written: a change to
+the stage's script (the scan enable repair described in the assembler's
+record) was saved while the run was reading it, and the interpreter read
+the shifted lines. The reports were written again by the same commands on
+the saved database, and the final and view stages ran through make with
+the repair stage held as it was; the repair stage therefore has no hash
+and runs again, with the new script, in the next build.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+tree                             n/a          n/a          +0.3       5.0
+global route                     0            n/a          -30.0      -1.0
+first detailed route             n/a          1,053        -125.1     -11.5
+repair and final route           n/a          140          -80.2      -11.1
+================================ ============ ============ ========== ===========
+
+The worst setup paths start at the ray pin registers and end in the input
+ring's count, empty flag and head key (-80.2 ps), with the marker inputs
+into their pin registers close behind; the drain data paths from
+`grant_taken` follow at -70.7 ps.
+
+The full sign-off run on this build (recorded) leaves routing, DRC, LVS,
+slack, clocks and electrical open, and passes the rest, gate simulation
+among them for the first time on a routed slice. Against the second
+pass's run, the last one on a routed slice:
+
+==================================== ========================== ==========================
+item                                 second pass                fourth pass
+==================================== ========================== ==========================
+route violations (sign-off checker)  2,745 in the flow          122
+shorts                               279                        28
+DRC markers                          over 10,000 in 48 windows  18
+setup at SS                          -120.9 ps                  -87.8 ps
+hold at FF                           -18.5 ps (85 endpoints)    -3.1 ps (5 endpoints)
+clock slew at TT                     220.7 ps, 87 pins          108.2 ps, 24 pins
+port register skew at SS             67.7 ps, 126 registers     47.5 ps, 4 registers
+slew                                 2.69 ns, 458 SE pins       0.57 ns, 143 SE pins
+gate simulation                      0 of 24                    24 of 24
+==================================== ========================== ==========================
+
+The SE pins are the input ring's clock gate copies. As at the assembler,
+the routed repair held `scan_en` at 0 and left those nets alone, and the
+new second repair with the case analysis lifted has not run yet.
+
+Not checked: whether the south band's remaining violations go with more
+iterations or need the read beat chain's wires spread, and the repair's
+estimate against the final route path by path.

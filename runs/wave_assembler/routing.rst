@@ -315,3 +315,75 @@ electrical repair, which the repair stage needs before its timing repair.
 Not checked: the repair's estimate against the final route net by net,
 and whether the drain valid inputs' gate enables lost their slack to the
 smaller gate copies or to the route.
+
+Fourth pass: the clock pin's tracks, and slew repair after the route
+--------------------------------------------------------------------
+
+The drain pins that stood on the tracks next to `clk` now keep three
+tracks clear on either side, and the routed repair runs `repair_design`
+ahead of its timing repair. The assembler was rebuilt from its floorplan
+on seven threads beside the slice. The tree read -21.7 ps of setup and the
+global route -26.1 ps (from -40.9), and the first detailed route ended its
+30 iterations at 6 violations (from 21) in 51 minutes::
+
+    Global route: overflow 0, worst setup slack -26.1 ps
+
+On those extracted wires setup read -107.3 ps and hold -10.2 ps. The
+repair fixed 109 slew violations with 120 buffers, resized 1,246 cells
+and added 46 load splitters (317 cells in all), and read -18.1 ps on its
+own estimate. The final route ended at 11 violations after 30 iterations
+(the stage took 55 minutes), but setup on its extracted wires fell to -146.8 ps::
+
+    iteration    0       1       2      3      4    ...  24  ...  30
+    violations   34,056  10,771  9,041  1,363  400       11       11
+
+    After repair: setup -146.8 ps (was -107.3), hold -5.7 ps (was -10.2)
+
+The worst paths run from `drain0_valid` into its pin gates' enables
+(-146.8 ps, through the data pin block's gate copies) and from the merge
+buffer's read entry into the skid memories' write data (-139.1 ps). The
+gap between the repair's estimate and the final route has grown from
+about 30 ps to 128 ps. The repair times the nets it leaves on the first
+route's extraction, and the final route lays every net again, so the
+estimate holds only as far as the second route repeats the first. That
+was not traced net by net.
+
+================================ ============ ============ ========== ===========
+run                              overflow     DRC          setup (ps) hold (ps)
+================================ ============ ============ ========== ===========
+tree                             n/a          n/a          -21.7      5.0
+global route                     0            n/a          -26.1      -4.3
+first detailed route             n/a          6            -107.3     -10.2
+repair and final route           n/a          11           -146.8     -5.7
+sign-off run                     n/a          11           -139.1     -9.8
+================================ ============ ============ ========== ===========
+
+The full sign-off run on this build (recorded) leaves routing, DRC, LVS,
+slack, clocks and electrical open, and passes gate simulation, IR (its own
+grid), port register skew and the rest. Against the last pass:
+
+==================================== ========================== ==========================
+item                                 third pass                 fourth pass
+==================================== ========================== ==========================
+route violations                     22                         11 (9 Rect Only at `clk`)
+shorts                               4                          1
+DRC markers                          10 M4.W.3                  13 M4.W.3, 2 M4.AUX.3
+setup at SS                          -75.7 ps                   -139.1 ps
+hold at FF                           -14.5 ps (14 endpoints)    -9.8 ps (21 endpoints)
+clock slew at TT                     105.1 ps, 30 pins          110.7 ps, 95 pins
+port register skew at SS             50.4 ps, 1 register        within its limit
+slew                                 0.49 ns, 403 pins          0.56 ns, 439 pins
+==================================== ========================== ==========================
+
+The slew misses now sit at the pin gates' SE pins (0.56 ns at SS): the
+repair ran with the functional mode's case analysis, which holds `scan_en`
+at 0, so it left the scan enable nets alone. The repair stage now repeats
+`repair_design` with that case analysis lifted, as placement and the tree
+repair do; that change came after this build and has not run. The nine
+Rect Only markers lie on `clk`'s own wire at the pin, where the trunk
+rule's double-width wire meets the pin shape, so the free tracks beside the
+pin did not remove them.
+
+Not checked: why the final route read so much worse than the repair's
+estimate, and whether the drain valid enables would do better with larger
+gate copies in the pin block.
