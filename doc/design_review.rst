@@ -173,7 +173,7 @@ run.
      - Partly fixed. The sources are bump pads on the M9 straps. The split
        between the levels stays until the partitions' own drop is measured.
      - The top's IR check, in the next milestone
-     - open: the top reads 7.69% on VDD and 9.68% on VSS at the assembler (sign-off run of the second pass; the third pass's top was not signed off). The check feeds each hardened partition's whole current into the middle of each of its M5 pin straps, and at the assembler that point lies 6 to 9 um from the nearest stack down from M8, whose 0.12 um strap there carries 45.8 of the 53.8 mV that the last pass read on VDD; the stacks themselves (about 1.4 ohm each) and the M8 and M9 feed give the rest, with the VSS strap at x = 311.5 um fed by no bump. A second hot spot is physical: 82 INVx4 driving slice 1's west pins in the top's west strip read 4.4% and 4.7%. A grid with M8 pairs over each partition's middle, M9 straps 6 um wide and M5 straps 0.216 um at 2.7 um read 2.29% and 1.95% in trials with the check on copies of the last pass's routed top; it is not adopted, since its routing cost was not measured
+     - open: the fourth pass's top reads 2.43% on VDD and 2.07% on VSS in the sign-off check, on a grid with M8 pairs over the partitions' middles, 6 um M9 straps and 0.216 um M5 straps at 2.7 um (from 7.69% and 9.68% on the grid before). The check draws each hardened partition's whole current at one node in the middle of each of its M5 pin straps, and at the assembler that point lies 6 to 9 um from the nearest stack. With the same power, bumps and resistances and each partition's power spread along its straps, scripts/ir_top.tcl reads 1.36% on VDD and 1.91% on VSS, the worst at the top's own cells in the west strip; the partitions' own runs add 0.56% (slice) and 0.88% (assembler). The new grid breaks the deck's M9 and M6 width rules and is to be drawn again within them
    * - B4
      - Flop to flop across an abutting channel, with two trees built apart,
        hold had about 2 ps of margin at FF before the trees' mismatch.
@@ -181,7 +181,7 @@ run.
      - Each receiving partition's input budget carries a hold margin, so it
        repairs hold at its own port registers.
      - The partitions' input budgets, and flat timing at FF
-     - open: flat timing at FF on the routed views (scripts/flat_timing.tcl) reads hold across slice 1's boundary at -46.4 ps, into the top's configuration crossing, and +4.8 to +39.3 ps across the other slices', against -18.5 ps in the slice alone; across the assembler's, -4.0 ps against -12.3 ps alone. Neither level's hold was repaired on routed wires.
+     - fourth pass: flat timing at FF on the routed views (scripts/flat_timing.tcl) meets hold across every partition boundary, by 18.2 ps (slice 3) to 42.9 ps (slice 0) across the slices' and 18.8 ps across the assembler's, against -3.1 ps in the slice alone and -9.8 ps in the assembler alone. Flat hold elsewhere still fails (-43.7 ps at FF), and the script does not yet say where
    * - R1
      - A first half read that loses to a write, with beats timed from the
        grant alone, puts wrong data into a granted wave.

@@ -101,6 +101,10 @@ trial, route (10)   top       detailed     not timed  n/a      n/a    0         
 slew cut, tree (9)  top       clock tree   -143.1     -0.69    5.1    n/a        n/a   112,166
 slew cut, GR (9)    top       global route -101.8     -0.58    -6.7   0          n/a   112,166
 quad pins (9)       top       detailed     -119.5     -2.13    -31.3  0          344   112,166
+region, tree (13)   top       clock tree   -254.4     n/a      -17.1  n/a        n/a   112,186
+region, GR (13)     top       global route -127.2     n/a      0.1    0          n/a   112,186
+region, route (13)  top       detailed     -185.6     n/a      -19.7  0          45    112,186
+sign-off run (6)    top       final        -185.6     -15.14   -11.6  n/a        45    112,186
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -153,8 +157,10 @@ slice's build keeps the final database of the row above.
 
 (13) Fourth pass: the slice's cells kept off the quad pins and at half
 density under the pin channels' mouths, free tracks beside each partition's
-clock pin, and `repair_design` in the routed repair. TNS was not taken from
-the stage reports in this pass.
+clock pin, and `repair_design` in the routed repair. At the top, the
+register block's own logic in its region, a balance on the global route's
+wires and the denser grid. TNS was not taken from the stage reports in
+this pass.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
