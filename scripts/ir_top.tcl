@@ -349,9 +349,16 @@ dict for {net_name by_partition} $loads {
 }
 
 # Each rail solved, with every terminal's voltage read back
+proc load_partition {name} {
+  if {[regexp {^ir_load_(.+)_(VDD|VSS)_[0-9]+$} $name -> partition]} {
+    return $partition
+  }
+  return ""
+}
 proc place_of {name x y} {
   set at [format "(%.3f, %.3f) um" $x $y]
-  if {[regexp {^ir_load_(.+)_(VDD|VSS)_[0-9]+$} $name -> partition]} {
+  set partition [load_partition $name]
+  if {$partition ne ""} {
     return "on the straps of $partition at $at"
   }
   return "at $name $at"
@@ -382,7 +389,8 @@ foreach net_name {VDD VSS} {
     if {$drop > [lindex $worst 0]} {
       set worst $place
     }
-    if {[regexp {^ir_load_(.+)_(VDD|VSS)_[0-9]+$} $name -> partition]} {
+    set partition [load_partition $name]
+    if {$partition ne ""} {
       incr loads_read
       if {![dict exists $partition_worst $partition] || $drop > [lindex [dict get $partition_worst $partition] 0]} {
         dict set partition_worst $partition $place
