@@ -19,7 +19,7 @@ CLOCK_PERIOD_PS := $(call design_field,round(d["clocks"][0]["period_ns"] * 1000)
 export RTL_FILES CLOCK_PERIOD_PS
 
 # Inputs of the stages
-SETUP := flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/reports.tcl)
+SETUP := flow/lib/platform.tcl flow/lib/repair.tcl flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/reports.tcl)
 CONSTRAINTS := $(wildcard constraints/$(LEVEL).*.sdc)
 PARTITIONS := sorter_slice wave_assembler
 ABSTRACTS := $(if $(filter wave_merger,$(LEVEL)),$(foreach p,$(PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_SS.lib))

@@ -37,13 +37,14 @@ set_load 4 [all_outputs]
 # buffer, setup and the hold buffers that the margin below asks for). Of the
 # 915 ps left after uncertainty, each side gets 395 ps and the channel 125
 # ps, so the outside delay of a port is 520 ps in both directions. The
-# receiving side's -min counts nothing from the driver and carries 30 ps for
-# the skew and OCV between two trees built apart, so hold is repaired at
-# this slice's own port registers.
+# receiving side's -min allows 30 ps for the skew and OCV between two trees
+# built apart, less 20 ps of the driving pin register's clock to QN, which
+# is at least 26.7 ps at FF with the early derate. Hold is repaired at
+# this slice's own port registers against the remaining 10 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget 520
-set hold_margin 30
+set hold_margin 10
 
 # West, quads from the top and credits back
 set_input_delay {*}$outside -max $port_budget [get_ports {in_rast_* in_ray_*}]

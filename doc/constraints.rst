@@ -49,7 +49,7 @@ port buffer of the driving side, 8 fF wire    49 ps
 wire across the channel, about 40 um          3 ps
 port buffer of the receiving side             33 ps
 setup                                         28 ps
-hold buffers for the margin below             about 40 ps
+hold buffers for the margin below             about 15 ps
 ============================================= ===========
 
 That is about 220 ps of the 915 ps left after the setup uncertainty. We
@@ -59,9 +59,14 @@ west strip. A port's outside delay is then 520 ps in both directions. The
 assembler's east ports reach the block's own pins, whose budget is 380 ps,
 through the top's port buffer, so they get 450 ps.
 
-The receiving side's `-min` input delay counts nothing from the driver and
-carries 30 ps for the skew and OCV between two trees built apart. Each
-partition therefore repairs hold at its own port registers. Output `-min`
+The receiving side's `-min` input delay allows 30 ps for the skew and OCV
+between two trees built apart. The driving side is always a pin register,
+whose clock to QN is at least 26.7 ps at FF with the early derate (`SDFHx1`
+or `DFFHQNx1` at their smallest load), and we count 20 ps of it, so the
+`-min` input delay is -10 ps. Each partition repairs hold at its own port
+registers against it, and flat timing at FF checks every boundary. The
+fourth pass took the whole 30 ps at the receiving side, and the assembler
+then carried about 2,000 hold cells at its drain pins. Output `-min`
 delays are zero. The budgets stand in each partition's sign-off
 configuration as `[[timing.port]]` entries.
 
@@ -87,12 +92,12 @@ the top's leaf arriving late against the partition's  30 ps
 That is 117 ps, which we round up to 120 ps for `rst_n` in both partitions.
 The assembler's pin is only 1.2 fF, but a partition's pin load changes each
 time its reset tree is rebuilt, so both take the slice's. The 30 ps is the
-skew and OCV between two trees built apart, the same figure as the hold
-margin. The driver itself is the `BUFx4` that the partition's SDC sets on
+skew and OCV between two trees built apart, which the hold margin below
+also allows for. The driver itself is the `BUFx4` that the partition's SDC sets on
 every input, so its delay into the real pin load is timed inside (69 ps into
 18 fF). The reset tree thus has 795 ps including the driver, where the data
-ports' 520 ps left it 395 ps. The `-min` input delay keeps the 30 ps hold
-margin of every other input.
+ports' 520 ps left it 395 ps. The `-min` input delay is the -10 ps of every
+other input.
 
 Crossings
 ---------

@@ -3,6 +3,7 @@
 # the slow library by name.
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD)
 set_thread_count $threads

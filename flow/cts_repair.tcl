@@ -1,6 +1,7 @@
 # Timing repair after the clock tree, at both corners
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
@@ -21,9 +22,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+set_route_layers {0.25 0.15}
 estimate_parasitics -placement
 source flow/lib/report_timing.tcl
 report_clock_tree $out/4_cts.pre_repair
@@ -34,15 +33,10 @@ report_clock_tree $out/4_cts.pre_repair
 # (RSZ-0060). Flat timing across the levels read hold inside a block a few
 # ps worse than the block alone, so hold keeps 5 ps in hand.
 repair_clock_nets
-repair_design
 
 # The gates split at the tree hang their copies' SE pins on the gate's own
-# scan enable net, which placement repaired before they existed. The
-# functional mode holds scan_en low, so its nets are repaired with the case
-# analysis lifted.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# scan enable net, which placement repaired before they existed
+repair_electrical
 
 # Repair buffers that land over a partition at the top go to the nearest
 # channel, as in placement. With the default window two stayed unplaced at

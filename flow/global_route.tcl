@@ -1,6 +1,7 @@
 # Global route, with the congestion report and picture
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/routing.tcl
 source flow/lib/corners.tcl
@@ -13,11 +14,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Reserve for pin access, on M2 and M3 and then from M4 up, where no cell
-# pins are, from the level's setup as route_reserve
-set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
-set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
+# pins are, from the level's routing settings
+set_route_layers $route_reserve
 # The router writes its congestion report only while overflow remains, so
 # the overflow is read from the total of its own summary table
 proc route_overflow {output} {
@@ -84,11 +83,9 @@ if {[file exists flow/$::env(LEVEL)/reports.tcl]} {
 congestion_picture $out/5_1_grt.congestion.png
 
 # Detailed route follows only on a clean global route, with setup within
-# 100 ps or the level's own route_setup_gate. Setup read 41 to 72 ps worse
-# on the partitions' extracted wires than here, and the repair on the routed
-# database takes what is left once the route is clean.
+# 5% of the period or the level's own route_setup_gate
 if {![info exists route_setup_gate]} {
-  set route_setup_gate 100
+  set route_setup_gate [expr {0.05 * $::env(CLOCK_PERIOD_PS)}]
 }
 set setup [sta::worst_slack -max]
 puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]

@@ -1,14 +1,13 @@
 # Pictures of a placed level: placement density and global-route congestion
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD)
 set_thread_count $threads
 
 read_db $out/3_place.odb
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+set_route_layers {0.25 0.15}
 global_route -allow_congestion -congestion_iterations 5
 
 source flow/lib/report_timing.tcl

@@ -1,6 +1,7 @@
 # Placement
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD)
 set_thread_count $threads
@@ -15,9 +16,7 @@ foreach partition $blackboxes {
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_layer 0.15
+set_route_layers {0.25 0.15}
 
 # Global placement, then scan chains by location. Routability mode is off
 # unless a level's setup turns it on: in the slice the worst congestion sits
@@ -34,16 +33,12 @@ if {[info exists ::env(PLACE_STOP)]} {
 }
 
 # Port buffers and electrical repair. Each constant load gets a tie cell of
-# its own. Scan enable is held low in the functional mode, so its fanout is
-# repaired with the case analysis lifted.
+# its own.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]
-repair_design
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_electrical
 
 # Setup repair. repair_design sizes for slew alone, which left buffer trees
 # of BUFx2 and gates of drive 1 on long wires as the worst paths.

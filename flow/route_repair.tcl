@@ -1,6 +1,7 @@
 # Timing repair on extracted wires, and the final detailed route
 
 source flow/lib/platform.tcl
+source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/$::env(LEVEL)/routing.tcl
 source flow/lib/corners.tcl
@@ -15,9 +16,7 @@ read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
-set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
+set_route_layers $route_reserve
 read_extracted_parasitics $out/5_route.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -56,16 +55,12 @@ if {[info exists route_repair] && !$route_repair} {
 
   # Repair, with the global route following the moved cells. Slew and
   # capacitance come first: with timing repair alone the assembler's sign-off
-  # found 403 pins over the slew limit on extracted wires. The scan enable
-  # nets are repaired with the functional mode's case analysis lifted, since
-  # they fan out to every clock gate's SE pin and read 0.56 ns of slew there.
+  # found 403 pins over the slew limit on extracted wires, and 0.56 ns at the
+  # clock gates' SE pins before the scan enable nets were repaired too.
   set cells_routed [llength [$block getInsts]]
   global_route -start_incremental
   set_dont_use $dont_use
-  repair_design
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  repair_electrical
   repair_timing -setup -skip_gate_cloning
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5

@@ -35,14 +35,14 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [-0.030, 0.120]
+input_ns = [-0.010, 0.120]
 
 # Partition ports: flop to flop across the channel, 520 ps outside in both
-# directions, and a 30 ps hold margin for two trees built apart
+# directions, and a 10 ps hold margin for two trees built apart
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.030, 0.520]
+input_ns = [-0.010, 0.520]
 output_ns = [0.0, 0.520]
 
 # Functional ports during shift

@@ -121,11 +121,32 @@ proc is_register_leaf {iterm} {
   return [expr {$name eq "CLK" && ![string match ICG* [$cell getName]]}]
 }
 
+# Sinks halved across their longer side until each group holds at most
+# `size` of them within a box of `reach` um each way
+proc cluster_sinks {sinks size reach} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $sinks] <= $size && max($width, $height) <= $reach * $micron} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [cluster_sinks [lrange $sinks 0 [expr {$half - 1}]] $size $reach] \
+    [cluster_sinks [lrange $sinks $half end] $size $reach]]
+}
+
 # Clock gates split by location into copies of at most `size` registers
 # each, of a drive that clocks them with no buffer between. The builder hung
 # a gate's registers three or four buffers below it, so the gate's clock pin
 # came 200 to 250 ps ahead of the registers that launch its enable, and the
-# gating checks lost that much (-249 ps on the slice's write gate).
+# gating checks lost that much (-249 ps on the slice's write gate). Each
+# copy's registers also lie within 12 um each way: grouped by count alone,
+# one input ring register 55 um from its seven neighbours read 108 ps of
+# clock slew at TT against the limit of 60 ps.
 proc split_clock_gates {size master} {
   set master [[ord::get_db] findMaster $master]
   set block [ord::get_db_block]
@@ -145,26 +166,10 @@ proc split_clock_gates {size master} {
         lappend sinks [list $x $y $iterm]
       }
     }
-    set count [llength $sinks]
     $gate swapMaster $master
-    if {$count <= $size} {
+    set clusters [cluster_sinks $sinks $size 12]
+    if {[llength $clusters] == 1} {
       continue
-    }
-
-    # Columns by x, then groups by y within each column
-    set groups [expr {int(ceil(double($count) / $size))}]
-    set columns [expr {int(ceil(sqrt($groups)))}]
-    set sinks [lsort -integer -index 0 $sinks]
-    set clusters {}
-    for {set column 0} {$column < $columns} {incr column} {
-      set strip [lsort -integer -index 1 [lrange $sinks \
-        [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]]
-      set length [llength $strip]
-      set rows [expr {int(ceil(double($length) / $size))}]
-      for {set row 0} {$row < $rows} {incr row} {
-        lappend clusters [lrange $strip [expr {$row * $length / $rows}] \
-          [expr {($row + 1) * $length / $rows - 1}]]
-      }
     }
 
     # The first cluster keeps the gate, the others get copies

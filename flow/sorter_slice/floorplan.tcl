@@ -99,6 +99,19 @@ for {set index 0} {$index < 4} {incr index} {
   create_blockage -max_density 50 -region [list $x [expr {$macro_y - 8.64}] [expr {$x + $channel}] $macro_y]
 }
 
+# Two spots that the fourth pass's routes left at their caps: bank 0's
+# north-west corner just east of the half-density strip, where the cells
+# pushed out of the strip piled up (186 of the first route's 1,053
+# violations), and the south band under bank 2's east half and channel 3's
+# mouth, where the read beat chain runs east to the drain (about 430). Both are held at 60%, the
+# channel's own mouth at the half density set above.
+set bank0_x [expr {$margin + $channel}]
+create_blockage -max_density 60 -region [list \
+  $bank0_x $macro_top [expr {$bank0_x + 8.64}] [expr {$macro_top + 15.12}]]
+set bank2_middle [expr {$margin + 2 * $pitch + $channel + $macro_width / 2.0}]
+create_blockage -max_density 60 -region [list \
+  $bank2_middle [expr {$macro_y - 17.28}] [expr {$margin + 3 * $pitch}] $macro_y]
+
 # Pins: quad lanes, configuration, reset and clock on the west edge in the
 # north half, drain and counts on the east edge beside the south band, scan
 # on the south edge. Bank 3 reaches the east edge, so drain pins beside it

@@ -24,14 +24,12 @@ foreach inst [$block getInsts] {
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 puts [format "Assembler: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
 
-# Core at 47% with 25% growth for taps, repair and the clock tree, below
-# the 54% target: at 54% the global route kept 1,251 overflow at best, and
-# at 47% it routes clean with the bands below. The shape is 1:2.6, which
-# beside the slice column makes the whole block about 1:1.6. At 55 um wide
-# the placed block had 370 ps of buffered wire from the merge buffer's read
-# select to the skid macros, and at 1:3.9 (72 x 283 um) its vertical layers
-# overflowed, M3 most.
-set utilization 0.47
+# Core at 54% with 25% growth for taps, repair and the clock tree. The
+# shape is 1:2.6, which beside the slice column makes the whole block about
+# 1:1.6. At 55 um wide the placed block had 370 ps of buffered wire from the
+# merge buffer's read select to the skid macros, and at 1:3.9 (72 x 283 um)
+# its vertical layers overflowed, M3 most.
+set utilization 0.54
 set growth 1.25
 set macro_width 33.25
 set macro_height 46.8
@@ -48,15 +46,16 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Logic bands of a sixth, two thirds and a sixth of the height left over by
-# the macros, north to south. The middle band's west edge takes the drain 1
-# and 2 pins, and their pin registers with about 2,000 hold cells for the
-# ports' 30 ps hold margin pile up in the 10 um beside it: with a middle
-# band of half the height all the overflow lay there. The first macro (low
-# half of each beat) is the northern one. The bands are whole 2.16 um steps,
-# so that the macros sit on rows and their M4 pins on tracks.
+# Logic bands of an eighth, three quarters and an eighth of the height left
+# over by the macros, north to south. The middle band's west edge takes the
+# 1,024 drain 1 and 2 data pins on every second track, which need 98 um of
+# it, and their pin registers and hold cells pile up in the 10 um beside
+# it: with a middle band of half the height all the overflow lay there. The
+# first macro (low half of each beat) is the northern one. The bands are
+# whole 2.16 um steps, so that the macros sit on rows and their M4 pins on
+# tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
-set band [expr {floor($logic_height / 6.0 / 2.16) * 2.16}]
+set band [expr {floor($logic_height / 8.0 / 2.16) * 2.16}]
 set channel 14.04
 set macro_x $margin
 set south_macro_y [expr {$margin + $band}]

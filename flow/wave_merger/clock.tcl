@@ -181,9 +181,7 @@ detailed_placement -max_displacement {100 70}
 # on those wires gets a stage of about 40 ps at its pin for each 40 ps; the
 # stages go in after the route, so they are not timed again here.
 source flow/$::env(LEVEL)/routing.tcl
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-M3 [lindex $route_reserve 0]
-set_global_routing_layer_adjustment M4-$top_layer [lindex $route_reserve 1]
+set_route_layers $route_reserve
 global_route -allow_congestion
 lassign [clock_balance $insertion global_routing] mean balance
 foreach {name late} $balance {
