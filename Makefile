@@ -127,8 +127,8 @@ abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 	$(call stage,$(BUILD)/$(LEVEL)_TT.lib,$(ABSTRACT_INPUTS),env CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
 	$(call stage,$(BUILD)/$(LEVEL)_FF.lib,$(ABSTRACT_INPUTS),env CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
 
-# Hand-off views of a routed level: GDS, LEF, Liberty of a partition,
-# netlist, SPEF at SS and FF, and the constraints of every mode
+# Hand-off views of a routed level: GDS, LEF, Liberty, netlist and SPEF at
+# SS, TT and FF, and the constraints of every mode
 views: final
 	$(MAKE) abstract LEVEL=$(LEVEL) ABSTRACT_SOURCE=6_final THREADS=$(THREADS)
 	rm -rf $(BUILD)/views
@@ -136,8 +136,8 @@ views: final
 	cp $(BUILD)/6_final.gds $(BUILD)/views/$(LEVEL).gds
 	cp $(BUILD)/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
 	cp $(BUILD)/6_final.v $(BUILD)/views/$(LEVEL).v
-	$(foreach c,SS FF,cp $(BUILD)/6_final_$(c).spef $(BUILD)/views/$(LEVEL)_$(c).spef &&) true
-	$(if $(filter $(PARTITIONS),$(LEVEL)),$(foreach c,SS TT FF,cp $(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/views/ &&) true)
+	$(foreach c,SS TT FF,cp $(BUILD)/6_final_$(c).spef $(BUILD)/views/$(LEVEL)_$(c).spef &&) true
+	$(foreach c,SS TT FF,cp $(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/views/ &&) true
 	cp $(CONSTRAINTS) $(BUILD)/views/
 
 # The top takes the partitions' views as they stand: a partition is rebuilt

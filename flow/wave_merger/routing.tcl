@@ -9,13 +9,6 @@ set route_iterations 10
 # first had been clean.
 set global_route_repair 0
 
-# No repair on the routed database either, since it lays the whole route
-# again and the top's detailed route alone takes about 75 minutes on eight
-# threads. The top is repaired after its tree only.
-set route_repair 0
-
-# Detailed route within 130 ps. The worst paths at global route run from
-# rast_valid into the raster skid's gate copies (-127.2 ps), behind a hold
-# buffer of 149 ps that the repair put on the port's net ahead of the split
-# to the gates' enables, so they are left to the next pass's repair.
-set route_setup_gate 130
+# The routed repair lays the whole route again, about 25 minutes on eight
+# threads. Without it the fourth pass's top read slew up to 0.49 ns on 479
+# pins at sign-off, on wires that the placement estimate had kept short.
