@@ -176,6 +176,9 @@ signoff:
 	fi; \
 	exit $$status
 
+# ECO revision of the slice
+include eco/rtl.mk
+
 # CI: the slice through global placement
 ci-place:
 	$(MAKE) floorplan LEVEL=sorter_slice

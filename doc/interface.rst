@@ -160,8 +160,17 @@ as a partial bucket, so an entry frees once it has drained.
 Bank arbitration. Each bank takes one access a cycle. A quad write takes one
 bank; a half-bucket read takes all four. The first half read of a bucket
 competes with writes under rotating priority: after a conflict the loser wins
-the next one. The second half read of a granted bucket always wins. Reads are
-at least two cycles apart, so a write waits at most one cycle.
+the next one, and after a reset of `rst_n` the write holds the priority. The
+second half read of a granted bucket always wins. Reads are at least two
+cycles apart, so a write waits at most one cycle.
+
+In the ECO revision a first half read that meets a write wins whenever the
+slice's count of complete buckets waiting (its field in COMPLETE) is three or
+more. A complete bucket counts until its grant is taken, so a complete bucket
+being read counts itself. The write goes in the next cycle and then holds the
+priority, as the loser of any conflict does. A write that has waited four
+cycles running would win over a first half read, but since a write waits at
+most one cycle, that never happens.
 
 Drain order. A slice drains one bucket at a time. Waiting complete and
 partial buckets alternate when both kinds wait; within a kind the order is
@@ -323,7 +332,12 @@ a quad for a bucket in the cycle the bucket times   the quad joins the bucket, w
 out                                                 cycle with it (or completes, as the eighth)
 a quad taken after the flush point for a bucket     the bucket is closed by the flush; the quad opens a
 that the flush closes                               new bucket
-a write and a first half read on one bank           rotating priority; the loser goes next cycle
+a write and a first half read on one bank, in the   rotating priority; the loser goes next cycle and
+base revision or with fewer than three complete     holds the priority for the next conflict
+buckets waiting
+a write and a first half read on one bank in the    the read wins; the write goes next cycle and holds
+ECO revision, with three or more complete buckets   the priority for the next conflict
+waiting
 a write and the second half read of a granted       the read wins; the write goes next cycle
 bucket
 two slices requesting the assembler in one cycle    rotating priority, a loaded first half preferred;

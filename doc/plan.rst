@@ -128,6 +128,28 @@ Vektorrechnersystemen", compares fixed with cyclic priority (definitions 3.28
 and 3.29, sections 4.3.2 and 5.4.2). Its lock-out case needs a stream that can
 take a bank every cycle, and the drain here cannot.
 
+The ECO revision changes this arbitration only while three or more complete
+buckets wait in the slice. A first half read that meets a write then goes
+first, and the write goes in the next cycle. The priority passes to the loser
+as after any conflict, so the next conflict that rotation decides goes to the
+write. A 3-bit count of the cycles that a write has waited running lets it
+win over a first half read once the count reaches four. The second half read
+still wins over every write. With reads at least two cycles
+apart the count never passes one, so the limit is never reached. A proof on
+drain control and the ECO's arbiter (`make eco-proof`) shows this for every
+sequence of directory outputs and grants, and it fails as it should when the
+read register's two-cycle spacing is taken out.
+
+The rule can move a backlog bucket's first half read one cycle earlier, but
+the drain does not need it. The next bucket's first half is read with the last beat
+of the one before, and its grant comes only after that beat, so a read that
+lost one cycle is still loaded in time. In the bench's `+test=backlog` run the
+complete waves of a six-bucket backlog leave at the same cycles with and
+without writes, on both revisions (the run fails on the base revision, but
+only at its priority check). What the rule changes at the ports is which
+later conflict the write wins, since the priority after a backlog conflict
+differs between the revisions.
+
 A bucket that closes with fewer than eight quads is a partial bucket, and one
 of q quads drains in ceil(q/2) beats. A bucket closes early on its timeout, on
 a flush, or when the directory is full. A quad that misses with no free entry
@@ -137,7 +159,7 @@ has drained and neither the input nor a flush can stop for good.
 
 The count of complete buckets waiting is kept in its own register beside the
 arbiter, apart from timed-out ones, and is read through the COMPLETE register.
-The planned ECO keys on it.
+The ECO revision's arbiter keys on it.
 
 Wave assembler
 --------------
@@ -535,6 +557,14 @@ is never reached. The change is about 60 gates and 3 flops beside the macros
 in every slice, within the ECO's limit of 300 cells added or moved per slice.
 Macros, pins and the clock tree stay frozen, and the ECO is a script on the
 routed database that is proven equivalent to the patched RTL.
+
+The RTL change and a testbench case for it are patches in eco/, which
+`make eco-rtl` applies to a copy of the sources in build/eco/. Then
+`make eco-bench` runs the slice's testbench runs and `+test=backlog` on that
+copy, and every run passes there. The base bench gives the same figures on
+both revisions: 2000 quads per 1,000 cycles in `+test=workload`, 10 cycles
+in `+test=latency`, and 795 quads per 1,000 cycles into slice 0 in
+`+test=collisions`.
 
 The base design prepares for it. It keeps the complete-bucket count in a
 register beside the arbiter with a reader of its own (COMPLETE), so synthesis
