@@ -61,16 +61,13 @@ if {$overflow == 0 && $repair} {
   detailed_placement -max_displacement {100 70}
   route
 
-  # Setup repair can stop in the router's maze search on a net that it has
-  # just changed (GRT-0183, heap underflow), as on the fifth pass's slice
-  # on a net that crosses bank 2. The changed cells are then legalized, the
-  # block routed again and the repair run once more.
-  if {[catch {repair_timing -setup} message]} {
-    puts "Setup repair stopped: $message"
-    detailed_placement -max_displacement {100 70}
-    route
-    repair_timing -setup
+  # Setup repair times placement wires where the level asks for it, since
+  # the router's incremental route inside the repair can stop on a net that
+  # the repair has changed (see the slice's routing settings)
+  if {[info exists setup_repair_on_placement] && $setup_repair_on_placement} {
+    estimate_parasitics -placement
   }
+  repair_timing -setup
   detailed_placement -max_displacement {100 70}
   route
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
