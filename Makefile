@@ -36,9 +36,9 @@ TREE_INPUTS := $(BUILD)/3_place.odb $(CONSTRAINTS) $(ABSTRACTS) $(PARTITION_TREE
   flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SETUP) $(if $(filter wave_merger,$(LEVEL)),flow/$(LEVEL)/routing.tcl)
 CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.tcl flow/lib/clock.tcl flow/lib/scan.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
-GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
+GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/calibration.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
-REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/lib/corners.tcl \
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/lib/calibration.tcl flow/lib/corners.tcl \
   flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 FINAL_INPUTS := $(BUILD)/5_3_repair.odb flow/final.tcl $(SETUP)
 

@@ -13,6 +13,7 @@ read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+source flow/lib/calibration.tcl
 
 # Reserve for pin access, on M2 and M3 and then from M4 up, where no cell
 # pins are, from the level's routing settings
@@ -61,13 +62,7 @@ if {$overflow == 0 && $repair} {
   detailed_placement -max_displacement {100 70}
   route
 
-  # Setup repair times placement wires where the level asks for it, since
-  # the router's incremental route inside the repair can stop on a net that
-  # the repair has changed (see the slice's routing settings)
-  if {[info exists setup_repair_on_placement] && $setup_repair_on_placement} {
-    estimate_parasitics -placement
-  }
-  repair_timing -setup
+  repair_timing -setup {*}[vt_swap]
   detailed_placement -max_displacement {100 70}
   route
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]

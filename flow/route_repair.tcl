@@ -16,6 +16,7 @@ read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+source flow/lib/calibration.tcl
 set_route_layers $route_reserve
 read_extracted_parasitics $out/5_route.spef
 set setup_before [sta::worst_slack -max]
@@ -49,23 +50,27 @@ if {[info exists route_repair] && !$route_repair} {
   # skew.
   set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
   global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
+  estimate_parasitics -global_routing
   foreach corner {SS FF} {
     read_spef -corner $corner $out/5_route.spef
   }
 
-  # Repair, with the global route following the moved cells. Slew and
-  # capacitance come first: with timing repair alone the assembler's sign-off
+  # Repair. Nets that it changes are timed on the global route's estimate.
+  # Until the estimate was made here the fourth pass timed them with no wire
+  # at all (EST-0027), and its final route read 128 ps worse than the
+  # repair on the assembler. The whole global route is laid again after
+  # legalization, since with an incremental one the repair stopped in the
+  # router on the assembler (GRT-0228). Slew and capacitance come first: with timing repair alone the assembler's sign-off
   # found 403 pins over the slew limit on extracted wires, and 0.56 ns at the
   # clock gates' SE pins before the scan enable nets were repaired too.
   set cells_routed [llength [$block getInsts]]
-  global_route -start_incremental
   set_dont_use $dont_use
   repair_electrical
-  repair_timing -setup -skip_gate_cloning
+  repair_timing -setup -skip_gate_cloning {*}[vt_swap]
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 70}
-  global_route -end_incremental -allow_congestion {*}$aware
+  global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   check_placement -verbose
   global_connect
   puts "Repair: [expr {[llength [$block getInsts]] - $cells_routed}] cells added"

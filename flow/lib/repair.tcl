@@ -9,6 +9,13 @@ proc set_route_layers {reserve} {
   set_global_routing_layer_adjustment M4-$top_layer [lindex $reserve 1]
 }
 
+# Threshold voltage swaps in setup repair on global-route wires, unless the
+# level's routing settings turn them off with repair_vt_swap 0
+proc vt_swap {} {
+  global repair_vt_swap
+  return [expr {[info exists repair_vt_swap] && !$repair_vt_swap ? "-skip_vt_swap" : ""}]
+}
+
 # Slew, capacitance and fanout repair. The functional mode holds scan_en
 # low, which leaves its nets out, so they are repaired once more with the
 # case analysis lifted: they fan out to every clock gate's SE pin.

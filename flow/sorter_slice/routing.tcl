@@ -5,12 +5,14 @@
 set route_reserve {0.10 0.05}
 set route_threads 8
 
-# Setup repair in the global route stage on placement wires. On global-route
-# wires the router's incremental route inside the repair stopped at a
-# two-pin net across bank 2 once the repair had swapped its load's threshold
-# voltage (GRT-0183, heap underflow in the maze search), twice at the same
-# net, and the next global route then refused the block (GRT-0172).
-set setup_repair_on_placement 1
+# No threshold voltage swaps in setup repair on global-route wires. The
+# router's incremental route inside the repair stopped twice at one two-pin
+# net across bank 2 once the repair had swapped its load from R to L
+# (GRT-0183, heap underflow in the maze search), and the next global route
+# then refused the block (GRT-0172). Without swaps the same repair ran
+# through to -28.9 ps. Repair on placement wires instead reached -26.3 ps
+# there and read -108.7 ps on the global route.
+set repair_vt_swap 0
 
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
