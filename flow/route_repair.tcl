@@ -24,10 +24,12 @@ set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # A level whose routing settings turn the repair off passes its routed
-# database on as it is
+# database on as the router wrote it. The one in memory has been through
+# extract_parasitics, which rewrites every wire and drops the router's
+# patches.
 if {[info exists route_repair] && !$route_repair} {
   puts "Repair turned off for $design"
-  write_db $out/5_3_repair.odb
+  file copy -force $out/5_route.odb $out/5_3_repair.odb
   file copy -force $out/5_route.drc.rpt $out/5_3_repair.drc.rpt
 } else {
   # Every wire goes and the global route is laid again, so that the repair
