@@ -13,7 +13,6 @@ read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-source flow/lib/calibration.tcl
 
 # Reserve for pin access, on M2 and M3 and then from M4 up, where no cell
 # pins are, from the level's routing settings
@@ -40,7 +39,7 @@ set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? ""
 proc route {} {
   global out overflow output aware
   file delete $out/5_1_grt.congestion.rpt
-  tee -variable output "global_route -allow_congestion -congestion_iterations 20 $aware \
+  tee -variable output "calibrated_global_route -allow_congestion -congestion_iterations 20 $aware \
     -verbose -congestion_report_file $out/5_1_grt.congestion.rpt"
   set overflow [route_overflow $output]
   estimate_parasitics -global_routing
