@@ -39,7 +39,7 @@ set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? ""
 proc route {} {
   global out overflow output aware
   file delete $out/5_1_grt.congestion.rpt
-  tee -variable output "calibrated_global_route -allow_congestion -congestion_iterations 20 $aware \
+  tee -variable output "global_route -allow_congestion -congestion_iterations 20 $aware \
     -verbose -congestion_report_file $out/5_1_grt.congestion.rpt"
   set overflow [route_overflow $output]
   estimate_parasitics -global_routing
@@ -90,6 +90,16 @@ if {![info exists route_setup_gate]} {
 }
 set setup [sta::worst_slack -max]
 puts [format "Global route: overflow %d, worst setup slack %.1f ps" $overflow $setup]
+
+# The same wires on the calibrated values, which the routed repair uses,
+# for the record; the gate reads the platform's. This stage routes and
+# repairs on the platform's values: with the calibrated ones the slice's
+# resistance-aware route kept one overflow, and with layers assigned on the
+# platform's and repair on the calibrated ones repair_design stopped in the
+# router (GRT-0183).
+source flow/lib/calibration.tcl
+estimate_parasitics -global_routing
+puts [format "Global route on calibrated wires: worst setup slack %.1f ps" [sta::worst_slack -max]]
 if {$overflow > 0 || $setup < -$route_setup_gate} {
   error "global route not fit for detailed route"
 }

@@ -16,6 +16,7 @@ read_both_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+source flow/lib/calibration.tcl
 set_route_layers $route_reserve
 read_extracted_parasitics $out/5_route.spef
 set setup_before [sta::worst_slack -max]
@@ -50,7 +51,7 @@ if {[info exists route_repair] && !$route_repair} {
   # M3, and the final route read 690 ps of slew there and 276.6 ps of leaf
   # skew.
   set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
-  calibrated_global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
+  global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   estimate_parasitics -global_routing
   foreach corner {SS FF} {
     read_spef -corner $corner $out/5_route.spef
@@ -71,7 +72,7 @@ if {[info exists route_repair] && !$route_repair} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 70}
-  calibrated_global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
+  global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   check_placement -verbose
   global_connect
   puts "Repair: [expr {[llength [$block getInsts]] - $cells_routed}] cells added"

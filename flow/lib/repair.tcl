@@ -9,17 +9,6 @@ proc set_route_layers {reserve} {
   set_global_routing_layer_adjustment M4-$top_layer [lindex $reserve 1]
 }
 
-# Global route with layers assigned on the platform's wire values, after
-# which the calibrated values stand for the estimate. Resistance-aware
-# assignment on the calibrated values left the slice's route one overflow
-# where it had been clean.
-proc calibrated_global_route {args} {
-  global platform
-  source $platform/setRC.tcl
-  global_route {*}$args
-  source flow/lib/calibration.tcl
-}
-
 # Threshold voltage swaps in setup repair on global-route wires, unless the
 # level's routing settings turn them off with repair_vt_swap 0
 proc vt_swap {} {
