@@ -20,6 +20,14 @@ if {[info exists ::env(IR_TOP_BUILD)]} {
 }
 set limits_file signoff/wave_merger.limits.toml
 
+# Partition load: "straps" spreads each partition's power along its M5
+# straps, "middle" draws it whole at the partition's terminal as the sign-off
+# ir check does, for a comparison of the two on one database
+set partition_load straps
+if {[info exists ::env(PARTITION_LOAD)]} {
+  set partition_load $::env(PARTITION_LOAD)
+}
+
 # A database that differs from the run's in a few cells still serves. Beyond
 # this share of its cells, or of the table's power, the table is not its own.
 set unmatched_max_pct 1.0
@@ -35,6 +43,10 @@ proc result {status check detail} {
 proc give_up {detail} {
   result FAIL inputs $detail
   exit 1
+}
+
+if {$partition_load ni {straps middle}} {
+  give_up "PARTITION_LOAD is $partition_load, not straps or middle"
 }
 
 # Inputs present
@@ -249,107 +261,127 @@ if {abs($sum_mw - $run_mw) > 0.005 * [dict size $partitions] + 1e-6} {
   give_up [format "table and partitions add up to %.3f mW, the run's total is %.3f mW" $sum_mw $run_mw]
 }
 
-# Partition straps as wires of the top
-# A partition's cells draw their current from its M5 straps wherever its M2
-# rails cross them, one rail of each net every second row, so its power is
-# spread evenly over points at that pitch along every strap. Its supply
-# terminals are disconnected, because the solver would otherwise tie all its
-# straps together at one point and draw the whole current there.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set load_pitch [expr {2 * $row_height}]
-set loads {}
-set load_widths {}
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
+# Whole partitions at their terminals
+# The solver ties each partition's terminal to the middle of every one of its
+# M5 pin straps and draws the partition's whole power there.
+set load_count {}
+if {$partition_load eq "middle"} {
   dict for {name master_name} $partitions {
-    set inst [$block findInst $name]
-    if {[$inst getOrient] ne "R0"} {
-      give_up "$name is placed [$inst getOrient], only R0 is handled"
-    }
-    lassign [$inst getOrigin] origin_x origin_y
-    set iterm ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate getNet] eq $net} {
-        set iterm $candidate
-      }
-    }
-    if {$iterm eq ""} {
-      give_up "$name has no terminal on $net_name"
-    }
-
-    set points {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        set layer [$geometry getTechLayer]
-        set x0 [expr {[$geometry xMin] + $origin_x}]
-        set y0 [expr {[$geometry yMin] + $origin_y}]
-        set x1 [expr {[$geometry xMax] + $origin_x}]
-        set y1 [expr {[$geometry yMax] + $origin_y}]
-        if {[$layer getName] ne "M5" || $x1 - $x0 >= $y1 - $y0} {
-          give_up "$name: $net_name pin shape on [$layer getName] is not a vertical M5 strap"
-        }
-        odb::dbSBox_create $wire($net_name) $layer $x0 $y0 $x1 $y1 STRIPE
-        set width [expr {$x1 - $x0}]
-        dict set load_widths ${net_name}_$width [list $net_name $width]
-        for {set y [expr {$y0 + $load_pitch / 2}]} {$y < $y1} {incr y $load_pitch} {
-          lappend points [list $x0 $y $width]
-        }
-      }
-    }
-    $iterm disconnect
-    if {![llength $points]} {
-      give_up "$name has no $net_name strap"
-    }
-    dict set loads $net_name $name $points
+    set mw [dict get $partition_mw $master_name]
+    psm::set_inst_power [$block findInst $name] [sta::cmd_scene] [expr {$mw * 1e-3}]
+    result INFO power [format "%s: %.2f mW at its terminal" $name $mw]
+  }
+  foreach net_name {VDD VSS} {
+    dict set load_count $net_name [dict size $partitions]
   }
 }
 
-# Load cells, one for each rail and strap width, with a short M5 pin
-# They come from a LEF of their own, since the solver takes current only at
-# instance terminals.
-set lef_file $work/ir_loads.lef
-set lef [open $lef_file w]
-puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
-dict for {key load} $load_widths {
-  lassign $load net_name width
-  set microns [expr {double($width) / $dbu}]
-  set height [expr {double($row_height) / $dbu}]
-  puts $lef "MACRO ir_load_$key\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE $microns BY $height ;"
-  puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}] ;"
-  puts $lef "    PORT\n      LAYER M5 ;\n        RECT 0 [expr {0.4 * $height}] $microns [expr {0.6 * $height}] ;"
-  puts $lef "    END\n  END $net_name\nEND ir_load_$key"
-}
-puts $lef "END LIBRARY"
-close $lef
-read_lef -library $lef_file
+if {$partition_load eq "straps"} {
+  # Partition straps as wires of the top
+  # A partition's cells draw their current from its M5 straps wherever its M2
+  # rails cross them, one rail of each net every second row, so its power is
+  # spread evenly over points at that pitch along every strap. Its supply
+  # terminals are disconnected, because the solver would otherwise tie all its
+  # straps together at one point and draw the whole current there.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set load_pitch [expr {2 * $row_height}]
+  set loads {}
+  set load_widths {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    dict for {name master_name} $partitions {
+      set inst [$block findInst $name]
+      if {[$inst getOrient] ne "R0"} {
+        give_up "$name is placed [$inst getOrient], only R0 is handled"
+      }
+      lassign [$inst getOrigin] origin_x origin_y
+      set iterm ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate getNet] eq $net} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq ""} {
+        give_up "$name has no terminal on $net_name"
+      }
 
-set load_count {}
-dict for {net_name by_partition} $loads {
-  set net [$block findNet $net_name]
-  dict set load_count $net_name 0
-  dict for {name points} $by_partition {
-    set mw [dict get $partition_mw [dict get $partitions $name]]
-    set share [expr {$mw * 1e-3 / [llength $points]}]
-    set index 0
-    foreach point $points {
-      lassign $point x y width
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster ir_load_${net_name}_$width] \
-        ir_load_${name}_${net_name}_$index]
-      $cell setOrigin $x [expr {$y - $row_height / 2}]
-      $cell setPlacementStatus FIRM
-      [$cell findITerm $net_name] connect $net
-      psm::set_inst_power $cell [sta::cmd_scene] $share
-      incr index
+      set points {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          set x0 [expr {[$geometry xMin] + $origin_x}]
+          set y0 [expr {[$geometry yMin] + $origin_y}]
+          set x1 [expr {[$geometry xMax] + $origin_x}]
+          set y1 [expr {[$geometry yMax] + $origin_y}]
+          if {[$layer getName] ne "M5" || $x1 - $x0 >= $y1 - $y0} {
+            give_up "$name: $net_name pin shape on [$layer getName] is not a vertical M5 strap"
+          }
+          odb::dbSBox_create $wire($net_name) $layer $x0 $y0 $x1 $y1 STRIPE
+          set width [expr {$x1 - $x0}]
+          dict set load_widths ${net_name}_$width [list $net_name $width]
+          for {set y [expr {$y0 + $load_pitch / 2}]} {$y < $y1} {incr y $load_pitch} {
+            lappend points [list $x0 $y $width]
+          }
+        }
+      }
+      $iterm disconnect
+      if {![llength $points]} {
+        give_up "$name has no $net_name strap"
+      }
+      dict set loads $net_name $name $points
     }
-    dict incr load_count $net_name $index
-    if {$net_name eq "VDD"} {
-      result INFO power [format "%s: %.2f mW over %d points a rail" $name $mw $index]
+  }
+
+  # Load cells, one for each rail and strap width, with a short M5 pin
+  # They come from a LEF of their own, since the solver takes current only at
+  # instance terminals.
+  set lef_file $work/ir_loads.lef
+  set lef [open $lef_file w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+  dict for {key load} $load_widths {
+    lassign $load net_name width
+    set microns [expr {double($width) / $dbu}]
+    set height [expr {double($row_height) / $dbu}]
+    puts $lef "MACRO ir_load_$key\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE $microns BY $height ;"
+    puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}] ;"
+    puts $lef "    PORT\n      LAYER M5 ;\n        RECT 0 [expr {0.4 * $height}] $microns [expr {0.6 * $height}] ;"
+    puts $lef "    END\n  END $net_name\nEND ir_load_$key"
+  }
+  puts $lef "END LIBRARY"
+  close $lef
+  read_lef -library $lef_file
+
+  dict for {net_name by_partition} $loads {
+    set net [$block findNet $net_name]
+    dict set load_count $net_name 0
+    dict for {name points} $by_partition {
+      set mw [dict get $partition_mw [dict get $partitions $name]]
+      set share [expr {$mw * 1e-3 / [llength $points]}]
+      set index 0
+      foreach point $points {
+        lassign $point x y width
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster ir_load_${net_name}_$width] \
+          ir_load_${name}_${net_name}_$index]
+        $cell setOrigin $x [expr {$y - $row_height / 2}]
+        $cell setPlacementStatus FIRM
+        [$cell findITerm $net_name] connect $net
+        psm::set_inst_power $cell [sta::cmd_scene] $share
+        incr index
+      }
+      dict incr load_count $net_name $index
+      if {$net_name eq "VDD"} {
+        result INFO power [format "%s: %.2f mW over %d points a rail" $name $mw $index]
+      }
     }
   }
 }
 
 # Each rail solved, with every terminal's voltage read back
 proc load_partition {name} {
+  global partitions
+  if {[dict exists $partitions $name]} {
+    return $name
+  }
   if {[regexp {^ir_load_(.+)_(VDD|VSS)_[0-9]+$} $name -> partition]} {
     return $partition
   }
@@ -358,6 +390,9 @@ proc load_partition {name} {
 proc place_of {name x y} {
   set at [format "(%.3f, %.3f) um" $x $y]
   set partition [load_partition $name]
+  if {$partition eq $name} {
+    return "at the terminal of $partition $at"
+  }
   if {$partition ne ""} {
     return "on the straps of $partition at $at"
   }

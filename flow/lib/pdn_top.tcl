@@ -37,41 +37,76 @@ proc pin_middle {inst} {
   return [expr {([lindex [$inst getLocation] 1] + ([$box yMin] + [$box yMax]) / 2.0) / $micron}]
 }
 
-# M8 pairs centred on the partitions' middles. Sign-off's IR analysis draws
-# a partition's whole current from the middle of each of its M5 pin straps,
-# so a stack must land there. With the nearest stack 6 um away, the
-# assembler read 7.7% on VDD and 9.7% on VSS, most of it along that stretch
-# of 0.12 um strap. The pairs repeat at a fifth of the slice pitch, which
-# centres one on every slice, and one more pair is centred on the
-# assembler. The rails stand 1.0 um apart, the least spacing for M8 this
-# wide, and 2.0 um is its widest strap. The assembler's pair has the supply
-# on its south side, where its drop read 16.1 mV and the ground's 13.6 mV,
-# against 14.6 and 18.1 mV the other way round.
-set width 2.0
-set spacing 1.0
-set half [expr {($width + $spacing) / 2.0}]
+# M8 groups centred on the partitions' middles, six straps of 0.6 um that
+# alternate between the rails. Sign-off's IR analysis draws a partition's
+# whole current from the middle of each of its M5 pin straps, so a stack
+# must land there. The groups repeat at a fifth of the slice pitch, which
+# centres one on every slice, and one more group is centred on the
+# assembler. No M8 strap is wider than 0.6 um, since the M6 pad of a stack
+# is as tall as the M8 strap it lands on and M6 may be 0.64 um tall at most;
+# the 2 um straps before gave 1.93 um pads. Straps stand 1.01 um apart: the
+# deck wants 1.0 um between long M8 or M9 straps, and pdngen silently drops
+# a strap that stands exactly at the technology LEF's 1.0 um from another.
+set width 0.6
+set spacing 1.01
+set strap_pitch [expr {$width + $spacing}]
 set slice_pitch [expr {([lindex [[lindex $slices 1] getLocation] 1] - [lindex [[lindex $slices 0] getLocation] 1]) / double($micron)}]
 set pitch [expr {$slice_pitch / 5.0}]
-set first [expr {[pin_middle [lindex $slices 0]] - $half - $core_y}]
+set first [expr {[pin_middle [lindex $slices 0]] - 2.5 * $strap_pitch - $core_y}]
 set offset [expr {$first - floor($first / $pitch) * $pitch}]
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
-
-set middle [expr {[pin_middle $assembler] - $core_y}]
-set apart [expr {$middle - $half - $offset - round(($middle - $half - $offset) / $pitch) * $pitch}]
-if {abs($apart) < 2 * ($width + $spacing)} {
-  error [format "the assembler's M8 pair would stand %.2f um from a slice pair" $apart]
+for {set index 0} {$index < 6} {incr index} {
+  add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -nets [lindex {VSS VDD} [expr {$index % 2}]] \
+    -offset [expr {$offset + $index * $strap_pitch}]
 }
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch \
-  -offset [expr {$middle - $half}] -number_of_straps 1 -starts_with POWER
 
-# The two rails' M9 straps stand 12.5 um apart, so that a bump pad of about
-# 16 um square over one rail's strap clears the other rail's. The grid is fed
-# only at those pads, each rail's 50 um apart, and the sign-off
-# configuration lists them as its power sources. The straps are 6 um wide,
-# which still leaves a pad 1.5 um clear of the other rail's. Each
-# partition's current reaches its M8 pair through a few um of M9 from the
-# nearest pads, and with 1.6 um straps the top read 3.9%.
-add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 6.5 -pitch 25.0 -offset 5.0
+set first [expr {[pin_middle $assembler] - 2.5 * $strap_pitch - $core_y}]
+set apart [expr {$first - $offset - round(($first - $offset) / $pitch) * $pitch}]
+if {abs($apart) < 6 * $strap_pitch} {
+  error [format "the assembler's M8 group would stand %.2f um from a slice group" $apart]
+}
+for {set index 0} {$index < 6} {incr index} {
+  add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -nets [lindex {VDD VSS} [expr {$index % 2}]] \
+    -offset [expr {$first + $index * $strap_pitch}] -number_of_straps 1
+}
+
+# One strap of each rail across every channel below or between the slices
+# that no group crosses. Without them pdngen joins the top's own M5 straps
+# there with a pair of M8 straps of its own, only 0.52 um apart.
+set groups [list [list [expr {$first + $core_y}] [expr {$first + $core_y + 5 * $strap_pitch}]]]
+for {set y [expr {$offset + $core_y}]} {$y < [[$block getCoreArea] yMax] / double($micron)} {set y [expr {$y + $pitch}]} {
+  lappend groups [list $y [expr {$y + 5 * $strap_pitch}]]
+}
+set low $core_y
+foreach slice $slices {
+  set high [expr {[[$slice getBBox] yMin] / double($micron)}]
+  set crossed 0
+  foreach group $groups {
+    lassign $group south north
+    if {$north + $width / 2.0 > $low && $south - $width / 2.0 < $high} {
+      set crossed 1
+    }
+  }
+  if {!$crossed && $high - $low > 2 * $strap_pitch + $width} {
+    set centre [expr {($low + $high) / 2.0 - $core_y}]
+    add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -nets VDD \
+      -offset [expr {$centre - $strap_pitch / 2.0}] -number_of_straps 1
+    add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -nets VSS \
+      -offset [expr {$centre + $strap_pitch / 2.0}] -number_of_straps 1
+  }
+  set low [expr {[[$slice getBBox] yMax] / double($micron)}]
+}
+
+# Each rail's M9 is a group of three 2 um straps, the widest that M9 allows,
+# with the same spacing as M8. The two rails' groups stand 12.5 um apart, so
+# that a bump pad of about 16 um square over one rail's group clears the
+# other rail's by 0.49 um. The grid is fed only at those pads, each rail's
+# 50 um apart, and the sign-off configuration lists them as its power
+# sources. Each partition's current reaches its M8 group through a few um
+# of M9 from the nearest pads, and with a single 1.6 um strap a rail the top
+# read 3.9%. pdngen draws the middle strap of each group, but drops a
+# second M9 strap beside another at any spacing we tried up to 1.75 um, so
+# the two beside it are drawn after pdngen.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -84,3 +119,58 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro \
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Side straps of each M9 group, copies of the middle strap and of its vias
+# down to M8 wherever the copy lands wholly on an M8 strap of its net. A
+# side strap beyond the ends of the M8 straps is left out.
+set shift [expr {round((2.0 + $spacing) * $micron)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+  set straps {}
+  set m8 {}
+  set vias {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      if {[[[$box getBlockVia] getTopLayer] getName] eq "M9"} {
+        lappend vias $box
+      }
+    } elseif {[[$box getTechLayer] getName] eq "M9"} {
+      lappend straps $box
+    } elseif {[[$box getTechLayer] getName] eq "M8"} {
+      lappend m8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach strap $straps {
+    foreach side [list -$shift $shift] {
+      set landed {}
+      foreach via $vias {
+        if {[$via xMin] < [$strap xMin] || [$via xMax] > [$strap xMax]} {
+          continue
+        }
+        set x0 [expr {[$via xMin] + $side}]
+        set x1 [expr {[$via xMax] + $side}]
+        foreach wire $m8 {
+          lassign $wire wx0 wy0 wx1 wy1
+          if {$wx0 <= $x0 && $x1 <= $wx1 && $wy0 <= [$via yMin] && [$via yMax] <= $wy1} {
+            lappend landed $via
+            break
+          }
+        }
+      }
+      if {![llength $landed]} {
+        continue
+      }
+      set layer [$strap getTechLayer]
+      odb::dbSBox_create $swire $layer [expr {[$strap xMin] + $side}] [$strap yMin] \
+        [expr {[$strap xMax] + $side}] [$strap yMax] STRIPE
+      odb::dbBox_create $pin $layer [expr {[$strap xMin] + $side}] [$strap yMin] \
+        [expr {[$strap xMax] + $side}] [$strap yMax]
+      foreach via $landed {
+        lassign [$via getViaXY] x y
+        odb::dbSBox_create $swire [$via getBlockVia] [expr {$x + $side}] $y STRIPE
+      }
+    }
+  }
+}
