@@ -36,7 +36,7 @@ check() {
 # Flat timing across the levels
 for corner in SS FF; do
   for mode in func shift; do
-    check flat-timing-$corner-$mode env CORNER=$corner MODE=$mode \
+    check flat-timing-$corner-$mode env CORNER=$corner MODE=$mode FLAT_WORK=$work/flat_timing \
       sta -no_init -exit -threads $threads scripts/flat_timing.tcl
   done
 done
