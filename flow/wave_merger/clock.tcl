@@ -64,30 +64,55 @@ foreach iterm [$partition_net getITerms] {
 
 split_clock_gates 8 ICGx5_ASAP7_75t_L
 
-# Clock cells that serve only the register block join its group, so that
-# the legalizer keeps them in its region rather than at its edge: gate
-# copies now, tree buffers once the tree is built
+# Cells that serve only the register block join its group, so that the
+# legalizer keeps them in its region rather than at its edge: gate copies
+# and the placement's repair buffers now, tree buffers once the tree is
+# built. Port buffers stay in the rows left for them above the region.
+# Placement's repair buffers on the block's own nets joined no group, so
+# the legalizer kept them out of the region: in the fourth pass two on the
+# AHB read path sat 2 um below its foot.
+proc at_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc join_register_block {} {
   set block [ord::get_db_block]
   set group [$block findGroup register_block]
   while {1} {
     set added 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
         continue
       }
       set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      set clock [expr {[$net getSigType] eq "CLOCK"}]
+      if {!$clock && ([$net getSigType] ne "SIGNAL" || [$inst findITerm CLK] ne "NULL" ||
+          [at_port $inst])} {
         continue
       }
       set inside 1
-      foreach load [[$output getNet] getITerms] {
+      set loads 0
+      foreach load [$net getITerms] {
+        if {$load eq $output} {
+          continue
+        }
+        incr loads
         set own [[$load getInst] getGroup]
-        if {$load ne $output && ($own eq "NULL" || [$own getName] ne "register_block")} {
+        if {$own eq "NULL" || [$own getName] ne "register_block"} {
           set inside 0
         }
       }
-      if {$inside} {
+      if {$inside && $loads > 0} {
         $group addInst $inst
         incr added
       }
@@ -103,11 +128,102 @@ detailed_placement -max_displacement {100 70}
 # Trees on the two nets of clk and on hclk, with wires cut for 60 ps of slew
 # at SS as in the partitions. The gates drive their registers directly.
 # Insertion delay from the views is left out, since the views have none
-# worth using.
+# worth using. Leaf clusters hold at most 10 sinks within 12 um: left to
+# choose, the builder took 30 sinks within 25 um, about 100 fF on each
+# leaf buffer, and the routed top read up to 145 ps of clock slew at TT on
+# those leaves against the limit of 60 ps.
 configure_cts_characterization -max_slew 60
 clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 25 -apply_ndr none -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 12 \
+  -apply_ndr none -no_insertion_delay
+
+# The builder copies a root buffer onto the port net for sinks far from the
+# root (clone_*). The stages that the balance puts ahead of the core root
+# miss such a copy, so the fourth pass clocked assembler_reset_n from a copy
+# at 142 ps against 638 ps at the reset synchronizer. Its hop into the
+# assembler then took four hold buffers, 479 ps at SS, and the
+# synchronizer's hop into it missed setup by 186 ps. Each copy that clocks
+# the top's own registers gets stages of its own below.
+set root_copies {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] in {clock_core_root clock_partition_root} || ![$iterm isInputSignal]} {
+    continue
+  }
+  set registers 0
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[is_register_leaf $load] && ![[[$load getInst] getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend root_copies $inst
+  }
+  puts "Root copy [$inst getName] with $registers register leaves"
+}
+
+# The builder balances the gates' clock pins against the free registers'
+# clock pins, so a free register comes a gate's delay ahead of the gated
+# ones: 36 ps at TT in the fourth pass, where the free port registers were
+# the earliest at FF and the AHB read data register lost that much on
+# hclk. The free registers of each tree net get one buffer of their own.
+# The reset synchronizer and the partitions' reset registers keep their
+# place, since their hops are timed against the partitions' trees: behind
+# such a buffer, slice 0's reset hop read -122.3 ps at global route, and
+# -60.6 ps without it.
+proc delay_free_leaves {master} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set driver [[[$inst findITerm rst_n] getNet] getFirstOutput]
+      lappend kept [[[[[$driver getInst] findITerm A] getNet] getFirstOutput] getInst]
+    } elseif {[$inst findITerm SETN] ne "NULL" || [$inst findITerm RESETN] ne "NULL"} {
+      lappend kept $inst
+    }
+  }
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set free {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_register_leaf $iterm] && ![[$inst getMaster] isBlock] && $inst ni $kept} {
+        lappend free $iterm
+      }
+    }
+    if {[llength $free] == 0} {
+      continue
+    }
+    set name [$net getName]_free
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set free_net [odb::dbNet_create $block ${name}_net]
+    $free_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $free_net
+    set x 0
+    set y 0
+    foreach iterm $free {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      $iterm disconnect
+      $iterm connect $free_net
+    }
+    $buffer setLocation [expr {$x / [llength $free]}] [expr {$y / [llength $free]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "Free registers: $added buffers ahead of them, [llength $kept] reset registers left in place"
+}
+delay_free_leaves BUFx6f_ASAP7_75t_L
 
 # The long clock wires are buffered before the balance. The repair stage did
 # it afterwards and took the top's mean leaf from 700.3 to 516.8 ps at SS,
@@ -143,28 +259,54 @@ proc clock_balance {insertion {wires placement}} {
 
 # The top's leaves are brought to the partitions' leaf arrival by buffers
 # ahead of the top's root, then each partition that is still early gets
-# buffers ahead of its pin driver. A stage is about 33 ps at SS ahead of the
+# buffers ahead of its pin driver. A stage is about 25 ps at SS ahead of the
 # root and about 40 ps ahead of a pin driver, so each partition ends within
-# about 20 ps.
+# about 20 ps. The stages are LVT, as the trees are, so that the top's
+# leaves move with the partitions' between corners: with RVT stages the
+# top's mean leaf stood on the flat mean at SS and 30 ps ahead of it at FF.
 set_propagated_clock [all_clocks]
 set step 30.0
 set stages 0
 lassign [clock_balance $insertion] mean balance
 while {[tcl::mathfunc::min {*}[dict values $balance]] < -$step / 2} {
-  delay_pin [[$block findInst clock_core_root] findITerm A] clock_core_delay_$stages BUFx4_ASAP7_75t_R
+  delay_pin [[$block findInst clock_core_root] findITerm A] clock_core_delay_$stages BUFx4_ASAP7_75t_L
   incr stages
-  if {$stages > 20} {
-    error "top leaves still early after 20 stages"
+  if {$stages > 30} {
+    error "top leaves still early after 30 stages"
   }
   lassign [clock_balance $insertion] mean balance
   puts [format "Stage %d: top leaves at %.1f ps, late against the partitions by %s" $stages $mean $balance]
 }
 puts [format "Top leaves at %.1f ps after %d stages ahead of the root" $mean $stages]
+
+# Stages ahead of each root copy until its registers are within half a
+# stage of the top's mean leaf
+proc copy_lateness {copy mean} {
+  set sum 0
+  set leaves 0
+  foreach pin [get_pins -of_objects [get_nets [[[$copy getFirstOutput] getNet] getName]] -filter "direction == input"] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr leaves
+  }
+  return [expr {$sum / $leaves - $mean}]
+}
+foreach copy $root_copies {
+  set added 0
+  set late [copy_lateness $copy $mean]
+  while {$late < -$step / 2 && $added < 30} {
+    delay_pin [$copy findITerm A] [$copy getName]_delay_$added BUFx4_ASAP7_75t_L
+    incr added
+    lassign [clock_balance $insertion] mean balance
+    set late [copy_lateness $copy $mean]
+  }
+  puts [format "Root copy %s: %d stages, its leaves %.1f ps late against the top's mean leaf" \
+    [$copy getName] $added $late]
+}
 foreach {name late} $balance {
   set added 0
   while {$late > $step / 2 && $added < 20} {
     delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_delay_$added \
-      BUFx4_ASAP7_75t_R
+      BUFx4_ASAP7_75t_L
     incr added
     lassign [clock_balance $insertion] mean balance
     set late [dict get $balance $name]
@@ -179,16 +321,19 @@ detailed_placement -max_displacement {100 70}
 # and the last build's assembler pin came 85 ps earlier than estimated,
 # while the top's leaves held their estimate. Each partition that is early
 # on those wires gets a stage of about 40 ps at its pin for each 40 ps; the
-# stages go in after the route, so they are not timed again here.
+# stages go in after the route, so they are not timed again here. The route
+# assigns layers by resistance, as the global route stage does: assigned by
+# length alone, slice 0's pin read 40 ps late here and came 30 ps early in
+# that stage.
 source flow/$::env(LEVEL)/routing.tcl
 set_route_layers $route_reserve
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 20 -resistance_aware
 lassign [clock_balance $insertion global_routing] mean balance
 foreach {name late} $balance {
   set stages [expr {max(0, int(round($late / 40.0)))}]
   for {set index 0} {$index < $stages} {incr index} {
     delay_pin [[$block findInst ${name}_clock_driver] findITerm A] ${name}_clock_route_delay_$index \
-      BUFx4_ASAP7_75t_R
+      BUFx4_ASAP7_75t_L
   }
   puts [format "Partition %s on global route wires: top leaves at %.1f ps, %.1f ps late, %d stages added" \
     $name $mean $late $stages]

@@ -173,7 +173,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # they are placed here instead. The inverter becomes INVx4. It was kept
 # from repair at first, but then hold at the partitions' routed views missed
 # by up to 30 ps at their rst_n pins, and hold repair stopped on the kept
-# net (RSZ-3009). The hop has about 400 ps of setup to spare for hold cells.
+# net (RSZ-3009). The hop needs no hold cells while its register is clocked
+# with the top's other leaves, which the tree stage sees to.
 proc place_beside {inst x y} {
   set block [ord::get_db_block]
   set width [[$inst getMaster] getWidth]

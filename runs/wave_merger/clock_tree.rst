@@ -148,3 +148,136 @@ and the slices' own trees add 301 ps, so the partitions' leaves come about
 130 ps after the top's, and the top's leaves spread over 325 ps. Both need the partitions' routed views,
 whose clock pins carry their trees, before the top's tree can be judged;
 global and detailed route of the top were not run on this tree.
+
+Fifth pass: root copies, free registers and leaf clusters
+---------------------------------------------------------
+
+The fourth pass's sign-off run found the top's worst setup path, its clock
+slew and its port register skew all in the top's own tree. These runs took
+the fourth pass's placed top (`3_place.odb`) and the partitions' fourth-pass
+views, and ran the tree, its repair and the global route by hand in a
+scratch build, so each change is judged against that build on the same
+placement. Figures are at SS on the global route's wires unless marked.
+
+The builder copies a root buffer onto the port net for sinks far from the
+root, and it did so for the core root (`clone_1_clock_core_root`) because
+`assembler_reset_n` stands beside the assembler's pin, 200 um east of the
+root. The balance put its stages ahead of the core root's own input, so the
+copy missed all eleven of them. On the sign-off's database the register was
+clocked at 141.7 ps, and the reset synchronizer's last stage at 638.4 ps::
+
+     1084.6 ^ clone_1_clock_core_root/Y (BUFx12_ASAP7_75t_L)
+     1084.7 ^ assembler_reset_n/CLK (SDFHx1_ASAP7_75t_L)
+     -185.6   slack (VIOLATED)
+
+Hold repair then saw the register launch 170 ps ahead of the assembler's
+clock pin and put four `HB4xp67` cells on the hop into the assembler's
+`rst_n` (`hold7357`, `hold7354`, `hold7358` before the pin driver and
+`hold7359` after it), 479 ps at SS, which left the hop 30.5 ps of its 400
+ps. The hold was fixed at its cause: the tree stage now finds every copy on
+the port net that clocks the top's registers and puts stages ahead of it
+until its registers are within half a stage of the top's mean leaf (16
+stages here). The hop carries no hold cell, and the synchronizer's path into
+the register reads +14.9 ps at global route in trial 4 below, where it read
+-185.6 ps at sign-off and -254.4 ps at the fourth pass's tree. The path
+crosses the block, 320 um from the west strip to the assembler, so it stays
+among the closer ones.
+
+The top's registers on a tree net arrived a gate's delay ahead of the
+registers behind the gates on that net: at TT on the sign-off's wires, 446.0
+ps for the 105 free registers and 484.8 ps for the 1,766 gated ones. The
+skid entries behind their gates were the latest port registers at SS, and
+the free ones the earliest at FF. The free registers of each tree net now
+get a `BUFx6f` of their own. The reset synchronizer and the partitions'
+reset registers are left where they are, because their hops are timed
+against the partitions' trees. Behind such a buffer slice 0's reset hop read
+-122.3 ps at global route in the first trial, and -60.6 ps in the second,
+with those registers left in place.
+
+Left to choose its clusters, the builder took up to 31 sinks within 25 um
+for each leaf buffer, about 100 fF, and those twelve leaf nets held the 183
+pins over the 60 ps limit at TT. Leaf clusters now hold at most 10 sinks
+within 12 um, and the gate copies keep their registers within 12 um each way
+(flow/lib/clock.tcl's `split_clock_gates`, unchanged here).
+
+The balance on the global route's wires used a route that assigned layers by
+length alone, while the global route stage assigns them by resistance. In
+trial 2 the tree stage read slice 0's leaves 40.5 ps late against the top's,
+and the global route stage read them 29.8 ps early. The tree stage now
+routes as that stage does. The delay stages are `BUFx4` in LVT now: with
+eleven RVT stages ahead of the root the top's leaves moved more between
+corners than the partitions' trees did, and the top's mean leaf came 30 ps
+ahead of the flat mean at FF while it stood on it at SS.
+
+Runs
+~~~~
+
+Each trial builds on the one before. Trial 1 puts stages ahead of the root
+copy, clusters the leaves and buffers the free registers on nets that also
+drive gates. Trial 2 buffers the free registers on every tree net and leaves
+the reset registers out. Trial 3 joins placement's repair buffers to the
+register block's group (see the placement record) and routes the balance by
+resistance. Trial 4 makes the delay stages LVT and keeps the port buffers
+out of the group. Trial 5 adds a scan buffer at each reset register (below).
+WNS and hold are the global route stage's own figures (hold at FF), the hold
+cells those of the tree repair, and the clock slew our own reading at TT, on
+a global route of the stage's database, at every input pin of the clock
+nets. On the routed fourth-pass top sign-off read 145.5 ps at 183 pins.
+
+============== ======== ======== ======= ====== =============== =============== ============
+trial          tree WNS GR WNS   GR hold hold   top leaves at   clock slew      port regs
+                                         cells  SS (ps)         at TT           over, SS/FF
+============== ======== ======== ======= ====== =============== =============== ============
+fourth pass    -254.4   -127.2   0.1     1,668  184.7 to 718.5  146.3 ps, 332   27 / 8
+1              -93.2    -122.3   4.8     252    601.2 to 713.2  not read        2 / 0
+2              -112.6   -60.6    3.8     158    601.3 to 703.0  not read        not read
+3              -93.8    -25.4    1.7     238    601.4 to 703.6  not read        0 / 0
+4              -104.4   -49.1    3.1     211    607.1 to 717.6  79.6 ps, 9      0 / 0
+5              -104.4   -50.0    3.4     213    607.1 to 717.2  not read        not read
+============== ======== ======== ======= ====== =============== =============== ============
+
+The flow now stands at trial 4. Its worst paths at global route::
+
+    slice_reset_n[0]/QN   u_slice_0/rst_n                        -49.09
+    scan_in[20] (input)   u_slice_0/scan_in[10]                  -10.59
+    u_config_crossing.cfg_hash[8]/QN   u_rast_skid.marker_ahead[1]/D   -8.59
+    ray_valid (input)     u_ray_skid.u_entry_0_gate.u_cell/ENA    -3.50
+
+`rast_valid` into the raster skid's gate enables reads +9.7 ps, with no hold
+cell on the port's net (its port buffer drives `_7144_` and `_8498_`
+directly), the synchronizer into `assembler_reset_n` +14.9 ps, and the hop
+from that register into the assembler +61.2 ps of setup and +64.0 ps of
+hold, with no hold cell. The top's mean leaf is 678.3 ps at SS and 349.7 ps
+at FF, against our flat means of 666.9 and 357.1 ps, and the worst port
+registers stand at +34.3 ps (SS) and -18.8 ps (FF) from them. The worst
+clock slew at TT is at the leaf buffers' inputs (79.6 ps at
+`clkbuf_leaf_18_clk_core/A`), so the wires between tree levels still need
+cutting for the limit.
+
+The port register figures are our own estimate, not sign-off's: each
+partition's registers are taken at its pin's arrival plus its own mean leaf
+arrival (slice 373.3 ps at SS and 207.5 ps at FF, assembler 317.1 and 164.5
+ps, from their routed repair reports), weighted by their count, and the
+top's registers on paths from the west ports are compared with that mean. On
+the fourth pass's global route it counts 27 over at SS and 8 at FF, where
+sign-off counted 31 and 3 on the routed top.
+
+Slice 0's reset hop is the worst path of trials 4 and 5. Its register takes
+114.4 ps from clock to QN at 8.5 fF, where the partitions' reset budget
+counts 74 ps at 4 fF, and those 40 ps are most of the miss. Besides the
+pin's inverter, the QN drives the next flop of the register's scan chain.
+Trial 5 put that scan load behind a `BUFx2` beside the register, but the
+tree repair rebuffered the net (`rebuffer9184`) and the QN kept its 8.5 fF,
+so the step was taken out again. In trials 2 to 5 the hop read between -25.4
+and -60.6 ps, as the pin stages fell, which is at the edge of the 5% gate
+before detailed route.
+
+Not run
+~~~~~~~
+
+Detailed route, extraction, the routed repair and a sign-off run were not
+run on these trials, so no figure here is on extracted wires, and the clock
+slew at TT, the port register skew and hold at FF are estimates on the
+global route's wires. The shift mode was not timed. The trials used the
+fourth pass's partition views; the partitions' fifth-pass views will move
+every arrival above.

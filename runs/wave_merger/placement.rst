@@ -147,3 +147,51 @@ failed two. Channels measured each slice against every partition north of
 it, not the nearest, and so read 127.4 um from slice 3 to slice 1, where the
 channels are all 6.48 um. Layers counted the 26 supply pins on M9 against
 the M7 limit for signals.
+
+Fifth pass: the AHB read path
+-----------------------------
+
+The fourth pass's sign-off run read -162.2 ps from `ahb_haddr[7]` into the
+read data register `u_ahb_registers.ahb_hrdata[4]`, against +36.7 ps on the
+same database's global route. The input budget leaves 1.0 ns of the 2.0 ns
+period, and the path spends 1,054 ps from the port to the register, in the
+port buffer and twelve cells after it::
+
+    ahb_haddr[7] (in)                         1190.9
+    _7462_/Y (OR4x1_ASAP7_75t_L)     14.9 fF  1342.8   y = 459.3 um
+    _7463_/Y (INVx1_ASAP7_75t_R)              1427.2   y = 407.7 um
+    _7496_/Y (AND3x1_ASAP7_75t_R)     9.7 fF  1685.3   y = 400.9 um
+    place4480/Y (BUFx2_ASAP7_75t_R)  20.9 fF  1815.0   y = 367.5 um
+    place4469/Y (BUFx2_ASAP7_75t_R)  19.6 fF  2009.9   y = 366.9 um
+    u_ahb_registers.ahb_hrdata[4]/D           2241.7
+
+The time goes to three things. The address decode and the read data select
+are spread over the register block's region, which is the strip's 16 um by
+91 um beside slice 0, so the decode's x1 and x2 drivers carry 10 to 21 fF of
+wire at 118 to 171 ps of slew. Those loads grew by a quarter to four fifths
+from the global route's estimate to the extracted wires (the OR4x1 from 8.3
+to 14.9 fF), which is where nearly all of the 199 ps went, and no repair has
+run on either since the tree's. Two of placement's repair buffers on the
+decode had joined no group, so the legalizer kept them out of the region,
+and the path runs down to them 2 um below its foot and back up twice. And
+the read data registers are free registers, clocked at 129.2 ps against the
+`hclk` mean of 167.8 ps that the input budget counts from.
+
+The tree stage now puts a buffer ahead of the free registers of each tree
+net, which moves the read data registers a buffer later, towards the `hclk`
+mean, and joins placement's repair buffers on the block's own nets to its
+group. Port buffers stay in the rows above the region. At global route in
+trial 4 of the clock tree record the read path reads +56.3 ps (+36.7 ps in
+the fourth pass), and the worst `hclk` path +54.7 ps, from `ahb_hsel` into
+the configuration copy gates. In trial 3 the group had taken the AHB port
+buffers too, 22 um into the region from the pins, and the path from
+`ahb_hready` into those gates read -0.5 ps.
+
+The joined buffers stayed at the region's edge, where the legalizer put
+them, so the detour remains. The drivers' sizes are left to the repair on
+extracted wires, which the top now runs after its detailed route; it was not
+run on these trials. Repair cells added after the tree (the tree repair's,
+the global route's and the routed repair's) join no group either, and the
+tree repair's `wire7137` and two `load_slew` buffers on the path from
+`ahb_hready` into the configuration copy gates sat 2 um below the region in
+the third trial.
