@@ -68,7 +68,7 @@ if {[info exists route_repair] && !$route_repair} {
   set cells_routed [llength [$block getInsts]]
   set_dont_use $dont_use
   repair_electrical
-  repair_timing -setup -skip_gate_cloning {*}[vt_swap]
+  repair_timing -setup -skip_gate_cloning
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 70}

@@ -9,8 +9,8 @@ proc set_route_layers {reserve} {
   set_global_routing_layer_adjustment M4-$top_layer [lindex $reserve 1]
 }
 
-# Threshold voltage swaps in setup repair on global-route wires, unless the
-# level's routing settings turn them off with repair_vt_swap 0
+# Threshold voltage swaps in the global route stage's setup repair, unless
+# the level's routing settings turn them off with repair_vt_swap 0
 proc vt_swap {} {
   global repair_vt_swap
   return [expr {[info exists repair_vt_swap] && !$repair_vt_swap ? "-skip_vt_swap" : ""}]

@@ -5,7 +5,7 @@
 set route_reserve {0.10 0.05}
 set route_threads 8
 
-# No threshold voltage swaps in setup repair on global-route wires. The
+# No threshold voltage swaps in the global route stage's setup repair. The
 # router's incremental route inside the repair stopped twice at one two-pin
 # net across bank 2 once the repair had swapped its load from R to L
 # (GRT-0183, heap underflow in the maze search), and the next global route
@@ -13,6 +13,12 @@ set route_threads 8
 # through to -28.9 ps. Repair on placement wires instead reached -26.3 ps
 # there and read -108.7 ps on the global route.
 set repair_vt_swap 0
+
+# Detailed route within 65 ps of setup at global route. Without the swaps
+# the stage ended at -60.5 ps, on the directory write gate copies' enables
+# from the drain's active valid, 15 cells deep. The routed repair, which
+# swaps threshold voltages and times on the calibrated wires, takes them on.
+set route_setup_gate 65
 
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
