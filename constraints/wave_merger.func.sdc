@@ -27,7 +27,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The driver is left out while the flow writes the block's Liberty view,
+# because write_timing_model would add its delay to every arc of the view.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets, from the mean clock arrival at the registers
