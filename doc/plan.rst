@@ -475,9 +475,11 @@ its own grid and the top grid 2% (12.6 mV). Each 64x256 macro is counted at
 
 The top grid is fed at bump pads about 16 um square on the M9 straps, 50 um
 apart per rail, and never at every strap. A single source point per bump was
-estimated to concentrate the current beyond the top's share. The split stays
-as it is until the partitions' own drop has been measured. No IR analysis has
-been run yet.
+estimated to concentrate the current beyond the top's share. The partitions'
+own drop has since been measured by their sign-off runs (0.56% in the slice
+and 0.88% in the assembler, fourth pass), well within their 1%, and the
+split stands. The top's figures and the way each check loads the partitions
+are in the top's power grid record.
 
 Budgets
 -------
