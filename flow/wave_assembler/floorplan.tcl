@@ -46,20 +46,23 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Logic bands of an eighth, three quarters and an eighth of the height left
-# over by the macros, north to south. The middle band's west edge takes the
-# 1,024 drain 1 and 2 data pins on every second track, which need 98 um of
-# it, and their pin registers and hold cells pile up in the 10 um beside
-# it: with a middle band of half the height all the overflow lay there. The
-# first macro (low half of each beat) is the northern one. The bands are
-# whole 2.16 um steps, so that the macros sit on rows and their M4 pins on
-# tracks.
+# Logic bands of a sixth and an eighth of the height left over by the
+# macros, north and south, with the rest between. The middle band's west
+# edge takes the 1,024 drain 1 and 2 data pins on every second track, which
+# need 98 um of it, and their pin registers and hold cells pile up in the
+# 10 um beside it: with a middle band of half the height all the overflow
+# lay there. The north band holds drain 0's pin registers under its pins,
+# and at an eighth its east end held 251 of the 298 violations left by the
+# first detailed route at 54%. The first macro (low half of each beat) is
+# the northern one. The bands are whole 2.16 um steps, so that the macros
+# sit on rows and their M4 pins on tracks.
 set logic_height [expr {$core_height - 2 * $macro_height}]
-set band [expr {floor($logic_height / 8.0 / 2.16) * 2.16}]
+set north_band [expr {floor($logic_height / 6.0 / 2.16) * 2.16}]
+set south_band [expr {floor($logic_height / 8.0 / 2.16) * 2.16}]
 set channel 14.04
 set macro_x $margin
-set south_macro_y [expr {$margin + $band}]
-set north_macro_y [expr {$margin + $core_height - $band - $macro_height}]
+set south_macro_y [expr {$margin + $south_band}]
+set north_macro_y [expr {$margin + $core_height - $north_band - $macro_height}]
 
 # Both macros stand against the west edge, mirrored about their vertical
 # axis so that their M4 pins and the pin channel face east, towards
@@ -93,9 +96,9 @@ foreach y [list $north_macro_y $south_macro_y] {
 # macro their wires could only cross it on M5, and a global route with the
 # drain 0 and 3 pins along the whole edge overflowed 1,800 times where they
 # came down beside the middle band.
-set middle [expr {$die_height / 2.0}]
 set middle_low [expr {$south_macro_y + $macro_height}]
 set middle_high $north_macro_y
+set middle [expr {($middle_low + $middle_high) / 2.0}]
 set north_low [expr {$north_macro_y + $macro_height}]
 set clear_x [expr {$channel_x + $channel}]
 
