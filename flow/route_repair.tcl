@@ -46,11 +46,13 @@ if {[info exists route_repair] && !$route_repair} {
     }
   }
 
-  # Layers are assigned as in the global route stage. Assigned by length
-  # alone, the slice's route put its free registers' clock branch on M2 and
-  # M3, and the final route read 690 ps of slew there and 276.6 ps of leaf
-  # skew.
-  set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
+  # Layers are assigned as in the global route stage, unless the level's
+  # routing settings give this stage its own choice as repair_by_resistance
+  set by_resistance [expr {![info exists route_by_resistance] || $route_by_resistance}]
+  if {[info exists repair_by_resistance]} {
+    set by_resistance $repair_by_resistance
+  }
+  set aware [expr {$by_resistance ? "-resistance_aware" : ""}]
   global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   estimate_parasitics -global_routing
   foreach corner {SS FF} {
