@@ -32,12 +32,15 @@ if {[info exists route_repair] && !$route_repair} {
   file copy -force $out/5_route.odb $out/5_3_repair.odb
   file copy -force $out/5_route.drc.rpt $out/5_3_repair.drc.rpt
 } else {
-  # Every wire goes and the global route is laid again, so that the repair
-  # times the nets it leaves on their extracted wires and the nets it changes
-  # on the new global route. The repair cannot keep the detailed wires: the
-  # global router routes no net that has wires, and the repair then stops on
-  # the first such net that it changes (RSZ-0074 on the slice). The global
-  # route replaces the extracted wires with its own, so they are read again.
+  # Every wire goes, so that the global route after the repair can lay all
+  # of them again: the global router routes no net that has wires, and the
+  # repair then stops on the first such net that it changes (RSZ-0074 on the
+  # slice). The nets that the repair leaves keep their extracted wires from
+  # the SPEF, and the ones it changes are estimated from placement on the
+  # calibrated wire values. On global-route wires the repair's own
+  # incremental route stopped in the router on the slice (GRT-0183) with
+  # resistance-aware layers, and by length it put the changed nets on M2
+  # and M3 and took the slice from -147.8 to -201.1 ps.
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -45,28 +48,17 @@ if {[info exists route_repair] && !$route_repair} {
       odb::dbWire_destroy $wire
     }
   }
-
-  # Layers are assigned as in the global route stage, unless the level's
-  # routing settings give this stage its own choice as repair_by_resistance
-  set by_resistance [expr {![info exists route_by_resistance] || $route_by_resistance}]
-  if {[info exists repair_by_resistance]} {
-    set by_resistance $repair_by_resistance
-  }
-  set aware [expr {$by_resistance ? "-resistance_aware" : ""}]
-  global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $out/5_route.spef
   }
 
-  # Repair. Nets that it changes are timed on the global route's estimate.
-  # Until the estimate was made here the fourth pass timed them with no wire
-  # at all (EST-0027), and its final route read 128 ps worse than the
-  # repair on the assembler. The whole global route is laid again after
-  # legalization, since with an incremental one the repair stopped in the
-  # router on the assembler (GRT-0228). Slew and capacitance come first: with timing repair alone the assembler's sign-off
-  # found 403 pins over the slew limit on extracted wires, and 0.56 ns at the
-  # clock gates' SE pins before the scan enable nets were repaired too.
+  # Repair. Until the changed nets were estimated here the fourth pass timed
+  # them with no wire at all (EST-0027), and its final route read 128 ps
+  # worse than the repair on the assembler. Slew and capacitance come first:
+  # with timing repair alone the assembler's sign-off found 403 pins over the
+  # slew limit on extracted wires, and 0.56 ns at the clock gates' SE pins
+  # before the scan enable nets were repaired too.
   set cells_routed [llength [$block getInsts]]
   set_dont_use $dont_use
   repair_electrical
@@ -74,6 +66,13 @@ if {[info exists route_repair] && !$route_repair} {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
   repair_timing -hold -hold_margin 5
   detailed_placement -max_displacement {100 70}
+
+  # Layers are assigned as in the global route stage, on the platform's
+  # values. Assigned by length alone, the slice's route put its free
+  # registers' clock branch on M2 and M3, and the final route read 690 ps of
+  # slew there and 276.6 ps of leaf skew.
+  source $platform/setRC.tcl
+  set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
   global_route -allow_congestion -congestion_iterations 20 {*}$aware -verbose
   check_placement -verbose
   global_connect

@@ -1,4 +1,4 @@
-# Wire parasitics of the global route, calibrated against the extraction
+# Wire parasitics of estimates, calibrated against the extraction
 
 # The layer values take the platform's signal wire capacitance 1.20 times
 # and its resistance 1.12 times, vias included. On both partitions' first detailed routes, the extraction had 1.19 to 1.24
@@ -17,3 +17,7 @@ set_layer_rc -via V3 -resistance 1.926E-02
 set_layer_rc -via V4 -resistance 1.322E-02
 set_layer_rc -via V5 -resistance 1.322E-02
 
+# Placement estimates, for the nets that the routed repair changes. Clock
+# wires take M4's values, where the platform gives 51 ohm/um.
+set_wire_rc -signal -resistance 3.619E-02 -capacitance 2.080E-01
+set_wire_rc -clock -resistance 2.031E-02 -capacitance 1.894E-01

@@ -20,12 +20,6 @@ set repair_vt_swap 0
 # swaps threshold voltages and times on the calibrated wires, takes them on.
 set route_setup_gate 65
 
-# The routed repair assigns layers by length. With resistance-aware
-# assignment and the calibrated wires its repair_design stopped in the
-# router (GRT-0183, heap underflow), as the global route stage's had on
-# those wires. Clock nets stay on M4 and M5 either way.
-set repair_by_resistance 0
-
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
 # repair, stops after 16 on 14 threads: run to 40 on eight, it took 100
