@@ -513,3 +513,68 @@ new second repair with the case analysis lifted has not run yet.
 Not checked: whether the south band's remaining violations go with more
 iterations or need the read beat chain's wires spread, and the repair's
 estimate against the final route path by path.
+
+Fifth pass: estimates that predict the route
+--------------------------------------------
+
+Three changes went into the floorplan and constraints. The partitions' input
+hold margin fell from 30 to 10 ps, since the driving side is always a pin
+register whose clock to QN is at least 26.7 ps at FF (see the constraints
+document). Clock gate copies now hold registers within 12 um of each other
+each way, after one input ring register 55 um from its seven neighbours read
+108 ps of clock slew at TT. Bank 0's north-west corner, just east of the
+half-density strip beside the quad pins, and the south band under bank 2's
+east half are held at 60%.
+
+The global route stage then stopped three times in the router before it
+ran through. Setup repair on global-route wires stopped twice at the same
+two-pin net, which crosses bank 2 on M5, each time right after the repair
+had swapped its load from R to L::
+
+    [ERROR GRT-0183] Net net3317: heap underflow during 3D maze routing.
+
+Caught and retried, the next global route refused the block (GRT-0172).
+Repair on placement wires ran through but read -108.7 ps on the global
+route, where it had reached -9.8 ps on its own wires. A run of the same
+repair by hand without threshold voltage swaps ran through to -28.9 ps,
+so the stage now repairs without swaps on the slice.
+
+The routed timing had always read about 100 ps worse than the global
+route's estimate (fourth pass: -30.0 ps at global route, -125.1 ps on the
+first route's extracted wires). Timed both ways path by path on the fourth
+pass's databases, the 40 worst routed paths lost 93.8 ps on average, 46.6
+ps of it in wire delay and 39.0 ps in cell delay behind the extra load. The
+extraction had 1.19 times the estimated capacitance on those paths' nets,
+two thirds of it coupling, while total resistance and length agreed within
+a few percent and the detailed route was shorter than the global route.
+flow/lib/calibration.tcl takes the platform's M2 to M5 capacitance 1.20
+times and its resistance 1.12 times. On the fourth pass's global route it
+reads -112.4 ps against the extracted -125.1 ps.
+
+The calibrated values could not stand in the global route stage itself:
+with them the resistance-aware route kept one overflow, and repair on them
+over a route assigned on the platform's values stopped in the router again
+(GRT-0183 in repair_design). The stage therefore repairs and gates on the
+platform's values and prints the calibrated figure beside them::
+
+    Global route: overflow 0, worst setup slack -60.5 ps
+    Global route on calibrated wires: worst setup slack -139.1 ps
+
+The worst paths run from the drain's active valid into the directory write
+gate copies' enables, 15 cells deep, which the repair without swaps left.
+The gate for detailed route is set to 65 ps for the slice for this reason.
+The first route's extraction read -141.8 ps, within 3 ps of the calibrated
+estimate::
+
+    iteration    0       1      2      3      4      5      6      7      8
+    violations   21,506  8,784  8,456  2,971  1,777  1,364  1,163  1,029  961
+
+The routed repair had timed every net it changed with no wire at all (the
+stage never made an estimate, EST-0027), which is why its figures looked
+better than the final route's. With global-route estimates it stopped in
+the router (GRT-0183) with resistance-aware layers, and with layers by
+length it put the changed nets on M2 and M3 and made the slice worse,
+from -147.8 to -201.1 ps. It now estimates the changed nets from placement
+on the calibrated wire values (36.2 ohm/um and 0.208 fF/um) and times the
+rest on their extracted wires; on those it took the slice from -147.8 to
+-51.6 ps before its final route.

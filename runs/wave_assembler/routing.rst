@@ -387,3 +387,55 @@ pin did not remove them.
 Not checked: why the final route read so much worse than the repair's
 estimate, and whether the drain valid enables would do better with larger
 gate copies in the pin block.
+
+Fifth pass: the 54% outline
+---------------------------
+
+The assembler's outline is now a goal of its own (at most 21,300 um2 of
+die), so the floorplan went to 54%: core 88.506 x 231.12 um, die 90.666 x
+233.28 um (21,151 um2). Two causes of the earlier failures at 54% were
+taken away first. The partitions' input hold margin fell from 30 to 10 ps
+(see the constraints document), and the bands north and south of the
+memories went to an eighth of the logic height each, so that the 1,024
+drain 1 and 2 data pins, on every second track, fit the middle band's
+west edge (98 um).
+
+The first attempt routed globally clean, the first time at 54%::
+
+    Global route: overflow 0, worst setup slack -32.2 ps
+
+The tree repair still put 774 hold cells in, against 859 in the fourth
+pass at 47%, so the margin took fewer of them off than expected; the
+middle band's height did more. The first detailed route then stalled. Run
+to its cap of 30 iterations on seven threads it took three and a half
+hours, fell to 1,459 violations by the eighth iteration and stayed between
+300 and 550 from the eleventh, ending at 298. Of those, 251 lay at the
+north band's east end (x = 70 to 90 um, y = 220 to 240 um) and 27 at the
+south band's, all on M2 to M4 (end-of-line keep-outs 132, shorts 70).
+Drain 0's pins come in along that edge east of the pin channel, 42 um for
+over 512 pins, and the band below them was only 15.1 um tall. Setup on the
+extracted wires read -88.7 ps (fourth pass -107.3 ps on its first route),
+worst from the merge buffer's read entry into the first skid memory's
+write data, and hold -6.7 ps.
+
+The second attempt gives the north band a sixth of the logic height again
+(21.6 um) and keeps the south band at an eighth; the drain 1 and 2 pins now
+split at the middle band's centre, where the clock pin also sits. The
+first route now stops after eight iterations, since it only lays wires for
+the extraction, and the final route after the repair runs up to 30::
+
+    Global route: overflow 0, worst setup slack -41.9 ps
+    Global route on calibrated wires: worst setup slack -140.3 ps
+
+=============================== ========== ========== ============ ==========
+run                             overflow   violations setup (ps)   hold (ps)
+=============================== ========== ========== ============ ==========
+54%, bands an eighth, GR        0          n/a        -32.2        n/a
+54%, bands an eighth, route     n/a        298        -88.7        -6.7
+54%, north band a sixth, GR     0          n/a        -41.9        n/a
+=============================== ========== ========== ============ ==========
+
+Not checked: the second attempt's detailed route had not ended when this
+record was written, and no sign-off run was made on either attempt. The
+assembler's views in the build are those of the fourth pass's 47% outline
+until the second attempt is routed.
