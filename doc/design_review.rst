@@ -173,7 +173,7 @@ run.
      - Partly fixed. The sources are bump pads on the M9 straps. The split
        between the levels stays until the partitions' own drop is measured.
      - The top's IR check, in the next milestone
-     - open: the fourth pass's top reads 2.43% on VDD and 2.07% on VSS in the sign-off check, on a grid with M8 pairs over the partitions' middles, 6 um M9 straps and 0.216 um M5 straps at 2.7 um (from 7.69% and 9.68% on the grid before). The check draws each hardened partition's whole current at one node in the middle of each of its M5 pin straps, and at the assembler that point lies 6 to 9 um from the nearest stack. With the same power, bumps and resistances and each partition's power spread along its straps, scripts/ir_top.tcl reads 1.36% on VDD and 1.91% on VSS, the worst at the top's own cells in the west strip; the partitions' own runs add 0.56% (slice) and 0.88% (assembler). The new grid breaks the deck's M9 and M6 width rules and is to be drawn again within them
+     - open: on a copy of the fourth pass's top with the grid drawn again within the deck's rules (M9 groups of three 2 um straps, M8 groups of six 0.6 um straps, no grid marker left in the sign-off DRC), the sign-off check reads 2.47% on VDD and 2.20% on VSS at the assembler. scripts/ir_top.tcl with each partition's whole power at the middle of each strap, as the check draws it, gives the same drop to 0.01 mV, so the difference from the stand-in is the load model alone; spread along the straps it reads 1.22% and 1.78%, and with the assembler's own 0.88% and 0.67% the totals are 2.10% and 2.45% against 3%. The top has not been rebuilt on this grid
    * - B4
      - Flop to flop across an abutting channel, with two trees built apart,
        hold had about 2 ps of margin at FF before the trees' mismatch.
@@ -181,7 +181,7 @@ run.
      - Each receiving partition's input budget carries a hold margin, so it
        repairs hold at its own port registers.
      - The partitions' input budgets, and flat timing at FF
-     - fourth pass: flat timing at FF on the routed views (scripts/flat_timing.tcl) meets hold across every partition boundary, by 18.2 ps (slice 3) to 42.9 ps (slice 0) across the slices' and 18.8 ps across the assembler's, against -3.1 ps in the slice alone and -9.8 ps in the assembler alone. Flat hold elsewhere still fails (-43.7 ps at FF), and the script does not yet say where
+     - fourth pass, with scripts/flat_timing.tcl corrected to keep every level's part of the nets through partition pins: hold at FF reads -6.2 ps, inside the top's configuration crossing and in slice 3's scan input, and across the boundaries hold at FF is met by 13.8 ps or more, but for slice 3's scan input from the top's port scan_in[50] (-2.7 ps). Setup across the slices' quad and configuration pins misses by up to 441 ps at SS, on top wires that reach 1.14 ns of slew at the pins. The fifth pass lowers the partitions' input hold margin to 10 ps on this evidence; its views are not yet timed flat
    * - R1
      - A first half read that loses to a write, with beats timed from the
        grant alone, puts wrong data into a granted wave.

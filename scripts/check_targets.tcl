@@ -16,14 +16,8 @@ set ir_share_pct {sorter_slice 1.0 wave_assembler 1.0 wave_merger 2.0}
 set ir_total_pct 3.0
 set partitions {sorter_slice wave_assembler}
 
-set failures 0
-proc result {status check detail} {
-  global failures level
-  puts [format "%-4s targets %s %-8s %s" $status $level $check $detail]
-  if {$status ne "PASS"} {
-    incr failures
-  }
-}
+set check_name "targets $level"
+source scripts/result.tcl
 
 if {![dict exists $ir_share_pct $level]} {
   result FAIL level "no targets for $level"

@@ -44,18 +44,8 @@ set unannotated_max 10
 # Worst paths listed for each check
 set listed_paths 5
 
-set failures 0
-proc result {status check detail} {
-  global failures corner mode
-  puts "$status flat-timing $corner $mode $check: $detail"
-  if {$status ne "PASS"} {
-    incr failures
-  }
-}
-proc give_up {detail} {
-  result FAIL inputs $detail
-  exit 1
-}
+set check_name "flat-timing $corner $mode"
+source scripts/result.tcl
 
 # Inputs present
 if {$corner ni {SS FF}} {

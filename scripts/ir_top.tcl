@@ -32,18 +32,8 @@ if {[info exists ::env(PARTITION_LOAD)]} {
 # this share of its cells, or of the table's power, the table is not its own.
 set unmatched_max_pct 1.0
 
-set failures 0
-proc result {status check detail} {
-  global failures
-  puts "$status ir-top $check: $detail"
-  if {$status eq "FAIL"} {
-    incr failures
-  }
-}
-proc give_up {detail} {
-  result FAIL inputs $detail
-  exit 1
-}
+set check_name ir-top
+source scripts/result.tcl
 
 if {$partition_load ni {straps middle}} {
   give_up "PARTITION_LOAD is $partition_load, not straps or middle"

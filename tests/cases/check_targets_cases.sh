@@ -29,14 +29,14 @@ DATABASE=$database PLANTED=$work/planted.odb \
   openroad -exit -no_init tests/cases/targets_planted_slvt.tcl > "$log" 2>&1
 LEVEL=sorter_slice DATABASE=$work/planted.odb IR_REPORTS=tests/cases/ir_reports \
   openroad -exit -no_init scripts/check_targets.tcl >> "$log" 2>&1
-expect planted "$log" $? '^FAIL targets sorter_slice slvt .*5[0-9]\.[0-9]%' \
-  '^FAIL targets sorter_slice ir .*1\.40%, at most 1\.0%'
+expect planted "$log" $? '^FAIL targets sorter_slice slvt: .*5[0-9]\.[0-9]%' \
+  '^FAIL targets sorter_slice ir: .*1\.40%, at most 1\.0%'
 rm -f "$work/planted.odb"
 
 # No IR report
 log=$work/no_ir_report.log
 LEVEL=sorter_slice DATABASE=$database IR_REPORTS=$work/no_reports \
   openroad -exit -no_init scripts/check_targets.tcl > "$log" 2>&1
-expect no-ir-report "$log" $? '^FAIL targets sorter_slice ir .*report.json missing'
+expect no-ir-report "$log" $? '^FAIL targets sorter_slice ir: .*report.json missing'
 
 exit $((failures > 0))
