@@ -45,9 +45,9 @@ pin room, tree      slice     clock tree   0.3        n/a      5.0    n/a       
 pin room, GR        slice     global route -30.0      n/a      -1.0   0          n/a   10,820
 first route (13)    slice     detailed     -125.1     n/a      -11.5  0          1,053 10,820
 final route (13)    slice     detailed     -80.2      n/a      -11.1  0          140   10,837
+sign-off run (6)    slice     final        -87.8      -11.32   -3.1   n/a        140   10,837
 fifth, GR (14)      slice     global route -60.5      n/a      -3.7   0          n/a   10,916
 first route (14)    slice     detailed     -141.8     n/a      -9.1   0          961   10,916
-sign-off run (6)    slice     final        -87.8      -11.32   -3.1   n/a        140   10,837
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -76,10 +76,11 @@ clock pin, tree     assembler clock tree   -21.7      n/a      5.0    n/a       
 clock pin, GR       assembler global route -26.1      n/a      -4.3   0          n/a   11,240
 first route (13)    assembler detailed     -107.3     n/a      -10.2  0          6     11,240
 final route (13)    assembler detailed     -146.8     n/a      -5.7   0          11    11,288
-54%, GR (14)        assembler global route -32.2      n/a      2.4    0          n/a   11,654
-54%, route (14)     assembler detailed     -88.7      n/a      -6.7   0          298   11,654
-north sixth, GR(14) assembler global route -41.9      n/a      -0.9   0          n/a   11,608
 sign-off run (6)    assembler final        -139.1     -16.54   -9.8   n/a        11    11,288
+eighth, GR (14)     assembler global route -32.2      n/a      2.4    0          n/a   11,654
+eighth, route (14)  assembler detailed     -88.7      n/a      -6.7   0          298   11,654
+sixth, GR (14)      assembler global route -41.9      n/a      -0.9   0          n/a   11,608
+sixth, route (14)   assembler detailed     -114.2     n/a      -2.1   0          711   11,608
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -171,8 +172,10 @@ this pass.
 copies within 12 um, and the assembler at 54%. Global-route rows give the
 figure on the platform's wire values, which the stage's gate reads; on the
 calibrated values the slice read -139.1 ps and the assembler's second
-attempt -140.3 ps. "54%, route" is the first attempt's first detailed
-route, run to its cap of 30 iterations.
+attempt -140.3 ps. "eighth" and "sixth" are the assembler's two attempts
+at 54%, with its north band an eighth and a sixth of the logic height;
+"eighth, route" is the first attempt's first detailed route, run to its cap
+of 30 iterations, and "sixth, route" stopped after eight.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

@@ -427,15 +427,34 @@ the extraction, and the final route after the repair runs up to 30::
     Global route: overflow 0, worst setup slack -41.9 ps
     Global route on calibrated wires: worst setup slack -140.3 ps
 
+Its first route fell faster, to 711 violations after eight iterations
+against the first attempt's 1,459 there. The north band's east end now
+holds 195 of them and the south band's east end 479, under drain 3's pins,
+so the band that stayed at an eighth took the congestion over::
+
+    iteration    0       1      2      3      4      5      6    7    8
+    violations   32,711  9,866  8,459  1,958  1,232  1,019  881  815  711
+
+On the first route's extracted wires setup reads -114.2 ps, worst from the
+merge buffer's write slice select into its slot gates' enables, and hold
+-2.1 ps.
+
 =============================== ========== ========== ============ ==========
 run                             overflow   violations setup (ps)   hold (ps)
 =============================== ========== ========== ============ ==========
-54%, bands an eighth, GR        0          n/a        -32.2        n/a
-54%, bands an eighth, route     n/a        298        -88.7        -6.7
-54%, north band a sixth, GR     0          n/a        -41.9        n/a
+54%, bands an eighth, GR        0          n/a        -32.2        2.4
+54%, bands an eighth, route     n/a        298 (30)   -88.7        -6.7
+54%, north band a sixth, GR     0          n/a        -41.9        -0.9
+54%, north band a sixth, route  n/a        711 (8)    -114.2       -2.1
 =============================== ========== ========== ============ ==========
 
-Not checked: the second attempt's detailed route had not ended when this
-record was written, and no sign-off run was made on either attempt. The
-assembler's views in the build are those of the fourth pass's 47% outline
-until the second attempt is routed.
+The count of iterations is in parentheses. Both bands beside the drain 0
+and 3 pins want a sixth of the logic height, and the middle band then
+leaves 94 um for the 98 um that the drain 1 and 2 data pins take on every
+second track. A third attempt has to give those pins another layer or
+edge, or take fewer tracks on the north and south edges.
+
+Not checked: the second attempt's routed repair and final route had not
+ended when this record was written, and no sign-off run was made on either
+attempt. The assembler's views in the build are those of the fourth pass's
+47% outline until the second attempt is routed.
