@@ -153,15 +153,18 @@ abstracts:
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) THREADS=$(THREADS) &&) true
 
 # Every level from its sources to GDS, partitions first and the top on
-# their routed views, then sign-off of each level and the project's own
+# their routed views, then the ECO revision on the routed slice and its
+# top, sign-off of every level of both revisions and the project's own
 # checks. It takes hours and runs outside CI. A level passes only with the
 # verdict SIGNOFF PASS, since an open run also exits with 0.
-SIGNOFF_LEVELS := $(PARTITIONS) wave_merger
+SIGNOFF_LEVELS := $(PARTITIONS) wave_merger sorter_slice_eco wave_merger_eco
 
 signoff:
 	$(foreach p,$(PARTITIONS),$(MAKE) final LEVEL=$(p) THREADS=$(THREADS) &&) true
 	$(foreach p,$(PARTITIONS),$(MAKE) abstract LEVEL=$(p) ABSTRACT_SOURCE=6_final THREADS=$(THREADS) &&) true
 	$(MAKE) final LEVEL=wave_merger THREADS=$(THREADS)
+	$(MAKE) eco-views eco-design LEVEL=sorter_slice THREADS=$(THREADS)
+	$(MAKE) eco-top THREADS=$(THREADS)
 	mkdir -p build/signoff-run
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -177,7 +180,7 @@ signoff:
 	exit $$status
 
 # ECO revision of the slice
-include eco/rtl.mk
+include eco/flow.mk
 
 # CI: the slice through global placement
 ci-place:
