@@ -578,3 +578,46 @@ from -147.8 to -201.1 ps. It now estimates the changed nets from placement
 on the calibrated wire values (36.2 ohm/um and 0.208 fF/um) and times the
 rest on their extracted wires; on those it took the slice from -147.8 to
 -51.6 ps before its final route.
+
+The final route after the repair fell steadily but stopped at its cap of
+16 iterations with 194 violations, against 140 in the fourth pass::
+
+    iteration    0       1      2      3      4      5      6    7    8    9    10   11   12   13   14   15
+    violations   21,817  8,491  7,566  2,194  1,423  1,120  904  841  728  683  540  393  337  244  221  200
+
+    Detailed route after repair: 194 violations
+    After repair: setup -139.4 ps (was -147.8), hold -2.1 ps (was -9.4)
+
+Bank 0's north-west corner is clear now. The violations left lie in the
+south band under bank 2's west half and between banks 1 and 2 (x = 100 to
+120 um, y = 20 to 30 um, 73 of them), at the north mouths of channels 2
+and 3 (y = 70 to 80 um, 53) and under bank 1 (33), so the 60% hold under
+bank 2's east half moved the read chain's traffic west rather than
+relieving it.
+
+Setup came out at -139.4 ps, where the repair's own estimate had read
+-51.6 ps: the placement estimates that the repair now uses for the nets it
+changes are still far too kind on the worst paths, which are the
+directory write gate copies' enables from the drain's active valid. The
+fourth pass's -80.2 ps (-87.8 ps at sign-off) was timed with those nets
+at no wire, so the two figures do not compare path for path, but the
+fifth pass's slice is not better in setup. Hold improved from -11.1 to
+-2.1 ps.
+
+=============================== ========== ============ ========== ===========
+run                             overflow   violations   setup (ps) hold (ps)
+=============================== ========== ============ ========== ===========
+fourth pass, global route       0          n/a          -30.0      -1.0
+fourth pass, final route        n/a        140          -80.2      -11.1
+fifth pass, global route        0          n/a          -60.5      -3.7
+fifth pass, first route         n/a        961          -141.8     -9.1
+fifth pass, final route         n/a        194          -139.4     -2.1
+=============================== ========== ============ ========== ===========
+
+What failed: the slice's route does not converge within its cap, the
+write gate enables' cone is 15 cells deep at its worst and no repair so
+far has shortened it, and the routed repair's estimate of the nets it
+changes is not yet trustworthy. The write gate's copies, at least 36 of
+them, lengthen that enable's fan-out, which is the first thing to look at
+next; how many of them the 12 um grouping added was not counted. A sign-off run on this build follows in the runs
+table when it ends.
