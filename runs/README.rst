@@ -49,6 +49,7 @@ sign-off run (6)    slice     final        -87.8      -11.32   -3.1   n/a       
 fifth, GR (14)      slice     global route -60.5      n/a      -3.7   0          n/a   10,916
 first route (14)    slice     detailed     -141.8     n/a      -9.1   0          961   10,916
 final route (14)    slice     detailed     -139.4     n/a      -2.1   0          194   10,958
+sign-off run (6)    slice     final        -139.4     -28.96   -2.1   n/a        175   10,958
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137

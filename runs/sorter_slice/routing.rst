@@ -619,5 +619,23 @@ write gate enables' cone is 15 cells deep at its worst and no repair so
 far has shortened it, and the routed repair's estimate of the nets it
 changes is not yet trustworthy. The write gate's copies, at least 36 of
 them, lengthen that enable's fan-out, which is the first thing to look at
-next; how many of them the 12 um grouping added was not counted. A sign-off run on this build follows in the runs
-table when it ends.
+next; how many of them the 12 um grouping added was not counted. The full sign-off run on this build (recorded) against the fourth pass's:
+
+==================================== ========================== ==========================
+item                                 fourth pass                fifth pass
+==================================== ========================== ==========================
+route violations (sign-off checker)  122                        175
+shorts                               28                         50
+DRC markers                          18                         26
+setup at SS                          -87.8 ps                   -139.4 ps
+hold at FF                           -3.1 ps (5 endpoints)      -2.1 ps (5 endpoints)
+clock slew at TT                     108.2 ps, 24 pins          within 60 ps
+port register skew at SS             47.5 ps, 4 registers       67.3 ps, 141 registers
+slew                                 0.57 ns, 143 SE pins       0.49 ns, 245 pins
+==================================== ========================== ==========================
+
+The clock gate copies within 12 um took the clock slew into its limit,
+and the scan enable repair cleared the SE pins. The port register skew
+grew on the drain data registers in the south-east corner, which now
+arrive up to 67 ps after the mean; the drain pin gates' copies there have
+not been looked at yet.
