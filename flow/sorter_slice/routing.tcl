@@ -10,7 +10,7 @@ set route_threads 8
 # net across bank 2 once the repair had swapped its load from R to L
 # (GRT-0183, heap underflow in the maze search), and the next global route
 # then refused the block (GRT-0172). Without swaps the same repair ran
-# through to -28.9 ps. Repair on placement wires instead reached -26.3 ps
+# through to -28.9 ps. Repair on placement wires instead reached -9.8 ps
 # there and read -108.7 ps on the global route.
 set repair_vt_swap 0
 
