@@ -129,16 +129,20 @@ abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),final,place)
 
 # Hand-off views of a routed level: GDS, LEF, Liberty, netlist and SPEF at
 # SS, TT and FF, and the constraints of every mode
+define copy_views
+	rm -rf $(1)/views
+	mkdir -p $(1)/views
+	cp $(1)/6_final.gds $(1)/views/$(LEVEL).gds
+	cp $(1)/$(LEVEL).lef $(1)/views/$(LEVEL).lef
+	cp $(1)/6_final.v $(1)/views/$(LEVEL).v
+	$(foreach c,SS TT FF,cp $(1)/6_final_$(c).spef $(1)/views/$(LEVEL)_$(c).spef &&) true
+	$(foreach c,SS TT FF,cp $(1)/$(LEVEL)_$(c).lib $(1)/views/ &&) true
+	cp $(CONSTRAINTS) $(1)/views/
+endef
+
 views: final
 	$(MAKE) abstract LEVEL=$(LEVEL) ABSTRACT_SOURCE=6_final THREADS=$(THREADS)
-	rm -rf $(BUILD)/views
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/6_final.gds $(BUILD)/views/$(LEVEL).gds
-	cp $(BUILD)/$(LEVEL).lef $(BUILD)/views/$(LEVEL).lef
-	cp $(BUILD)/6_final.v $(BUILD)/views/$(LEVEL).v
-	$(foreach c,SS TT FF,cp $(BUILD)/6_final_$(c).spef $(BUILD)/views/$(LEVEL)_$(c).spef &&) true
-	$(foreach c,SS TT FF,cp $(BUILD)/$(LEVEL)_$(c).lib $(BUILD)/views/ &&) true
-	cp $(CONSTRAINTS) $(BUILD)/views/
+	$(call copy_views,$(BUILD))
 
 # The top takes the partitions' views as they stand: a partition is rebuilt
 # by its own make, never from the top's, so that two runs never write one

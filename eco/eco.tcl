@@ -207,10 +207,7 @@ foreach inst $added {
 estimate_parasitics -placement
 hold_all_but [touched_nets]
 set_dont_use $dont_use
-repair_design -slew_margin 40 -cap_margin 40
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 40 -cap_margin 40
-set_case_analysis 0 [get_ports scan_en]
+repair_electrical -slew_margin 40 -cap_margin 40
 repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap
 hold_all_but {}
 set changed [changed_cells]
@@ -232,7 +229,6 @@ global_route -end_incremental -allow_congestion
 # Detailed route of the open nets, on the kept wires of the rest, to the
 # level's cap for its final route
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_3_repair.odb

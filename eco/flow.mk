@@ -89,14 +89,7 @@ eco-abstract: eco-final
 
 # Hand-off views of the ECO level, as make views gives the base's
 eco-views: eco-abstract
-	rm -rf $(ECO_OUT)/views
-	mkdir -p $(ECO_OUT)/views
-	cp $(ECO_OUT)/6_final.gds $(ECO_OUT)/views/$(LEVEL).gds
-	cp $(ECO_OUT)/$(LEVEL).lef $(ECO_OUT)/views/$(LEVEL).lef
-	cp $(ECO_OUT)/6_final.v $(ECO_OUT)/views/$(LEVEL).v
-	$(foreach c,SS TT FF,cp $(ECO_OUT)/6_final_$(c).spef $(ECO_OUT)/views/$(LEVEL)_$(c).spef &&) true
-	$(foreach c,SS TT FF,cp $(ECO_OUT)/$(LEVEL)_$(c).lib $(ECO_OUT)/views/ &&) true
-	cp $(CONSTRAINTS) $(ECO_OUT)/views/
+	$(call copy_views,$(ECO_OUT))
 
 # Cells added, moved and removed against the base, with the count's own
 # bad cases, and the scan shift through every chain of the ECO level

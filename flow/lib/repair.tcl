@@ -16,12 +16,13 @@ proc vt_swap {} {
   return [expr {[info exists repair_vt_swap] && !$repair_vt_swap ? "-skip_vt_swap" : ""}]
 }
 
-# Slew, capacitance and fanout repair. The functional mode holds scan_en
-# low, which leaves its nets out, so they are repaired once more with the
-# case analysis lifted: they fan out to every clock gate's SE pin.
-proc repair_electrical {} {
-  repair_design
+# Slew, capacitance and fanout repair, with repair_design's options. The
+# functional mode holds scan_en low, which leaves its nets out, so they are
+# repaired once more with the case analysis lifted: they fan out to every
+# clock gate's SE pin.
+proc repair_electrical {args} {
+  repair_design {*}$args
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports scan_en]
 }
