@@ -46,19 +46,15 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Logic bands of a sixth and an eighth of the height left over by the
-# macros, north and south, with the rest between. The middle band's west
-# edge takes the 1,024 drain 1 and 2 data pins on every second track, which
-# need 98 um of it, and their pin registers and hold cells pile up in the
-# 10 um beside it: with a middle band of half the height all the overflow
-# lay there. The north band holds drain 0's pin registers under its pins,
-# and at an eighth its east end held 251 of the 298 violations left by the
-# first detailed route at 54%. The first macro (low half of each beat) is
-# the northern one. The bands are whole 2.16 um steps, so that the macros
-# sit on rows and their M4 pins on tracks.
-set logic_height [expr {$core_height - 2 * $macro_height}]
-set north_band [expr {floor($logic_height / 6.0 / 2.16) * 2.16}]
-set south_band [expr {floor($logic_height / 8.0 / 2.16) * 2.16}]
+# Logic bands of nine and eight rows north and south, and the rest between.
+# The middle band's west edge takes the 1,024 drain 1 and 2 data pins on
+# every second track, split at its centre, which need 99.5 um of it; their
+# pin registers and hold cells pile up in the 10 um beside it, and with a
+# middle band of half the height all the overflow lay there. The first
+# macro (low half of each beat) is the northern one. The bands are whole
+# 2.16 um steps, so that the macros sit on rows and their M4 pins on tracks.
+set north_band [expr {9 * 2.16}]
+set south_band [expr {8 * 2.16}]
 set channel 14.04
 set macro_x $margin
 set south_macro_y [expr {$margin + $south_band}]
@@ -91,16 +87,11 @@ foreach y [list $north_macro_y $south_macro_y] {
 # Pins: drain 0 on the north edge, drain 3 and scan on the south edge, drains
 # 1 and 2 on the west edge beside the middle band, waves on the east edge at
 # the middle. Configuration, counts, flush and reset take the west edge of
-# the north band, since the macros close the west edge beside them. The
-# north and south pins keep east of the pin channels: above or below a
-# macro their wires could only cross it on M5, and a global route with the
-# drain 0 and 3 pins along the whole edge overflowed 1,800 times where they
-# came down beside the middle band.
+# the north band, since the macros close the west edge beside them.
 set middle_low [expr {$south_macro_y + $macro_height}]
 set middle_high $north_macro_y
 set middle [expr {($middle_low + $middle_high) / 2.0}]
 set north_low [expr {$north_macro_y + $macro_height}]
-set clear_x [expr {$channel_x + $channel}]
 
 # Drain 1 and 2 data pins on every second track, from the low end of their
 # halves of the middle band's west edge. At one track each, the data pins,
@@ -113,9 +104,19 @@ place_west_bus_pins drain1_data [expr {$middle + 0.6}] 2
 set clock_y [expr {floor($middle / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] \
   -pin_size {0.1 0.024} -force_to_die_boundary
-set_io_pin_constraint -region "top:$clear_x-$die_width" -pin_names [get_ports drain0_*]
-set_io_pin_constraint -region "bottom:$clear_x-$die_width" \
-  -pin_names [concat [get_ports drain3_*] [get_ports scan_*]]
+
+# Drain 0 and 3 data pins on every third track along the whole north and
+# south edges, which each band spans. Packed on every track into the 42 um
+# east of the pin channels, their wires jogged on M2 and M4 along the edge
+# under the pins: the first routes of both earlier attempts at 54% left
+# 251 and 479 violations there, at the band that held the pins.
+set edge_low [expr {($die_width - 512 * 3 * 0.048) / 2.0}]
+place_edge_bus_pins drain0_data top $edge_low 3
+set edge_high [place_edge_bus_pins drain3_data bottom $edge_low 3]
+set_io_pin_constraint -region "top:$edge_high-$die_width" \
+  -pin_names [get_ports -filter {name !~ drain0_data*} drain0_*]
+set_io_pin_constraint -region "bottom:$edge_high-$die_width" \
+  -pin_names [concat [get_ports -filter {name !~ drain3_data*} drain3_*] [get_ports scan_*]]
 set_io_pin_constraint -region "left:$middle-$middle_high" \
   -pin_names [get_ports -filter {name !~ drain1_data*} drain1_*]
 set_io_pin_constraint -region "left:$middle_low-$middle" \
@@ -124,15 +125,12 @@ set_io_pin_constraint -region "left:$north_low-$die_height" \
   -pin_names [concat [get_ports cfg_*] [get_ports count_*] [get_ports flush_*] [get_ports rst_n]]
 set_io_pin_constraint -region "right:$middle_low-$middle_high" -pin_names [get_ports wave_*]
 
-# Beat buses in bit order, so that the top's buses run straight in
-foreach bus {drain0_data drain3_data wave_data} {
-  set bits [llength [get_ports $bus*]]
-  set names {}
-  for {set bit 0} {$bit < $bits} {incr bit} {
-    lappend names "$bus\[$bit\]"
-  }
-  set_io_pin_constraint -group -order -pin_names $names
+# Wave bus in bit order, so that the top's bus runs straight in
+set names {}
+for {set bit 0} {$bit < [llength [get_ports wave_data*]]} {incr bit} {
+  lappend names "wave_data\[$bit\]"
 }
+set_io_pin_constraint -group -order -pin_names $names
 
 # Scan ports in pairs, in index order
 set names {}
