@@ -555,8 +555,17 @@ When three or more complete buckets wait, the drain's first half read wins
 over an incoming write instead of rotating, with a 3-bit count so that no
 write stalls more than four cycles running. Since reads are at least two
 cycles apart, a write in fact waits at most one cycle, and the count's limit
-is never reached. The change is about 60 gates and 3 flops beside the macros
+is never reached. The change is about 60 gates and 4 flops beside the macros
 in every slice, within the ECO's limit of 300 cells added or moved per slice.
+
+The grants take the decision from a register of their own, loaded from the
+next values of the priority, the stall count and the backlog, so that the
+bank selects see one flop as they see the priority in the base. A first try
+that decided in the same cycle put the backlog compare and the stall count
+on the bank select path, whose wires run to all four banks, and read
+-413.5 ps of setup at SS on the fourth pass's slice. An assertion in the
+arbiter holds the register to the decision it stands for, in every bench
+run and in the proof.
 Macros, pins and the clock tree stay frozen, and the ECO is a script on the
 routed database that is proven equivalent to the patched RTL.
 

@@ -12,31 +12,39 @@
  module bank_arbiter (
    input            clk,
    input            rst_n,
-@@ -22,19 +23,37 @@
+@@ -22,19 +23,53 @@
    output reg [5:0] count_complete
  );
  
++  // Complete buckets waiting from the next edge on
++  wire [5:0] count_complete_next = (complete_event & !complete_granted) ? count_complete + 6'd1 :
++                                   (complete_granted & !complete_event) ? count_complete - 6'd1 :
++                                   count_complete;
++
 +  // Drain backlog and write stall
 +  // Reads are two cycles apart, so a write never waits a second cycle and the
 +  // stall limit is not reached. The limit stays to hold the bound on its own.
 +  reg  [2:0] write_stall;
-+  wire       backlog = (count_complete >= 6'd3);
 +  wire       stall_limit = write_stall[2];
++  wire [2:0] write_stall_next = (write_valid & !write_go) ? write_stall + {2'd0, !stall_limit} : 3'd0;
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
 +      write_stall <= 3'd0;
-+    end else if (write_valid & !write_go) begin
-+      write_stall <= write_stall + {2'd0, !stall_limit};
 +    end else begin
-+      write_stall <= 3'd0;
++      write_stall <= write_stall_next;
 +    end
 +  end
 +
    // Rotating priority
++  // The grants read the decision from a register, as they read the token
++  // alone in the base, so that the backlog and the stall count stay off the
++  // bank select path. The register takes the decision from the next values
++  // of the token, the stall count and the backlog.
    reg  read_priority;
-+  wire read_wins = !stall_limit & (backlog | read_priority);
++  reg  read_wins;
    wire conflict = write_valid & first_half_request & !second_half_request;
++  wire read_priority_next = conflict ? !read_wins : read_priority;
  
 -  assign first_half_go = first_half_request & !second_half_request & (!write_valid | read_priority);
 -  assign write_go = write_valid & !second_half_request & !(first_half_request & read_priority);
@@ -50,15 +58,24 @@
      end else if (conflict) begin
 -      read_priority <= !read_priority;
 +      read_priority <= !read_wins;
++    end
++  end
++
++  always @(posedge clk) begin
++    if (!rst_n) begin
++      read_wins <= 1'b0;
++    end else begin
++      read_wins <= !write_stall_next[2] & ((count_complete_next >= 6'd3) | read_priority_next);
      end
    end
  
-@@ -84,6 +103,8 @@
+@@ -84,6 +119,9 @@
      if (rst_n && reset_seen) begin
        assert (!(write_waited && write_valid && !write_go));
        assert (!(first_half_request && second_half_request));
 +      assert (!(stall_limit && write_valid && !write_go));
 +      assert (write_stall <= 3'd1);
++      assert (read_wins == (!stall_limit & ((count_complete >= 6'd3) | read_priority)));
      end
    end
  

@@ -61,12 +61,13 @@ workload = "test=workload"
 # frozen check has no item for the macros alone: the ECO stage holds every
 # base cell in place but those that its repair resizes, and
 # scripts/eco_count.tcl lists every cell that moved.
-# The write stall count's three new flops join a clock leaf of the tree.
+# The write stall count's three new flops and the grant decision's register
+# join clock leaves of the tree.
 [frozen]
 start = "build/sorter_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_arbiter.write_stall*"]
-reason = "the write stall count's flops are new sinks on an existing leaf of the tree"
+except = ["u_arbiter.write_stall*", "u_arbiter.read_wins"]
+reason = "the write stall count's flops and the grant decision's register are new sinks on existing leaves of the tree"
 
 # At most 300 cells added or moved, by the specification's ECO section
 [[goal]]

@@ -64,6 +64,143 @@ foreach iterm [$partition_net getITerms] {
 
 split_clock_gates 8 ICGx5_ASAP7_75t_L
 
+# The skids' gate enables get their own copy of the logic from each west
+# valid port, port buffer included. The skid's own registers take valid
+# through one to three gates and miss hold at FF, since every port path
+# carries the OCV of the whole tree, and hold repair pads them at the first
+# driver that they share with the enables: its HB4 cell on the port buffer's
+# output (148 ps at SS) took the enables 133 ps past setup at global route.
+
+# Cells between a net and the clock gate enables behind it, the last first
+proc enable_cone {net cells_name seen_name} {
+  upvar $cells_name cells $seen_name seen
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set found [expr {$found || [[$iterm getMTerm] getName] eq "ENA"}]
+      continue
+    }
+    if {[$master isBlock] || [$master isSequential] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $seen $inst]} {
+      dict set seen $inst 0
+      if {[enable_cone [[$inst getFirstOutput] getNet] cells seen]} {
+        dict set seen $inst 1
+        lappend cells $inst
+      }
+    }
+    set found [expr {$found || [dict get $seen $inst]}]
+  }
+  return $found
+}
+
+proc separate_enables {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set seen [dict create]
+  enable_cone [[$block findBTerm $port] getNet] cells seen
+  if {[llength $cells] == 0} {
+    error "no clock gate enable behind $port"
+  }
+
+  # Copies from the port on, each fed from the copies before it
+  set copies [dict create]
+  foreach inst [lreverse $cells] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_enable"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $copies [$driver getInst]]} {
+        set net [[[dict get $copies [$driver getInst]] getFirstOutput] getNet]
+      }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set output [$inst getFirstOutput]
+    set copy_net [odb::dbNet_create $block "[[$output getNet] getName]_enable"]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set copies $inst $copy
+  }
+
+  # The enables move to the copies, and originals left without a load go
+  set moved 0
+  dict for {inst copy} $copies {
+    set copy_net [[$copy getFirstOutput] getNet]
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr moved
+      }
+    }
+  }
+  set removed 0
+  foreach inst $cells {
+    set net [[$inst getFirstOutput] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "Enables behind $port: [llength $cells] cells copied, $moved enables moved, $removed originals removed"
+}
+separate_enables rast_valid
+separate_enables ray_valid
+
+# Each partition's reset register drives the inverter to the partition's
+# rst_n pin and, as a scan flop, the next flop's SI. With that SI wire on
+# its QN, clock to QN took 109 to 114 ps at SS against the 74 ps that the
+# slices' reset budget counts, and slice 0's hop read -90.1 ps at global
+# route. The SI loads move behind a buffer of their own.
+proc isolate_scan_loads {} {
+  set block [ord::get_db_block]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inverter [[[[$inst findITerm rst_n] getNet] getFirstOutput] getInst]
+    set driver [[[$inverter findITerm A] getNet] getFirstOutput]
+    set register [$driver getInst]
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set name [$register getName]_scan
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [$register getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  puts "Reset registers: $buffers scan loads behind buffers"
+}
+isolate_scan_loads
+
 # Cells that serve only the register block join its group, so that the
 # legalizer keeps them in its region rather than at its edge: gate copies
 # and the placement's repair buffers now, tree buffers once the tree is
@@ -137,6 +274,64 @@ clock_tree_synthesis -clk_nets {clk_core clk_partitions hclk} -root_buf BUFx12_A
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 12 \
   -apply_ndr none -no_insertion_delay
+
+# The builder's leaf clusters keep to the sink count but not to the
+# diameter: one leaf of the ray skid's gates spanned 142 um of the strip,
+# its far gates came 33 ps after its near ones, and the ray quad inputs
+# then took three hold cells each. A leaf whose sinks spread beyond 50 um is
+# split into groups within 50 um, and every group but the first gets a copy
+# of the leaf buffer on the same input net. Leaves up to 50 um spread their
+# sinks by 5 ps at most. The builder's dummy loads stay on the first group.
+proc split_wide_leaves {size reach} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk_core [$net getName]]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set clusters [cluster_sinks $sinks $size $reach]
+    set index 0
+    foreach cluster $clusters {
+      if {$index == 0} {
+        set buffer $driver
+      } else {
+        set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$index"]
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set copy_net [odb::dbNet_create $block "[$net getName]_$index"]
+        $copy_net setSigType CLOCK
+        [$buffer findITerm Y] connect $copy_net
+        foreach sink $cluster {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr added
+      }
+      set x 0
+      set y 0
+      foreach sink $cluster {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+      }
+      $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Wide leaves: $added leaf buffers added"
+}
+split_wide_leaves 12 50
 
 # The builder copies a root buffer onto the port net for sinks far from the
 # root (clone_*). The stages that the balance puts ahead of the core root
