@@ -159,48 +159,6 @@ proc separate_enables {port} {
 separate_enables rast_valid
 separate_enables ray_valid
 
-# Each partition's reset register drives the inverter to the partition's
-# rst_n pin and, as a scan flop, the next flop's SI. With that SI wire on
-# its QN, clock to QN took 109 to 114 ps at SS against the 74 ps that the
-# slices' reset budget counts, and slice 0's hop read -90.1 ps at global
-# route. The SI loads move behind a buffer of their own.
-proc isolate_scan_loads {} {
-  set block [ord::get_db_block]
-  set buffers 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set inverter [[[[$inst findITerm rst_n] getNet] getFirstOutput] getInst]
-    set driver [[[$inverter findITerm A] getNet] getFirstOutput]
-    set register [$driver getInst]
-    set loads {}
-    foreach iterm [[$driver getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set name [$register getName]_scan
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect [$driver getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [$register getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr buffers
-  }
-  puts "Reset registers: $buffers scan loads behind buffers"
-}
-isolate_scan_loads
-
 # Cells that serve only the register block join its group, so that the
 # legalizer keeps them in its region rather than at its edge: gate copies
 # and the placement's repair buffers now, tree buffers once the tree is
@@ -534,3 +492,52 @@ foreach {name late} $balance {
     $name $mean $late $stages]
 }
 detailed_placement -max_displacement {100 70}
+
+# The partitions' reset registers take their clock from three levels up
+# the tree, through a buffer of their own beside them. Their hops into the
+# partitions' rst_n pins carry the whole unshared tree of both sides, and
+# slice 0's read -89.2 ps at global route with its register on a leaf at
+# 764 ps. Hung straight on the leaf's parent net it gained 35 ps, and the
+# long wire to its clock pin read 129 ps of slew. The registers take the
+# reset synchronizer's output with over 600 ps to spare, and hold at the
+# pins is left to the repair that follows.
+proc advance_reset_registers {levels} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inverter [[[[$inst findITerm rst_n] getNet] getFirstOutput] getInst]
+    set register [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+    set clock [$register findITerm CLK]
+    set net [$clock getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set name [$register getName]_clock
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $clock disconnect
+    $clock connect $buffer_net
+    set group [$register getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    lassign [$register getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement -max_displacement {100 70}
+  puts "Reset registers: $moved clocked from $levels levels up the tree"
+}
+advance_reset_registers 3
