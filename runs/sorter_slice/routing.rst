@@ -639,3 +639,47 @@ and the scan enable repair cleared the SE pins. The port register skew
 grew on the drain data registers in the south-east corner, which now
 arrive up to 67 ps after the mean; the drain pin gates' copies there have
 not been looked at yet.
+
+Closure stage on the fifth pass's route, not adopted
+----------------------------------------------------
+
+We tried a closure stage on the fifth pass's routed database, as an ECO
+between the routed repair and the final stage, on a copy in a scratch
+build. It moved the drain's free register leaf (`clkbuf_leaf_6_clk_regs`,
+406 ps at SS) earlier, since the write gate copies that its registers
+drive are clocked at 277 ps; moving `u_drain.active_valid` alone only
+passed the worst path to the next launcher on that leaf. It hung the 23
+late leaf buffers under bank 3 on a buffer of their own for the port
+register skew, repaired slew on the extracted wires, gave the 855 cells in
+the four hot spots a site of room each side with everything else locked,
+and routed the changed nets and the nets in violation again.
+
+A first try stopped in detailed route on a pin without an access point
+(DRT-1231, `u_banks.read_register[141]/SI`). To get past it the stage also
+took up the wires of every net on the 9,243 cells beside a changed cell,
+12,732 nets with clock nets among them. The route then converged far
+better, but the clock tree came back slower and uneven (mean leaf 463 ps
+with 197 ps of spread at SS), and every timing class got worse. Its
+sign-off run on the routing, DRC, LVS, slack, clocks and electrical groups
+read:
+
+==================================== ========================== ==========================
+item                                 fifth pass                 closure stage
+==================================== ========================== ==========================
+route violations (router)            194 at the cap of 16       27 at the cap of 16
+route violations (sign-off checker)  175, 50 shorts             26, 6 shorts
+DRC markers                          26                         31
+LVS shorts                           34                         5
+setup at SS                          -139.4 ps, 657 endpoints   -211.5 ps, 1,080 endpoints
+hold at FF                           -2.1 ps, 5 endpoints       -57.4 ps, 250 endpoints
+port register skew at SS             67.3 ps, 141 registers     71.0 ps, 64 registers
+slew                                 0.49 ns, 245 pins          0.57 ns, 279 pins
+==================================== ========================== ==========================
+
+Its own estimates before the reroute read -26.3 ps of setup and +5.2 ps of
+hold, so the loss is the rerouted clock nets. The stage was not adopted,
+and the release keeps the fifth pass's slice. A next try takes up no clock
+net whose pins did not change and treats each DRT-1231 pin on its own net;
+before the neighbours' take-up, the same edits had reached 652 violations
+at the second iteration with the tree untouched. Not run: a full sign-off
+of the closure stage's database (stopped unfinished).

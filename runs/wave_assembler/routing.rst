@@ -484,3 +484,37 @@ with that reason::
     Global route: overflow 0, worst setup slack -56.8 ps
     Global route on calibrated wires: worst setup slack -144.0 ps
 
+The first detailed route fell fastest of the three attempts, and the band
+ends are clear. Its markers left after eight iterations lie where the skid
+memories' pin channels meet the bands (x = 30 to 55 um at y = 150 to 170 and
+y = 60 to 65 um), on the memories' read data::
+
+    iteration    0       1       2       3      4    5    6    7    8
+    violations   35,988  12,543  12,308  2,016  896  517  366  287  272
+
+On its extracted wires setup read -143.2 ps and hold -16.4 ps. The routed
+repair estimated -67.7 ps, still on the drain 3 valid port into the pin
+gates' enables, and the final route ran to its cap of 30 iterations::
+
+    iteration    0       3      6    9    12   15   18   21   24   27   30
+    violations   36,786  1,888  396  191  63   33   13   10   10   8    4
+
+Three of the four markers left are Rect Only on clk's own M4 wire at its
+pin, where the trunk rule's double width meets the 24 nm pin, as in the
+fourth pass; the fourth is a short between two of the first skid memory's
+read data bits on M3 at its pin channel (34.7, 165.9 um). After the repair
+setup reads -108.8 ps and hold -5.3 ps on the extracted wires.
+
+=============================== ========== ========== ============ ==========
+run                             overflow   violations setup (ps)   hold (ps)
+=============================== ========== ========== ============ ==========
+54%, pins spread, GR            0          n/a        -56.8        n/a
+54%, pins spread, first route   n/a        272 (8)    -143.2       -16.4
+54%, pins spread, final route   n/a        4 (30)     -108.8       -5.3
+=============================== ========== ========== ============ ==========
+
+Not checked here: the routed repair's estimate missed the route by 41 ps
+again, on the same class of enable paths; the clock pin's Rect Only needs
+a pin shape as wide as the trunk rule's wire, which is a floorplan change
+and was not made in this pass.
+
