@@ -45,17 +45,21 @@ repair_timing -setup
 detailed_placement -max_displacement {100 70}
 estimate_parasitics -placement
 repair_timing -setup
-unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement {100 70}
-estimate_parasitics -placement
+if {![info exists tree_hold_repair] || $tree_hold_repair} {
+  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {100 70}
+  estimate_parasitics -placement
 
-# One pass left the west pin registers of a slice three rows taller 45 ps
-# short at FF (RSZ-0064), so hold gets a second pass on legal positions
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement {100 70}
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 5
+  # One pass left the west pin registers of a slice three rows taller 45 ps
+  # short at FF (RSZ-0064), so hold gets a second pass on legal positions
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {100 70}
+  estimate_parasitics -placement
+  repair_timing -setup -hold -hold_margin 5
+} else {
+  repair_timing -setup
+}
 detailed_placement -max_displacement {100 70}
 optimize_mirroring
 check_placement -verbose
