@@ -500,7 +500,8 @@ detailed_placement -max_displacement {100 70}
 # 764 ps. Hung straight on the leaf's parent net it gained 35 ps, and the
 # long wire to its clock pin read 129 ps of slew. The registers take the
 # reset synchronizer's output with over 600 ps to spare, and hold at the
-# pins is left to the repair that follows.
+# pins is left to the repair that follows. A leaf buffer left without a
+# load goes, since the router stops at a net with a driver alone.
 proc advance_reset_registers {levels} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -526,8 +527,14 @@ proc advance_reset_registers {levels} {
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
+    set leaf_net [$clock getNet]
     $clock disconnect
     $clock connect $buffer_net
+    if {[llength [$leaf_net getITerms]] == 1} {
+      set leaf [[$leaf_net getFirstOutput] getInst]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
     set group [$register getGroup]
     if {$group ne "NULL"} {
       $group addInst $buffer
