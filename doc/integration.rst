@@ -342,8 +342,9 @@ a grant, a first half read that meets a write goes first instead of taking
 its turn under rotating priority, and a 3-bit count lets a write win once it
 has waited four cycles running. Reads are at least two cycles apart, so a
 write still waits at most one cycle at a time, and a proof on the patched
-RTL (`make eco-proof`) shows it. The RTL change is eco/rtl.patch, and the
-ECO is a script on the routed slice, eco/eco.tcl.
+RTL (`make eco-proof`) shows it. The arbiter keeps its decision in a register
+of its own, so the bank selects still come from one flop. The RTL change is
+eco/rtl.patch, and the ECO is a script on the routed slice, eco/eco.tcl.
 
 At the ports the ECO changes no pin, format or rule. Pins, pin order,
 outline, macros and the slice's clock tree are frozen, and the ECO
@@ -358,8 +359,7 @@ still awaits approval by the dispatcher's owner.
 eco/flow.mk builds the ECO revision. `make eco-views LEVEL=sorter_slice`
 synthesizes the patched RTL, runs the ECO script on the base slice's final
 database, then fill, netlist and GDS, and writes the slice's views into
-build/sorter_slice_eco/views/ with the base's names, although eco/flow.mk
-copies the SPEF of SS and FF only. `make eco-top` then runs the top's flow
+build/sorter_slice_eco/views/ with the base's names. `make eco-top` then runs the top's flow
 again on the ECO slice's views and the base assembler's, and writes its
 views into build/wave_merger_eco/views/. The ECO top keeps the base top's
 logic, ports, pins and outline, but it is placed, clocked and routed anew.
