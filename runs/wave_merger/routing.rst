@@ -318,3 +318,65 @@ Not checked: where the sign-off checker's Min Area and Corner Spacing
 markers come from when the router's own check counted 45, and whether
 the register block's spread or its missing repair costs the AHB paths
 their 200 ps between global route and extraction.
+
+Fifth pass: rehearsal on the partitions' new views
+--------------------------------------------------
+
+We rebuilt the top from its floorplan on the slice's fifth-pass views and
+the assembler's third attempt at 54%, with the grid drawn within the
+deck's rules, the routed repair on and the routed-repair stage passing the
+router's database on. The first global route read -139.8 ps of setup. Its
+two classes were the skids' gate enables and slice 0's reset hop.
+
+The skid registers' hold repair had put a 148 ps hold cell on the valid
+ports' logic ahead of the split to the skids' gate enables, which read
+-133 ps. The gate enables now take their own copy of that logic
+(`separate_enables` in the top's tree settings), which the hold repair does
+not touch, and they read -3.0 ps on the next global route. Leaves wider than
+50 um are split in the same step.
+
+Slice 0's reset hop read -89.2 ps. With the partitions' reset registers off
+the leaf clusters and hung on the leaf's parent net it read -53.8 ps, since
+that net reaches 129 ps of clock slew at the registers. They now take their
+clock from three levels up the tree through a `BUFx12` of their own
+(`advance_reset_registers`), placed in the register's group, and the hop
+read -19.1 ps. The tree's hold repair, on placement estimates, then padded
+the skids' gate enables again with a 132 ps hold cell that hold on routed
+estimates did not need, and the global route fell to -85.3 ps. The top now
+repairs hold from the global route on (`tree_hold_repair 0`, a setting of
+the tree repair that is off for the top only).
+
+The first detailed route after those fixes stopped at a net with a driver
+and no load (DRT-0222): the reset registers' move had left one leaf buffer
+without sinks, and the tree stage now removes such buffers. The last global
+route before it was clean::
+
+    Global route: overflow 0
+    scan_in[20] (input)                u_assembler/scan_in[*]       -57.8
+    slice_reset_n[0]/QN                u_slice_0/rst_n              -19.1
+    u_config_crossing.cfg_hash/QN      credit registers             -16.5
+
+The worst path is an artifact of the assembler's view in the functional
+mode. Its timing view carries the SI setup arc of the scan input registers
+without the SE condition, so the top times `scan_in` against the functional
+clock with scan enable held at 0. The level's gate for detailed route is 60
+ps for that reason; the next real path is 19.1 ps short.
+
+==================================== =============== ===================== ===================
+path at global route                 rehearsal (ps)  after the fixes (ps)  fix
+==================================== =============== ===================== ===================
+worst of the level                   -139.8          -57.8 (scan_in view)
+valid ports into skid gate enables   -133            -3.0                  own copy of logic
+slice 0 reset hop                    -89.2           -19.1                 own buffer, 3 up
+skid gate enables, tree hold repair  n/a             -85.3, then cleared   hold from GR on
+==================================== =============== ===================== ===================
+
+Not run
+~~~~~~~
+
+The final run on these fixes was stopped at its floorplan when the machine
+it ran on shut down, and the build folder was lost with it, so the top has no
+detailed route, extraction, routed repair or sign-off run on the fifth
+pass. The figures above are the global route stage's own, at SS on
+estimated wires, with hold not timed before the routed repair. The top's
+last sign-off run is still the fourth pass's.
