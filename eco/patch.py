@@ -9,7 +9,11 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 16384
+RANDOM = 16384
+DIRECTED = 8192
+WIDTH = RANDOM + DIRECTED
+MIN_TOGGLES = 16
+HELD = {"scan_en": 0}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 INVERTER = "INVx1_ASAP7_75t_R"
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -17,6 +21,14 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 class PatchError(Exception):
     pass
+
+
+class Untoggled(PatchError):
+    """Nets that too few states set each way, by the model that holds them."""
+
+    def __init__(self, message, short):
+        super().__init__(message)
+        self.short = short
 
 
 # Liberty functions of the cells in use
@@ -195,21 +207,195 @@ def plain(name):
 
 
 def random_value():
-    """Random bits: half at even odds, a quarter mostly 0 and a quarter mostly 1."""
-    quarter = WIDTH // 4
+    """Random bits: half at even odds, a quarter mostly 0, a quarter mostly 1, and
+    above them the directed states, at even odds until a state is written there."""
+    quarter = RANDOM // 4
     value = random.getrandbits(2 * quarter)
     value |= (random.getrandbits(quarter) & random.getrandbits(quarter) & random.getrandbits(quarter)) << (2 * quarter)
     value |= (random.getrandbits(quarter) | random.getrandbits(quarter) | random.getrandbits(quarter)) << (3 * quarter)
+    value |= random.getrandbits(DIRECTED) << RANDOM
     return value
+
+
+def weak(value):
+    """Too few states at 0 or at 1 to tell the net from others."""
+    ones = value.bit_count()
+    return min(ones, WIDTH - ones) < MIN_TOGGLES
+
+
+class Stimulus:
+    """The words of every variable, shared by the models, and the directed states."""
+
+    def __init__(self):
+        self.words = {}
+        self.written = 0
+
+    def word(self, key):
+        if key not in self.words:
+            self.words[key] = random_value()
+        return self.words[key]
+
+    def write(self, state):
+        if self.written == DIRECTED:
+            return False
+        bit = 1 << (RANDOM + self.written)
+        for key, value in state.items():
+            word = self.word(key) & ~bit
+            self.words[key] = word | bit if value else word
+        self.written += 1
+        return True
+
+
+# Directed states. A search back from a net to the variables finds one state
+# that sets it, the other variables keeping their random bits.
+
+PATCH_ATTEMPTS = 3
+JUSTIFY_STEPS = 20000
+JUSTIFY_BRANCHES = 4
+JUSTIFY_RESTARTS = 6
+
+
+def justify(model, target, bit):
+    """Variable values that set the target net to the bit, or None."""
+    nets = {}
+    keys = {}
+    trail = []
+    steps = 0
+    spread = 0.5
+
+    def known(net):
+        if net in model.fixed:
+            return model.values[net] & 1
+        if net in model.leaves:
+            key, inverted = model.leaves[net]
+            return keys[key] ^ inverted if key in keys else None
+        return nets.get(net)
+
+    def undo(mark):
+        while len(trail) > mark:
+            table, key = trail.pop()
+            del table[key]
+
+    def visit(net, bit):
+        nonlocal steps
+        value = known(net)
+        if value is not None:
+            return value == bit
+        steps += 1
+        if steps > JUSTIFY_STEPS:
+            raise PatchError("justification step limit")
+        if net in model.leaves:
+            key, inverted = model.leaves[net]
+            keys[key] = bit ^ inverted
+            trail.append((keys, key))
+            return True
+        driver = model.netlist.driver.get(net)
+        if driver is None or driver[0] == "port" or model.kind[driver[0]] != "logic":
+            return False
+        inputs, projections, table, full = model.table(*driver)
+        sources = dict(model.netlist.inputs(driver[0]))
+        wanted = table if bit else full ^ table
+        consistent = full
+        free = []
+        for pin in inputs:
+            value = known(sources[pin]) if pin in sources else 0
+            if value is None:
+                free.append(pin)
+            else:
+                consistent &= projections[pin] if value else full ^ projections[pin]
+        if consistent & wanted == 0:
+            return False
+        nets[net] = bit
+        trail.append((nets, net))
+        mark = len(trail)
+        if consistent & ~wanted & full == 0:
+            return True
+
+        # Cubes from the likeliest minterms, each cut to the inputs it needs,
+        # where an input's odds are those of the random states
+        def forced(cube):
+            rest = consistent
+            for pin, value in cube.items():
+                rest &= projections[pin] if value else full ^ projections[pin]
+            return rest & ~wanted & full == 0
+
+        odds = {pin: (model.values[sources[pin]].bit_count() + 1) / (WIDTH + 2) for pin in free}
+
+        def likelihood(minterm):
+            product = random.random() ** spread
+            for pin in free:
+                product *= odds[pin] if minterm >> inputs.index(pin) & 1 else 1 - odds[pin]
+            return product
+
+        minterms = [index for index in range(full.bit_length()) if (consistent & wanted) >> index & 1]
+        minterms.sort(key=likelihood, reverse=True)
+        tried = set()
+        for minterm in minterms:
+            if len(tried) == JUSTIFY_BRANCHES:
+                break
+            cube = {pin: minterm >> inputs.index(pin) & 1 for pin in free}
+            for pin in sorted(free, key=lambda pin: odds[pin] if cube[pin] else 1 - odds[pin], reverse=True):
+                trial = {other: value for other, value in cube.items() if other != pin}
+                if forced(trial):
+                    cube = trial
+            signature = tuple(sorted(cube.items()))
+            if signature in tried:
+                continue
+            tried.add(signature)
+            hardest = sorted(cube.items(), key=lambda item: odds[item[0]] if item[1] else 1 - odds[item[0]])
+            if all(visit(sources[pin], value) for pin, value in hardest):
+                return True
+            undo(mark)
+        undo(mark - 1)
+        return False
+
+    # Each restart orders the choices more at random
+    for restart in range(JUSTIFY_RESTARTS):
+        steps = 0
+        spread = 0.5 + restart
+        try:
+            if visit(target, bit):
+                return dict(keys)
+        except PatchError:
+            pass
+        undo(0)
+    return None
+
+
+def excite(short, stimulus, models):
+    """Directed states for the short nets, by model, until each takes both values
+    in MIN_TOGGLES states. Gives the nets still short."""
+    for _ in range(8):
+        wanted = []
+        for model, nets in short:
+            for net in nets:
+                ones = model.values[net].bit_count()
+                for bit, count in ((1, ones), (0, WIDTH - ones)):
+                    if count < MIN_TOGGLES:
+                        wanted.append((model, net, bit, min(4, MIN_TOGGLES - count)))
+        if not wanted:
+            return []
+        written = 0
+        for model, net, bit, count in wanted:
+            for _ in range(count):
+                state = justify(model, net, bit)
+                if state is None or not stimulus.write(state):
+                    break
+                written += 1
+        if written:
+            for model in models:
+                model.evaluate()
+        short = [(model, [net for net in nets if weak(model.values[net])]) for model, nets in short]
+    return [(model, nets) for model, nets in short if nets]
 
 
 class Model:
     """The value of every net over random register states, inputs and memory outputs."""
 
-    def __init__(self, netlist, cells, variables, aliases):
+    def __init__(self, netlist, cells, stimulus, aliases):
         self.netlist = netlist
         self.cells = cells
-        self.variables = variables
+        self.stimulus = stimulus
         self.aliases = aliases
         self.mask = (1 << WIDTH) - 1
         self.kind = {name: self.cell_kind(inst["master"]) for name, inst in netlist.insts.items()}
@@ -231,32 +417,53 @@ class Model:
             raise PatchError(f"sequential cell {master} is not handled")
         return "logic" if cell["functions"] else "physical"
 
-    def variable(self, key):
+    def variable(self, key, net, inverted=False):
         if key[0] == "reg":
             key = ("reg", self.aliases.get(key[1], key[1]))
-        if key not in self.variables:
-            self.variables[key] = random_value()
-        return self.variables[key]
+        self.leaves[net] = (key, inverted)
+        word = self.stimulus.word(key)
+        return self.mask ^ word if inverted else word
+
+    def table(self, name, pin):
+        """A cell output's truth table, one bit for each combination of its inputs."""
+        cell = self.cells[self.netlist.insts[name]["master"]]
+        tables = cell.setdefault("tables", {})
+        if pin not in tables:
+            inputs = sorted(name for name, direction in cell["pins"].items() if direction == "input")
+            size = 1 << len(inputs)
+            full = (1 << size) - 1
+            projections = {name: sum(1 << minterm for minterm in range(size) if minterm >> index & 1)
+                           for index, name in enumerate(inputs)}
+            if pin not in cell["compiled"]:
+                cell["compiled"][pin] = compile_function(cell["functions"][pin], cell["pins"])
+            tables[pin] = (inputs, projections, cell["compiled"][pin](projections, full), full)
+        return tables[pin]
 
     def evaluate(self):
         netlist = self.netlist
         self.values = {}
+        self.fixed = set()
+        self.leaves = {}
         for name, (direction, net) in netlist.ports.items():
             if direction == "INPUT" and net is not None:
-                self.values[net] = 0 if name == "scan_en" else self.variable(("port", name))
+                if name in HELD:
+                    self.values[net] = self.mask if HELD[name] else 0
+                    self.fixed.add(net)
+                else:
+                    self.values[net] = self.variable(("port", name), net)
         waiting = defaultdict(list)
         pending = {}
         for name in netlist.order:
             inst = netlist.insts[name]
             kind = self.kind[name]
             if kind == "flop" and "QN" in inst["pins"]:
-                self.values[inst["pins"]["QN"]] = self.mask ^ self.variable(("reg", plain(name)))
+                self.values[inst["pins"]["QN"]] = self.variable(("reg", plain(name)), inst["pins"]["QN"], True)
             elif kind == "macro":
                 for pin, net in inst["pins"].items():
                     if inst["directions"][pin] == "OUTPUT":
-                        self.values[net] = self.variable(("macro", plain(name), pin))
+                        self.values[net] = self.variable(("macro", plain(name), pin), net)
             elif kind == "gate" and "GCLK" in inst["pins"]:
-                self.values[inst["pins"]["GCLK"]] = self.variable(("clock", plain(name)))
+                self.values[inst["pins"]["GCLK"]] = self.variable(("clock", plain(name)), inst["pins"]["GCLK"])
             elif kind == "logic":
                 pending[name] = set(net for pin, net in netlist.inputs(name))
         ready = []
@@ -290,6 +497,7 @@ class Model:
         values = {pin: 0 for pin, direction in cell["pins"].items() if direction == "input"}
         for pin, net in self.netlist.inputs(name):
             values[pin] = self.values.get(net, 0)
+        fixed = all(net in self.fixed for pin, net in self.netlist.inputs(name))
         outputs = []
         for pin, net in inst["pins"].items():
             if inst["directions"][pin] != "OUTPUT":
@@ -297,8 +505,48 @@ class Model:
             if pin not in cell["compiled"]:
                 cell["compiled"][pin] = compile_function(cell["functions"][pin], cell["pins"])
             self.values[net] = cell["compiled"][pin](values, self.mask)
+            if fixed:
+                self.fixed.add(net)
             outputs.append(net)
         return outputs
+
+    def telling(self, net):
+        """A net whose value over the random states tells its function apart."""
+        return net in self.fixed or not weak(self.values.get(net, 0))
+
+    def cone(self, nets):
+        """The given nets and the logic nets behind them."""
+        reached = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net is None or net in reached:
+                continue
+            reached.add(net)
+            driver = self.netlist.driver.get(net)
+            if driver is not None and driver[0] != "port" and self.kind[driver[0]] == "logic":
+                stack.extend(source for pin, source in self.netlist.inputs(driver[0]))
+        return reached
+
+    def fanout(self, nets):
+        """The given nets and the nets that they reach through logic."""
+        reached = set(nets)
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            for load, pin in self.netlist.loads.get(net, []):
+                if load == "port" or self.kind.get(load) != "logic":
+                    continue
+                inst = self.netlist.insts[load]
+                for out_pin, out_net in inst["pins"].items():
+                    if inst["directions"][out_pin] == "OUTPUT" and out_net not in reached:
+                        reached.add(out_net)
+                        stack.append(out_net)
+        return reached
+
+    def short(self, nets):
+        """Nets of variables that too few states set each way."""
+        return sorted(net for net in nets if net in self.values and not self.telling(net))
 
     def clock_source(self, name):
         """The clock gate or port behind a register's clock pin, through buffers."""
@@ -372,25 +620,26 @@ def differences(model, reference, inserted):
 
 
 class Patch:
-    def __init__(self, base, old, new, target, cells, inserted):
+    def __init__(self, base, old, new, target, cells, inserted, stimulus):
         self.base = base
         self.old = old
         self.new = new
         self.target = target
         self.cells = cells
         self.inserted = inserted
-        self.variables = {}
+        self.stimulus = stimulus
         self.aliases = {}
         self.commands = []
         self.added = []
         self.removed = []
         self.new_flops = []
+        self.rewired = set()
         self.count = 0
         self.report = []
         self.mask = (1 << WIDTH) - 1
 
     def model(self, netlist):
-        return Model(netlist, self.cells, self.variables, self.aliases)
+        return Model(netlist, self.cells, self.stimulus, self.aliases)
 
     # Registers that synthesis merged under another name in one netlist
 
@@ -407,6 +656,8 @@ class Patch:
             for name in registers:
                 if name in base_registers or name in self.aliases or name not in others.registers():
                     continue
+                if not model.telling(model.netlist.insts[registers[name]]["pins"]["D"]):
+                    raise PatchError(f"the data of register {name} hardly toggles, so its routed register is not found")
                 partner = min(shared, key=lambda other: ((data(name) ^ data(other)).bit_count(), other))
                 self.aliases[name] = partner
                 model.evaluate()
@@ -430,15 +681,20 @@ class Patch:
                     break
         return outputs
 
-    # Pool of routed nets by value, for reuse
+    # Pool of routed nets by value, for reuse. A held port reads as a
+    # constant only in the functional mode, and a weak value matches nets of
+    # other functions, so neither is reused.
 
     def make_pool(self, excluded=()):
         self.pool = defaultdict(list)
         for net, value in self.base_model.values.items():
             driver = self.base.driver.get(net)
-            if net in excluded or driver is None:
+            if net in excluded or driver is None or not self.base_model.telling(net):
                 continue
-            if driver[0] == "port" or self.base_model.kind[driver[0]] in ("logic", "flop", "macro"):
+            if driver[0] == "port":
+                if driver[1] not in HELD:
+                    self.pool[value].append(net)
+            elif self.base_model.kind[driver[0]] in ("logic", "flop", "macro"):
                 self.pool[value].append(net)
         self.built = {}
 
@@ -465,9 +721,10 @@ class Patch:
         if net in self.built:
             return self.built[net]
         value = self.new_model.values[net]
-        if value in self.pool:
+        telling = self.new_model.telling(net)
+        if telling and value in self.pool:
             result = self.nearest(self.pool[value], place)
-        elif (self.mask ^ value) in self.pool:
+        elif telling and (self.mask ^ value) in self.pool:
             result = self.add_cell(INVERTER, {"A": self.nearest(self.pool[self.mask ^ value], place)}, "Y", place)
         else:
             driver = self.new.driver.get(net)
@@ -481,7 +738,8 @@ class Patch:
                 result = self.add_cell(self.new.insts[driver[0]]["master"], inputs, driver[1], place)
             else:
                 raise PatchError(f"{net} of the patched netlist comes from {kind} {driver[0]}")
-        self.pool[value].append(result)
+        if telling:
+            self.pool[value].append(result)
         self.built[net] = result
         return result
 
@@ -517,6 +775,7 @@ class Patch:
         if old == net:
             return None
         self.commands.append(f"eco_connect {{{name}}} {pin} {{{net}}}")
+        self.rewired.add((name, pin))
         if old is not None:
             self.base.loads[old].remove((name, pin))
         inst["pins"][pin] = net
@@ -581,6 +840,14 @@ class Patch:
         self.new_model = self.model(self.new)
         self.align_registers()
 
+        # Directed states for the nets around the kept modules that the
+        # random states hardly set, so that their values tell them apart
+        short = [(model, model.short(self.kept_region(model))) for model in (self.old_model, self.new_model)]
+        left = excite(short, self.stimulus, (self.base_model, self.old_model, self.new_model))
+        self.report.append(f"directed states: {self.stimulus.written}, "
+                           f"nets around the kept modules still short of {MIN_TOGGLES} states each way: "
+                           f"{sum(len(nets) for model, nets in left)}")
+
         # Kept module outputs whose value changes
         old_outputs = self.module_outputs(self.old)
         new_outputs = self.module_outputs(self.new)
@@ -599,6 +866,8 @@ class Patch:
         targets = {}
         for output in changed:
             value = self.old_model.values[output]
+            if not self.old_model.telling(output):
+                raise PatchError(f"{plain(output)} hardly toggles over the random states, so its routed nets are not found")
             nets = [(net, False) for net in by_value.get(value, [])]
             nets += [(net, True) for net in by_value.get(self.mask ^ value, [])]
             nets = [(net, inverted) for net, inverted in nets
@@ -671,13 +940,58 @@ class Patch:
 
         # The patched routed netlist against the patched synthesis
         self.base_model.evaluate()
-        for reference, label in ((self.new_model, "boundary"), (self.target_model(), "flat")):
+        target_model = self.target_model()
+        for reference, label in ((self.new_model, "boundary"), (target_model, "flat")):
             changed_points, gone = differences(self.base_model, reference, self.inserted)
             if changed_points or gone:
                 keys = [" ".join(plain(part) for part in key) for key, point in changed_points] + \
                     [" ".join(key) for key in gone]
                 raise PatchError(f"{len(keys)} endpoints still differ from the {label} synthesis: {keys[:8]}")
-        self.report.append(f"every endpoint equals the patched synthesis over {WIDTH} random states")
+
+        # The comparison cannot judge a term that no state sets, so every net
+        # behind a patched endpoint must take each value in enough states, in
+        # all three netlists
+        patched = self.patched_endpoints()
+        short = []
+        for model in (self.base_model, self.new_model, target_model):
+            points = endpoints(model, self.inserted)
+            nets = model.short(model.cone(point_net(model.netlist, points[key]) for key in patched if key in points))
+            if nets:
+                short.append((model, nets))
+        if short:
+            names = [plain(net) for model, nets in short for net in nets]
+            raise Untoggled(f"{len(names)} nets behind the {len(patched)} patched endpoints take a value in fewer "
+                            f"than {MIN_TOGGLES} of {WIDTH} states, so the comparison cannot judge them: "
+                            f"{names[:8]}", short)
+        self.report.append(f"every endpoint equals the patched synthesis over {WIDTH} states, "
+                           f"{self.stimulus.written} of them directed, and every net behind the {len(patched)} "
+                           f"patched endpoints takes each value in {MIN_TOGGLES} states or more")
+
+    def kept_region(self, model):
+        """Nets behind the endpoints that the kept modules hold or reach."""
+        seeds = set()
+        for name in model.netlist.order:
+            inst = model.netlist.insts[name]
+            if inst["module"] is not None:
+                seeds.update(net for pin, net in inst["pins"].items() if inst["directions"][pin] == "OUTPUT")
+        reached = model.fanout(seeds)
+        points = endpoints(model, self.inserted).values()
+        return model.cone(point_net(model.netlist, point) for point in points
+                          if point_net(model.netlist, point) in reached)
+
+    def patched_endpoints(self):
+        """Endpoints whose pin, or some cell behind it, the patch rewired."""
+        cells = {name for name, pin in self.rewired if name in self.base.insts}
+        seeds = set()
+        for name in cells:
+            inst = self.base.insts[name]
+            seeds.update(net for pin, net in inst["pins"].items() if inst["directions"][pin] == "OUTPUT")
+        reached = seeds | self.fanout(seeds)
+        patched = []
+        for key, point in endpoints(self.base_model, self.inserted).items():
+            if tuple(point) in self.rewired or point_net(self.base, point) in reached:
+                patched.append(key)
+        return patched
 
     def target_model(self):
         return self.model(self.target)
@@ -773,13 +1087,30 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     random.seed(args.seed)
+    sys.setrecursionlimit(20000)
 
+    # A patch whose comparison cannot judge some nets is made again from the
+    # start, with directed states for those nets
     try:
-        netlists = [Netlist(path) for path in (args.routed, args.old, args.new, args.target)]
-        wanted = {inst["master"] for netlist in netlists for inst in netlist.insts.values()}
-        cells = read_liberty(args.liberty, wanted | {INVERTER, SCAN_FLOP})
-        patch = Patch(*netlists, cells, args.inserted)
-        patch.run()
+        paths = (args.routed, args.old, args.new, args.target)
+        stimulus = Stimulus()
+        cells = None
+        for attempt in range(PATCH_ATTEMPTS):
+            netlists = [Netlist(path) for path in paths]
+            if cells is None:
+                wanted = {inst["master"] for netlist in netlists for inst in netlist.insts.values()}
+                cells = read_liberty(args.liberty, wanted | {INVERTER, SCAN_FLOP})
+            patch = Patch(*netlists, cells, args.inserted, stimulus)
+            try:
+                patch.run()
+                break
+            except Untoggled as error:
+                models = [model for model, nets in error.short]
+                left = excite(error.short, stimulus, models)
+                if attempt == PATCH_ATTEMPTS - 1 or \
+                        sum(len(nets) for model, nets in left) == sum(len(nets) for model, nets in error.short):
+                    raise
+                print(f"patch made again with {stimulus.written} directed states: {error}")
         commands = patch.commands + placement(patch)
     except PatchError as error:
         print(f"FAIL eco patch: {error}")

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Bad inputs of the ECO patch, each of which must fail: its comparison
-# against a flat synthesis of the base RTL in place of the patched one, and
-# the base and patched boundary netlists swapped. The true inputs must pass.
+# against a flat synthesis of the base RTL in place of the patched one, the
+# base and patched boundary netlists swapped, and a patched boundary netlist
+# whose arbiter never sees a bucket complete. The true inputs must pass.
 # eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
@@ -37,5 +38,16 @@ run_case() {
 run_case wrong_target fail '^FAIL eco patch: .* endpoints still differ from the flat synthesis' \
   "$boundary/base.txt" "$boundary/patched.txt" "$work/base_flat.txt"
 run_case swapped fail '^FAIL eco patch' "$boundary/patched.txt" "$boundary/base.txt" "$boundary/flat.txt"
+
+# The arbiter's bucket-complete input read from scan_en, which the comparison
+# holds at 0. The strobe needs a directory key match, which random states
+# alone never make, so only the directed states tell the two apart.
+awk '$1 == "inst" { arbiter = ($2 ~ /^u_arbiter\//) }
+  $1 == "pin" && arbiter && $4 == "completing" { $4 = "scan_en"; moved++ }
+  { print }
+  END { exit moved ? 0 : 1 }' "$boundary/patched.txt" > "$work/patched_no_completion.txt" ||
+  { echo "FAIL cases: no arbiter pin on completing in $boundary/patched.txt"; exit 1; }
+run_case no_completion fail '^FAIL eco patch: .* endpoints still differ from the flat synthesis: .*u_arbiter.read_wins' \
+  "$boundary/base.txt" "$work/patched_no_completion.txt" "$boundary/flat.txt"
 run_case true_inputs pass '^PASS eco patch' "$boundary/base.txt" "$boundary/patched.txt" "$boundary/flat.txt"
 exit $status
