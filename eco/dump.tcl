@@ -20,6 +20,34 @@ proc write_netlist_dump {file_name} {
   close $file
 }
 
+# Clock period, and the latest arrival and the setup slack at each net's
+# driver in ps, for the patch to select late inputs last and to load nets
+# that have slack
+proc write_timing_dump {file_name} {
+  set file [open $file_name w]
+  set periods {}
+  foreach clock [all_clocks] {
+    lappend periods [get_property $clock period]
+  }
+  puts $file "period [lindex [lsort -real $periods] 0]"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+          set slack [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+          puts $file [format "net %s %.1f %.1f" [$net getName] $arrival $slack]
+        }
+      }
+    }
+  }
+  close $file
+}
+
 # Run alone, it reads a synthesized netlist and writes its dump
 if {[info exists ::env(DUMP_VERILOG)]} {
   source flow/lib/platform.tcl

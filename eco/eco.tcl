@@ -26,12 +26,15 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Patch from the changed modules of the base and the patched RTL
+# Patch from the changed modules of the base and the patched RTL, with
+# arrivals and slack on placement estimates
 write_netlist_dump $out/eco.routed.txt
+estimate_parasitics -placement
+write_timing_dump $out/eco.timing.txt
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 if {[catch {exec $python $eco_dir/patch.py --routed $out/eco.routed.txt \
     --old $boundary/base.txt --new $boundary/patched.txt --target $boundary/flat.txt \
-    --liberty {*}[corner_libs SS {R L SL}] --inserted {scan_out*} \
+    --liberty {*}[corner_libs SS {R L SL}] --inserted {scan_out*} --timing $out/eco.timing.txt \
     --out $out/eco.patch.tcl --report $out/eco.patch.rpt} output]} {
   puts $output
   error "no patch for the routed netlist"

@@ -100,10 +100,10 @@ eco-count:
 eco-count-cases:
 	bash tests/cases/eco_count_cases.sh $(BUILD)/6_final.odb
 
-# The patch's own comparison on bad inputs, on the routed netlist that the
-# ECO stage dumped
+# The patch's own comparison on bad inputs, on the routed netlist and the
+# timing that the ECO stage dumped
 eco-patch-cases:
-	bash tests/cases/eco_patch_cases.sh $(LEVEL) $(ECO_OUT)/eco.routed.txt $(ECO_BOUNDARY)
+	bash tests/cases/eco_patch_cases.sh $(LEVEL) $(ECO_OUT)/eco.routed.txt $(ECO_BOUNDARY) $(ECO_OUT)/eco.timing.txt
 
 eco-scan:
 	SCAN_SHIFT_BUILD=build/checks_scratch/scan_shift/$(LEVEL)_eco bash scripts/scan_shift.sh $(LEVEL) \

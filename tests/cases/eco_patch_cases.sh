@@ -3,13 +3,16 @@
 # against a flat synthesis of the base RTL in place of the patched one, the
 # base and patched boundary netlists swapped, and a patched boundary netlist
 # whose arbiter never sees a bucket complete. The true inputs must pass.
-# eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER
+# With the ECO stage's timing dump, the patch runs as in the stage and
+# selects late inputs last.
+# eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER [TIMING_DUMP]
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 level=${1:?usage: eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER}
 routed=${2:?usage: eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER}
 boundary=${3:?usage: eco_patch_cases.sh LEVEL ROUTED_DUMP BOUNDARY_FOLDER}
+timing=${4:+--timing $4}
 work=${ECO_PATCH_CASES_BUILD:-build/checks_scratch/eco_patch}
 mkdir -p "$work"
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -24,7 +27,7 @@ LEVEL=$level DUMP_VERILOG=build/$level/1_synth.v DUMP_OUT=$work/base_flat.txt \
 run_case() {
   local name=$1 expected=$2 line=$3 old=$4 new=$5 target=$6
   ${PYTHON:-python3} eco/patch.py --routed "$routed" --old "$old" --new "$new" --target "$target" \
-    --liberty $libs --inserted 'scan_out*' --out "$work/$name.tcl" --report "$work/$name.rpt" \
+    --liberty $libs --inserted 'scan_out*' $timing --out "$work/$name.tcl" --report "$work/$name.rpt" \
     > "$work/$name.log" 2>&1
   local outcome=$([ $? -eq 0 ] && echo pass || echo fail)
   if [ "$outcome" = "$expected" ] && grep -q "$line" "$work/$name.log"; then
