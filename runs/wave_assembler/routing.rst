@@ -518,3 +518,49 @@ again, on the same class of enable paths; the clock pin's Rect Only needs
 a pin shape as wide as the trunk rule's wire, which is a floorplan change
 and was not made in this pass.
 
+
+Rebuild of the third attempt
+----------------------------
+
+The third attempt's build folder was lost, so we built the assembler again
+from a clean folder at the same flow (the only flow change since, a tree
+repair setting, is off at this level). Placement repeats exactly: a second
+placement from the same floorplan gave the same log and timing reports.
+The tree stage repeats exactly too. The tree repair stage does not, quite.
+Run twice from the same tree, it mirrored 16,306 and 16,304 cells, and its
+reports otherwise agree (3,709 hold cells and 11,647 um2 both times). The
+global route stage repeats exactly on one tree database, but it carries the
+small difference a long way::
+
+    first tree repair:   Global route: overflow 0, worst setup slack -127.0 ps
+                         Global route on calibrated wires: worst setup slack -227.7 ps
+    second tree repair:  Global route: overflow 0, worst setup slack -53.4 ps
+                         Global route on calibrated wires: worst setup slack -123.3 ps
+
+On the first, the stage's setup repair had reached -50.8 ps on its own
+wires before hold repair put 452 hold cells on the merge slot registers'
+scan inputs and the block was routed again. The worst path then ran from
+the merge buffer's read entry into the first skid memory's write data,
+where a `BUFx6f` drives 17 loads (41.8 fF) and the wire to one of them
+takes 138.5 ps. On the second the worst paths are `drain3_valid` into its
+pin gates' enables at -53.4 ps and the read entry into the second skid
+memory at -50.6 ps, the two classes that the third attempt read at -56.8
+ps. The third attempt's figure was therefore one outcome of a stage that
+can read anywhere between these.
+
+We route the second, which is within the level's gate. The flow as
+committed can give either, so a clean build may stop at the gate. Which
+command in the tree repair differs between runs was not found: the
+mirroring count is the first figure that differs, but the difference may
+arise in the repair rounds before it.
+
+================================ ========== ========== ============ ==========
+run                              overflow   violations setup (ps)   hold (ps)
+================================ ========== ========== ============ ==========
+third attempt, GR                0          n/a        -56.8        n/a
+rebuild, first tree repair, GR   0          n/a        -127.0       -25.6
+rebuild, second tree repair, GR  0          n/a        -53.4        -11.9
+================================ ========== ========== ============ ==========
+
+Hold here is the global route stage's worst hold slack before the routed
+repair.
