@@ -50,6 +50,7 @@ fifth, GR (14)      slice     global route -60.5      n/a      -3.7   0         
 first route (14)    slice     detailed     -141.8     n/a      -9.1   0          961   10,916
 final route (14)    slice     detailed     -139.4     n/a      -2.1   0          194   10,958
 sign-off run (6)    slice     final        -139.4     -28.96   -2.1   n/a        175   10,958
+closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0          27    not kept
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -83,6 +84,11 @@ eighth, GR (14)     assembler global route -32.2      n/a      2.4    0         
 eighth, route (14)  assembler detailed     -88.7      n/a      -6.7   0          298   11,654
 sixth, GR (14)      assembler global route -41.9      n/a      -0.9   0          n/a   11,608
 sixth, route (14)   assembler detailed     -114.2     n/a      -2.1   0          711   11,608
+pins spread, GR(14) assembler global route -56.8      n/a      n/a    0          n/a   not kept
+first route (14)    assembler detailed     -143.2     n/a      -16.4  0          272   not kept
+final route (14)    assembler detailed     -108.8     n/a      -5.3   0          4     not kept
+rebuilt, GR (15)    assembler global route -127.0     n/a      -25.6  0          n/a   11,720
+second tree, GR(15) assembler global route -53.4      n/a      -11.9  0          n/a   11,697
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -113,6 +119,8 @@ region, tree (13)   top       clock tree   -254.4     n/a      -17.1  n/a       
 region, GR (13)     top       global route -127.2     n/a      0.1    0          n/a   112,186
 region, route (13)  top       detailed     -185.6     n/a      -19.7  0          45    112,186
 sign-off run (6)    top       final        -185.6     -15.14   -11.6  n/a        45    112,186
+rehearsal, GR (14)  top       global route -139.8     n/a      n/a    0          n/a   not kept
+fixes, GR (14)      top       global route -57.8      n/a      n/a    0          n/a   not kept
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -177,7 +185,20 @@ calibrated values the slice read -139.1 ps and the assembler's second
 attempt -140.3 ps. "eighth" and "sixth" are the assembler's two attempts
 at 54%, with its north band an eighth and a sixth of the logic height;
 "eighth, route" is the first attempt's first detailed route, run to its cap
-of 30 iterations, and "sixth, route" stopped after eight.
+of 30 iterations, and "sixth, route" stopped after eight. "pins spread" is
+the third attempt, with the drain 0 and 3 data pins on every third track;
+its database was lost before a sign-off run finished. At the top,
+"rehearsal" is the first global route on the partitions' fifth-pass views
+and "fixes" the last before the run that was lost at its floorplan.
+
+(15) The third attempt built again from a clean folder at the same flow:
+the tree repair stage does not repeat exactly, and two runs of it from the
+same tree gave these two global routes (see the assembler's routing
+record). The second is routed.
+
+(16) A stage between the routed repair and the final stage, tried on a
+copy of the fifth pass's slice and not adopted: it rerouted clock nets.
+Setup and hold are its sign-off run's, DRC the router's count.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
