@@ -216,3 +216,46 @@ The last row of each level is the current flow. The pictures are in the
 level's folder: layout.png shows the routed layout where the level has one
 and the placement density before that, and congestion.png the quick global
 route of the last placement.
+
+Closure items
+-------------
+
+The closure work took up thirteen findings on the fourth pass. Each row
+gives what was done, its result and the record that holds the run. "Copy"
+means a copy of the fourth pass's top, on which a fix was shown without a
+rebuild.
+
+==== ================================ ========================================= ==============================
+item finding                          result                                    record
+==== ================================ ========================================= ==============================
+1    top grid breaks M9.W.5, M6.W.2   grid drawn within the rules; no grid      wave_merger/power_grid.rst
+                                      marker on a copy; IR measured again
+2    top IR row reads "tool:"         ir_top.tcl with the check's load gives    wave_merger/power_grid.rst
+                                      its figure to 0.01 mV on one copy; the
+                                      stand-in reads 2.10% and 2.45% in all
+3    flat timing against the levels   paths named; inside a level within 3.9 ps flat_timing.rst
+                                      of the level's run; fifth-pass views
+                                      not timed flat
+4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst
+                                      the routed repair; not yet routed
+5    top setup at its causes          reset hop -19.1 ps, skid enables -3.0 ps, wave_merger/routing.rst,
+                                      AHB read +56.3 ps at global route         wave_merger/placement.rst
+6    assembler loses 128 ps to route  wires calibrated; first routes now read   sorter_slice/routing.rst,
+                                      within 3 ps of the estimate (slice); the  wave_assembler/routing.rst
+                                      routed repair still misses by 41 ps
+7    slice route stops at its cap     bank 0's corner clear; 194 at the cap in  sorter_slice/routing.rst
+                                      the fifth pass; a closure stage reached
+                                      27 but rerouted clock nets (not adopted)
+8    assembler misses 54%             54% in three attempts; the third routed   wave_assembler/routing.rst
+                                      to 4 violations, not signed off
+9    detailed-route gates above 5%    slice 65 ps, assembler 60 ps, top 60 ps,  the levels' routing settings
+                                      each with its reason
+10   clock-pin slew at TT             slice within 60 ps at sign-off; top       sorter_slice/routing.rst,
+                                      79.6 ps at 9 pins on its estimate         wave_merger/clock_tree.rst
+11   slice port skew and SE slew      SE pins clear; port register skew grew    sorter_slice/routing.rst
+                                      to 67.3 ps on 141 registers
+12   top LVS, 12 wires lost in GDS    stage passes the router's database on; a  signoff/pending, the top's lvs
+                                      copy passes LVS                           row
+13   14,201 checker markers at top    same cause as 12; 48 markers on a copy    signoff/pending, the top's
+                                                                                routing row
+==== ================================ ========================================= ==============================
