@@ -13,4 +13,5 @@ ASAP7 at 1.06 GHz as a top with four sorter slices and one wave assembler.
    partitions
    constraints
    integration
+   eco
    design_review

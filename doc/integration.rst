@@ -377,9 +377,10 @@ that the ECO added, moved and removed against the base slice.
 What is not signed off
 ----------------------
 
-Neither revision is signed off at any level, so no view is a release yet.
-The status in the README and the rows of signoff/pending give every open
-item with its figure. In short:
+Neither revision is signed off at any level. Release 1.0 goes out from the
+best routed databases with its misses listed in the README's release note,
+and the rows of signoff/pending give every open item with its figure. In
+short:
 
 - Every level's last sign-off run is open on routing, DRC, LVS, slack,
   clocks and electrical rules, and the top also on IR, where the stand-in
@@ -387,8 +388,9 @@ item with its figure. In short:
 - Flat timing across the levels fails, and the record Flat timing across
   the levels names the worst paths, among them the top's wires into the
   slices' quad pins and the reset hop into slice 0.
-- The assembler misses its utilization target.
-- The top has not yet been built on the grid described above.
-- The ECO revision has no recorded run. Its database, views and sign-off
-  are still to be made.
+- The assembler's 54% outline has routed but not been signed off, so its
+  signed-off views are still those of the fourth pass at 47.9%.
+- The top has not yet been routed on the grid described above.
+- The ECO revision's slice is built on the fifth pass's slice, with the
+  figures of :ref:`eco`, and the ECO top is not built.
 - Timing through the memories, power and IR drop are estimates.
