@@ -1,0 +1,105 @@
+.. _eco:
+
+The ECO revision
+================
+
+The ECO revision differs from the base only in each slice's bank arbiter.
+While a slice holds three or more complete buckets waiting for a grant, a
+first half read that meets a write goes first instead of taking its turn
+under rotating priority, and a 3-bit count lets a write win once it has
+waited four cycles running. The base revision keeps rotation throughout.
+Its RTL, scripts and databases are unchanged, and make still builds it.
+
+The change
+----------
+
+The RTL change is eco/rtl.patch on rtl/bank_arbiter.v, which
+`make eco-rtl` applies to a copy of the sources in build/eco/.
+
+============== ===== ==========================================================
+register       bits  content
+============== ===== ==========================================================
+`write_stall`  3     cycles that the pending write has waited running, held at
+                     four and cleared when the write goes
+`read_wins`    1     the grant decision for the next cycle: the first half read
+                     wins while the backlog is three or more or the priority
+                     token is with the read, unless the write has waited four
+============== ===== ==========================================================
+
+The specification asks for about 60 gates and 3 flops. The fourth flop,
+`read_wins`, holds the decision so that the bank selects come from one
+register, as they come from the priority token in the base. A first try
+decided in the same cycle, which put the backlog compare and the stall
+count on the bank select path to all four memories and read -413.5 ps of
+setup at SS on the fourth pass's slice. `read_wins` loads from the next
+values of the token, the count and the backlog, and an assertion in the
+arbiter holds it to the decision it stands for.
+
+Reads are at least two cycles apart, so a write waits at most one cycle and
+the count's limit is never reached. `make eco-proof` proves this on drain
+control and the patched arbiter for every sequence of directory outputs and
+grants, and fails as it should on a copy of drain control without the read
+register's two-cycle spacing.
+
+Bench
+-----
+
+`make eco-bench` runs the slice's twelve bench runs and the directed
+`+test=backlog` on the patched RTL. In `+test=backlog` a slice holds six
+complete buckets while 84 quads arrive: the complete waves leave at the
+same cycles (69, 82, 95, 108, 116 and 124 after the first credit) with the
+writes as without them, and the writes take 95 cycles. Throughput and
+latency are those of the base.
+
+================================ ========================= =========================
+bench run                        base                      ECO revision
+================================ ========================= =========================
+`+test=workload`                 2000 quads per kcycle     2000 quads per kcycle
+`+test=latency`                  10 cycles                 10 cycles
+`+test=backlog`                  fails at its priority     passes
+                                 check, by design
+all runs                         12 of 12 pass             13 of 13 pass
+================================ ========================= =========================
+
+The ECO figures are from `make eco-bench` at the commit that carries this
+note; the base figures are the slice's sign-off bench.
+
+The ECO stage
+-------------
+
+`make eco-views LEVEL=sorter_slice` runs the ECO on the base slice's final
+database and writes the ECO slice's views into build/sorter_slice_eco/views/
+under the base's names. The stage, eco/eco.tcl, keeps every base cell in
+place and lays only what the patch needs.
+
+1. The base and the patched RTL are synthesized once more with the arbiter
+   kept whole, and eco/patch.py compares the two arbiters and finds their
+   outputs and registers in the routed netlist by simulating it over random
+   and directed states.
+2. Where the base's output logic gives the patched values once it reads the
+   new decision register in place of the priority token, the patch keeps
+   those cells and moves only their pins. The bank selects keep their
+   cells, sizes, buffers and places this way. Other changed logic is
+   rebuilt from the patched synthesis, with the latest input of a new
+   register's data logic taken last, through one select.
+3. The new flops join the clock leaf and scan chain of the base register
+   nearest their data logic. The new cells are legalized with every other
+   cell locked, and slew, capacitance and setup are repaired on the patch's
+   nets alone.
+4. The changed nets lose their wires and are routed again, globally and then
+   in detail, on the kept wires of the rest. Fill, the netlist, the GDS and
+   the views follow as in the base flow.
+
+patch.py fails when an endpoint of the patched netlist differs from the
+patched synthesis in any state, or when a net behind the patched endpoints
+takes one of its values in fewer than 16 states, so that a net that random
+states hold at one value cannot be taken for another. Its bad cases are in
+tests/cases/eco_patch_cases.sh (`make eco-patch-cases`). The sign-off
+command then proves the ECO slice's netlist equal to the patched RTL's
+synthesis.
+
+`make eco-count` counts the cells that the ECO added, removed, moved and
+resized against the base database with scripts/eco_count.tcl, which fails
+above the 300 cells of the specification; its bad cases run with
+`make eco-count-cases`. `make eco-scan` shifts every scan chain of the ECO
+slice.
