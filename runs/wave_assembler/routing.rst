@@ -564,3 +564,8 @@ rebuild, second tree repair, GR  0          n/a        -53.4        -11.9
 
 Hold here is the global route stage's worst hold slack before the routed
 repair.
+
+congestion.png and global_route.png in this folder are now the rebuild's
+placement (quick global route) and its second global route, at the 54%
+outline; layout.png is still the fourth pass's routed assembler, the last
+one signed off.
