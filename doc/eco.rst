@@ -103,3 +103,43 @@ resized against the base database with scripts/eco_count.tcl, which fails
 above the 300 cells of the specification; its bad cases run with
 `make eco-count-cases`. `make eco-scan` shifts every scan chain of the ECO
 slice.
+
+Results
+-------
+
+The ECO has not yet run on a closed base slice, nor on the slice rebuilt
+at this commit. It ran on copies of the fourth and fifth passes' routed
+slices, and the fixed patch ran on the placed slice of this commit's
+build, patched and timed without routing (runs/sorter_slice/eco.rst).
+
+================================ ==================== ==================== ====================
+figure                           fourth pass's slice, fifth pass's slice,  placed slice, fixed
+                                 same-cycle decision  registered decision  patch
+================================ ==================== ==================== ====================
+cells added                      49                   83                   67
+cells removed                    18                   29                   8
+cells moved or resized           47                   58                   9
+counted against 300              96                   141                  76
+nets routed again                not kept             189                  not routed
+route violations after the ECO   17                   17                   not routed
+setup at SS                      -413.5 ps            -1,222.7 ps          +1.2 ps through the
+                                                                           arbiter's outputs
+hold at FF                       -3.1 ps              -2.3 ps              not timed
+equivalence with the patched RTL passes               fails at read_wins   passes
+================================ ==================== ==================== ====================
+
+Setup and hold in the first two columns are the ECO stage's own figures on
+extracted wires; the base slices read -87.8 ps and -139.4 ps of setup at
+sign-off. The third column is on placement estimates, where the base reads
++5.8 ps on the same paths. IR drop was not measured on any ECO database.
+
+Sign-off
+--------
+
+Neither revision is signed off. The base slice's last run is the fifth
+pass's, open on routing, DRC, LVS, slack, clocks and electrical rules. No
+ECO database has had a whole sign-off run: the fifth pass's trial failed
+equivalence in a run that did not finish, and the fault behind it is
+fixed. The ECO top
+has not been built. The rows of signoff/pending under `sorter_slice_eco`
+and `wave_merger_eco` carry the figures.
