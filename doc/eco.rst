@@ -140,6 +140,5 @@ Neither revision is signed off. The base slice's last run is the fifth
 pass's, open on routing, DRC, LVS, slack, clocks and electrical rules. No
 ECO database has had a whole sign-off run: the fifth pass's trial failed
 equivalence in a run that did not finish, and the fault behind it is
-fixed. The ECO top
-has not been built. The rows of signoff/pending under `sorter_slice_eco`
+fixed. The ECO top has not been built. The rows of signoff/pending under `sorter_slice_eco`
 and `wave_merger_eco` carry the figures.
