@@ -683,3 +683,17 @@ net whose pins did not change and treats each DRT-1231 pin on its own net;
 before the neighbours' take-up, the same edits had reached 652 violations
 at the second iteration with the tree untouched. Not run: a full sign-off
 of the closure stage's database (stopped unfinished).
+
+Clean rebuild of the fifth pass
+-------------------------------
+
+The fifth pass's slice was built again from a clean folder at a later
+commit whose slice flow is unchanged, and every stage repeated its figures::
+
+    Global route: overflow 0, worst setup slack -60.5 ps
+    Detailed route: 961 violations
+    Detailed route after repair: 194 violations
+    After repair: setup -139.4 ps (was -147.8), hold -2.1 ps (was -9.4)
+
+The stages took 1 h 2 min to global route, 1 h 8 min for the first route
+and 3 h 24 min for the routed repair with its final route (11.7 GB peak).
