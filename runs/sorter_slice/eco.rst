@@ -88,3 +88,19 @@ on the patched nets has no bad case of its own. The late-input rebuild
 fails outright where no cell of the library matches a function, rather than
 falling back to the plain rebuild, and its thresholds were set on this one
 ECO.
+
+On the routed slice
+-------------------
+
+The fixed stage then started on the slice rebuilt at this commit, and was
+stopped in its detailed route to land the work, so it has no routed figure.
+Its patch passed its own comparison on the routed netlist, after one second
+pass for 14 nets that the first states had not set both ways::
+
+    directed states: 2489, nets around the kept modules still short of 16 states each way: 0
+    PASS eco patch: 91 cells added, 7 removed
+
+Its repair on placement estimates, with the rest of the slice held, took
+the patch's worst setup from -32.6 to -13.8 ps (22 endpoints, 10 left, the
+worst at `u_directory.u_write_gate.u_cell_1`) with 4 buffers and 7 cells
+sized up. Neither figure is on routed wires.

@@ -569,3 +569,9 @@ congestion.png and global_route.png in this folder are now the rebuild's
 placement (quick global route) and its second global route, at the 54%
 outline; layout.png is still the fourth pass's routed assembler, the last
 one signed off.
+
+The second tree repair's first detailed route ended at 252 violations after
+its eight iterations (the third attempt's 272), and its extraction read
+-153.0 ps of setup, from the merge buffer's read entry into the second skid
+memory's write data, and -12.8 ps of hold. The routed repair was stopped
+after 75 minutes to land the work, so the rebuild has no final route.
