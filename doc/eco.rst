@@ -107,8 +107,9 @@ slice.
 Results
 -------
 
-The ECO has not yet run on a closed base slice, nor on the slice rebuilt
-at this commit. It ran on copies of the fourth and fifth passes' routed
+The ECO has not yet run on a closed base slice, and on the slice rebuilt
+at this commit it was stopped in its detailed route, after its patch had
+passed its comparison with 91 cells added and 7 removed. It ran on copies of the fourth and fifth passes' routed
 slices, and the fixed patch ran on the placed slice of this commit's
 build, patched and timed without routing (runs/sorter_slice/eco.rst).
 
