@@ -93,5 +93,12 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8] scan_in[9]}]
 set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8] scan_out[9]}]
 
+# The scan inputs reach only the SI pins of scan flops, which read D while
+# scan_en is held at 0. The partitions' timing views keep their SI checks
+# without that SE condition, so the scan inputs are not timed in this mode.
+# Sign-off's equivalence of the layout with scan_en held at 0 against the
+# RTL, where no scan input exists, shows that they reach no register.
+set_false_path -from [get_ports scan_in*]
+
 # Crossings between clk and hclk
 source [file join [file dirname [info script]] wave_merger.crossings.sdc]

@@ -4,12 +4,8 @@ set route_reserve {0.15 0.10}
 set route_threads 8
 set route_iterations 10
 
-# Detailed route within 60 ps of setup at global route. The top read -57.8
-# ps there on its scan inputs into the assembler's scan_in pins in the
-# functional mode, where scan_en holds every scan flop on D: the
-# assembler's timing view carries the SI setup arc without the SE
-# condition. The next class, slice 0's reset hop, read -19.1 ps.
-set route_setup_gate 60
+# Detailed route within 47 ps of setup at global route, 5% of the period
+set route_setup_gate 47
 
 # No repair on the global route's wires. After repair_design and
 # legalization the full route overflowed 17,248 times on M5 and M7 where the
