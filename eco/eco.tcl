@@ -229,10 +229,27 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Detailed route of the open nets, on the kept wires of the rest, to the
-# level's cap for its final route
+# Detailed route to the level's cap for its final route. The router lays
+# every net again from the guides, not only the open ones. In a late
+# iteration it can stop on a pin of an untouched net without an access point
+# (DRT-1231, on u_banks.read_register[141]/SI after 12 iterations on the
+# rebuilt slice): that net then loses its wires too and the route starts
+# again, at most twice.
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
-detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log match inst_name pin]} {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
+}
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_3_repair.odb
 

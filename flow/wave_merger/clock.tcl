@@ -501,11 +501,14 @@ detailed_placement -max_displacement {100 70}
 # long wire to its clock pin read 129 ps of slew. The registers take the
 # reset synchronizer's output with over 600 ps to spare, and hold at the
 # pins is left to the repair that follows. A leaf buffer left without a
-# load goes, since the router stops at a net with a driver alone.
+# load goes, and so do the buffers ahead of it that then drive nothing, since
+# the router stops at a net with a driver alone. A root copy that clocked
+# only such a register leaves its whole chain of balance stages so.
 proc advance_reset_registers {levels} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set moved 0
+  set removed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -530,10 +533,16 @@ proc advance_reset_registers {levels} {
     set leaf_net [$clock getNet]
     $clock disconnect
     $clock connect $buffer_net
-    if {[llength [$leaf_net getITerms]] == 1} {
+    while {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
       set leaf [[$leaf_net getFirstOutput] getInst]
+      if {![string match BUF* [[$leaf getMaster] getName]]} {
+        break
+      }
+      set input_net [[$leaf findITerm A] getNet]
       odb::dbInst_destroy $leaf
       odb::dbNet_destroy $leaf_net
+      set leaf_net $input_net
+      incr removed
     }
     set group [$register getGroup]
     if {$group ne "NULL"} {
@@ -545,6 +554,6 @@ proc advance_reset_registers {levels} {
     incr moved
   }
   detailed_placement -max_displacement {100 70}
-  puts "Reset registers: $moved clocked from $levels levels up the tree"
+  puts "Reset registers: $moved clocked from $levels levels up the tree, $removed buffers left without a load removed"
 }
 advance_reset_registers 3
