@@ -15,18 +15,18 @@ sorter_slice,timed_endpoints,26902
 sorter_slice,wire_length_um,445618
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
-wave_assembler,cell_area_um2,8087.34
-wave_assembler,core_area_um2,23554.3
-wave_assembler,die_area_um2,24300.3
+wave_assembler,cell_area_um2,8631.8
+wave_assembler,core_area_um2,20455.5
+wave_assembler,die_area_um2,21150.6
 wave_assembler,excepted_endpoints,0
 wave_assembler,exceptions,2
-wave_assembler,hold_slack_ns,-0.009779
+wave_assembler,hold_slack_ns,-0.024597
 wave_assembler,period_ns,0.943
-wave_assembler,power_mw,29.9414
-wave_assembler,setup_slack_ns,-0.139127
+wave_assembler,power_mw,34.4936
+wave_assembler,setup_slack_ns,-0.16306
 wave_assembler,synth_cells,35641
-wave_assembler,timed_endpoints,51638
-wave_assembler,wire_length_um,740409
+wave_assembler,timed_endpoints,53998
+wave_assembler,wire_length_um,685065
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
 wave_merger,cell_area_um2,1688.58

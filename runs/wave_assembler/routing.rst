@@ -573,5 +573,58 @@ one signed off.
 The second tree repair's first detailed route ended at 252 violations after
 its eight iterations (the third attempt's 272), and its extraction read
 -153.0 ps of setup, from the merge buffer's read entry into the second skid
-memory's write data, and -12.8 ps of hold. The routed repair was stopped
-after 75 minutes to land the work, so the rebuild has no final route.
+memory's write data, and -12.8 ps of hold.
+
+Routed repair and sign-off of the rebuild
+-----------------------------------------
+
+The routed repair ran again from the saved first route, on four threads
+for its repair and seven for its route, in 3 h 8 min. It inserted 184 slew
+buffers (158 of them on the scan enable nets once the functional mode's
+case analysis was lifted), resized 1,279 cells, split 20 loads and added
+510 hold cells, and read -75.7 ps of setup on its own estimate. The final
+route converged slowly and ended at its cap of 30 iterations::
+
+    iteration    0       3      6    9    12   15   18   21   24   27   29
+    violations   33,196  2,575  557  335  146  97   49   26   24   27   12
+
+    After repair: setup -163.1 ps (was -167.9), hold -24.6 ps (was -13.7)
+
+The worst setup paths are again the merge buffer's read entry and read
+beat registers into the first skid memory's write data (-163.1 ps, 1,947
+endpoints in all), 87 ps short of the repair's estimate, as in the fourth
+pass. The gap was not traced net by net this time either. Hold misses
+lie on the merge buffer's own shift paths into the read entry registers'
+SI pins (-24.6 ps at FF, 10 endpoints).
+
+The sign-off run on this database (recorded) passes equivalence, gate
+simulation, the bench, coverage, mutants, IR and power, and leaves routing,
+DRC, LVS, slack and electrical open:
+
+==================================== ========================== ==========================
+item                                 fourth pass (47.9%)        rebuild at 54%
+==================================== ========================== ==========================
+route violations                     11 (9 Rect Only at `clk`)  12 (9 Rect Only at `clk`,
+                                                                2 shorts on M4, 1 M3
+                                                                spacing at the second skid
+                                                                memory)
+shorts                               1                          1 (`wave_data[275]` on M4)
+DRC markers                          13 M4.W.3, 2 M4.AUX.3      6 M4.W.3
+setup at SS                          -139.1 ps                  -163.1 ps
+hold at FF                           -9.8 ps (21 endpoints)     -24.6 ps (10 endpoints)
+slew                                 0.56 ns, 439 pins          0.45 ns, 622 pins at SS
+==================================== ========================== ==========================
+
+The slew misses are still on the data pin block's gate copies' SE pins
+(g_pin[3], 0.45 ns against 0.32 ns), although the second repair_design
+now runs with scan_en free and put 158 buffers on the scan enable nets.
+Why it left these pins over the limit was not looked into.
+
+The tree repair stage does repeat on one thread. Run twice from the same
+tree with its thread count forced to one, it wrote byte-identical
+databases, with 16,305 cells mirrored (a third count), in 14 minutes
+against about 9 on four threads. Which of its commands depends on the
+thread count was not narrowed further. The flow still runs the stage on
+four threads, since this build's databases came from it that way and a
+change of the stage's script would make every one of them stale; the
+partitions take the single thread with their next rebuild.
