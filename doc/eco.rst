@@ -86,9 +86,12 @@ place and lays only what the patch needs.
    nearest their data logic. The new cells are legalized with every other
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
-4. The changed nets lose their wires and are routed again, globally and then
-   in detail, on the kept wires of the rest. Fill, the netlist, the GDS and
-   the views follow as in the base flow.
+4. The changed nets lose their wires and are routed again globally, on the
+   kept routes of the rest. The detailed router then lays every net again
+   from the guides. Where it stops at a pin without an access point, that
+   pin's net loses its wires too and the route starts again, at most
+   twice. Fill, the netlist, the GDS and the views follow as in the base
+   flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
 patched synthesis in any state, or when a net behind the patched endpoints
@@ -107,39 +110,49 @@ slice.
 Results
 -------
 
-The ECO has not yet run on a closed base slice, and on the slice rebuilt
-at this commit it was stopped in its detailed route, after its patch had
-passed its comparison with 91 cells added and 7 removed. It ran on copies of the fourth and fifth passes' routed
-slices, and the fixed patch ran on the placed slice of this commit's
-build, patched and timed without routing (runs/sorter_slice/eco.rst).
+The ECO ran through on the slice rebuilt at this commit, which is the
+fifth pass's slice made again, and on copies of the fourth and fifth passes'
+routed slices before the patch script's faults were fixed
+(runs/sorter_slice/eco.rst).
 
 ================================ ==================== ==================== ====================
-figure                           fourth pass's slice, fifth pass's slice,  placed slice, fixed
-                                 same-cycle decision  registered decision  patch
+figure                           fourth pass's slice, fifth pass's slice,  slice of this
+                                 same-cycle decision  old patch            commit, fixed patch
 ================================ ==================== ==================== ====================
-cells added                      49                   83                   67
-cells removed                    18                   29                   8
-cells moved or resized           47                   58                   9
-counted against 300              96                   141                  76
-nets routed again                not kept             189                  not routed
-route violations after the ECO   17                   17                   not routed
-setup at SS                      -413.5 ps            -1,222.7 ps          +1.2 ps through the
-                                                                           arbiter's outputs
-hold at FF                       -3.1 ps              -2.3 ps              not timed
+cells added                      49                   83                   96
+cells removed                    18                   29                   7
+cells moved or resized           47                   58                   3
+counted against 300              96                   141                  99
+nets whose pins changed          not kept             189                  128
+route violations after the ECO   17                   17                   250 (base 194)
+setup at SS                      -413.5 ps            -1,222.7 ps          -204.8 ps
+hold                             -3.1 ps              -2.3 ps              -8.0 ps
 equivalence with the patched RTL passes               fails at read_wins   passes
 ================================ ==================== ==================== ====================
 
-Setup and hold in the first two columns are the ECO stage's own figures on
-extracted wires; the base slices read -87.8 ps and -139.4 ps of setup at
-sign-off. The third column is on placement estimates, where the base reads
-+5.8 ps on the same paths. IR drop was not measured on any ECO database.
+Setup and hold are the ECO stage's own figures on extracted wires; the
+base slices read -87.8 ps and -139.4 ps of setup at sign-off. The last
+column's counts are scripts/eco_count.tcl's; its equivalence is the
+sign-off command's, from a run limited to the equiv and frozen checks,
+which both pass.
+
+The router lays every net of the slice again from its guides, not only
+the 128 whose pins changed, so the ECO's route is as large as the base's
+final route and ends where that one does, at its cap. The worst path is
+the ECO's own, from the drain's active valid into the new decision
+register, which joined a clock leaf 73 ps earlier than its launching
+register's and whose new cells drive nets that span the arbiter. The
+route also left two of the tree's clock nets open and 12 shorts, which
+the base's route did not. IR drop was not measured on any ECO database.
 
 Sign-off
 --------
 
-Neither revision is signed off. The base slice's last run is the fifth
-pass's, open on routing, DRC, LVS, slack, clocks and electrical rules. No
-ECO database has had a whole sign-off run: the fifth pass's trial failed
-equivalence in a run that did not finish, and the fault behind it is
-fixed. The ECO top has not been built. The rows of signoff/pending under `sorter_slice_eco`
-and `wave_merger_eco` carry the figures.
+Neither revision is signed off. The base slice's last full run is the
+fifth pass's, open on routing, DRC, LVS, slack, clocks and electrical
+rules, and its release run at this commit fails on those. The ECO slice
+passes equivalence with the patched RTL and the frozen check, misses
+setup by 204.8 ps and fails on the two clock nets that its route left
+open. The ECO top has not been built. The rows of
+signoff/pending under `sorter_slice_eco` and `wave_merger_eco` carry the
+figures.

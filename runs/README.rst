@@ -51,6 +51,7 @@ first route (14)    slice     detailed     -141.8     n/a      -9.1   0         
 final route (14)    slice     detailed     -139.4     n/a      -2.1   0          194   10,958
 sign-off run (6)    slice     final        -139.4     -28.96   -2.1   n/a        175   10,958
 closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0          27    not kept
+ECO route (18)      slice     detailed     -204.8     n/a      -8.0   0          250   10,968
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -89,6 +90,9 @@ first route (14)    assembler detailed     -143.2     n/a      -16.4  0         
 final route (14)    assembler detailed     -108.8     n/a      -5.3   0          4     not kept
 rebuilt, GR (15)    assembler global route -127.0     n/a      -25.6  0          n/a   11,720
 second tree, GR(15) assembler global route -53.4      n/a      -11.9  0          n/a   11,697
+second tree, route  assembler detailed     -153.0     n/a      -12.8  0          252   11,697
+final route (15)    assembler detailed     -163.1     n/a      -24.6  0          12    11,826
+sign-off run (6)    assembler final        -163.1     -59.79   -24.6  n/a        12    11,826
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -121,6 +125,10 @@ region, route (13)  top       detailed     -185.6     n/a      -19.7  0         
 sign-off run (6)    top       final        -185.6     -15.14   -11.6  n/a        45    112,186
 rehearsal, GR (14)  top       global route -139.8     n/a      n/a    0          n/a   not kept
 fixes, GR (14)      top       global route -57.8      n/a      n/a    0          n/a   not kept
+sixth, GR (17)      top       global route -19.7      n/a      n/a    0          n/a   108,896
+sixth, route (17)   top       detailed     -35.6      n/a      -82.3  0          253   108,896
+sixth, final (17)   top       detailed     -84.0      n/a      -31.6  0          272   109,017
+partial run (17)    top       final        -84.0      -1.93    -52.4  n/a        276   109,017
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -200,6 +208,16 @@ record). The second is routed.
 copy of the fifth pass's slice and not adopted: it rerouted clock nets.
 Setup and hold are its sign-off run's, DRC the router's count.
 
+(17) Sixth pass at the top, built in a folder of its own on the slice's
+fifth-pass views and views of the assembler's first route, so that it is a
+rehearsal and not make's database. "partial run" is a sign-off run limited
+to routing, LVS, slack, clocks, electrical and IR, not recorded; its DRC
+count is the sign-off checker's markers.
+
+(18) The ECO stage on the slice of this commit, with the patch's cells
+and a detailed route that lays every net again; the stage's own figures
+on its extraction.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -230,26 +248,34 @@ item finding                          result                                    
 ==== ================================ ========================================= ==============================
 1    top grid breaks M9.W.5, M6.W.2   grid drawn within the rules; no grid      wave_merger/power_grid.rst
                                       marker on a copy; IR measured again
-2    top IR row reads "tool:"         ir_top.tcl with the check's load gives    wave_merger/power_grid.rst
-                                      its figure to 0.01 mV on one copy; the
-                                      stand-in reads 2.10% and 2.45% in all
+2    top IR row reads "tool:"         ir_top.tcl with the check's load gives    wave_merger/power_grid.rst,
+                                      its figure on a copy and, with signoff    signoff/pending
+                                      1.6d, on the sixth-pass rehearsal (23.52
+                                      and 18.10 mV); the stand-in reads 1.81%
+                                      and 1.88% in all there
 3    flat timing against the levels   paths named; inside a level within 3.9 ps flat_timing.rst
                                       of the level's run; fifth-pass views
                                       not timed flat
-4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst
-                                      the routed repair; not yet routed
-5    top setup at its causes          reset hop -19.1 ps, skid enables -3.0 ps, wave_merger/routing.rst,
-                                      AHB read +56.3 ps at global route         wave_merger/placement.rst
+4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst,
+                                      the routed repair; the rehearsal reads    wave_merger/routing.rst
+                                      0.47 ns on 336 pins (0.49 ns, 479)
+5    top setup at its causes          reset hop, skid enables and AHB read off  wave_merger/routing.rst,
+                                      the worst paths; the routed rehearsal     wave_merger/placement.rst
+                                      reads -84.0 ps behind 901 hold cells at
+                                      the skids' late entry registers
 6    assembler loses 128 ps to route  wires calibrated; first routes now read   sorter_slice/routing.rst,
                                       within 3 ps of the estimate (slice); the  wave_assembler/routing.rst
-                                      routed repair still misses by 41 ps
+                                      routed repair misses by 87 ps in the
+                                      rebuild at 54%, not traced net by net
 7    slice route stops at its cap     bank 0's corner clear; 194 at the cap in  sorter_slice/routing.rst
                                       the fifth pass; a closure stage reached
                                       27 but rerouted clock nets (not adopted)
-8    assembler misses 54%             54% in three attempts; the third routed   wave_assembler/routing.rst
-                                      to 4 violations, not signed off
-9    detailed-route gates above 5%    slice 65 ps, assembler 60 ps, top 60 ps,  the levels' routing settings
-                                      each with its reason
+8    assembler misses 54%             54% in three attempts; the third, built   wave_assembler/routing.rst
+                                      again, routed to 12 violations and its
+                                      sign-off run is recorded; the die goal
+                                      passes
+9    detailed-route gates above 5%    slice 65 ps and assembler 60 ps, each     the levels' routing settings
+                                      with its reason; the top back at 47 ps
 10   clock-pin slew at TT             slice within 60 ps at sign-off; top       sorter_slice/routing.rst,
                                       79.6 ps at 9 pins on its estimate         wave_merger/clock_tree.rst
 11   slice port skew and SE slew      SE pins clear; port register skew grew    sorter_slice/routing.rst

@@ -92,15 +92,69 @@ ECO.
 On the routed slice
 -------------------
 
-The fixed stage then started on the slice rebuilt at this commit, and was
-stopped in its detailed route to land the work, so it has no routed figure.
-Its patch passed its own comparison on the routed netlist, after one second
-pass for 14 nets that the first states had not set both ways::
+The fixed stage ran through on the slice rebuilt at this commit. Its patch
+passed its own comparison on the routed netlist, after one second pass for
+14 nets that the first states had not set both ways::
 
     directed states: 2489, nets around the kept modules still short of 16 states each way: 0
     PASS eco patch: 91 cells added, 7 removed
 
 Its repair on placement estimates, with the rest of the slice held, took
-the patch's worst setup from -32.6 to -13.8 ps (22 endpoints, 10 left, the
-worst at `u_directory.u_write_gate.u_cell_1`) with 4 buffers and 7 cells
-sized up. Neither figure is on routed wires.
+the patch's worst setup from -32.6 to -13.8 ps with 4 buffers and 7 cells
+sized up, and 128 nets lost their wires.
+
+The detailed route does not stay with those nets. It lays every net of the
+slice again from the guides (its first iteration ended at 1,976
+violations), and works the base's own markers at every iteration. In its twelfth iteration it stopped
+at a pin of an untouched net with no access point (DRT-1231 on
+`u_banks.read_register[141]/SI`, 89 um from the nearest new cell). The
+stage now takes up such a net's wires and routes again, and the second
+route ran its 16 iterations to 250 violations, against the base's 194 at
+the same cap. The stage took 3 h 22 min on eight threads, both routes
+included::
+
+    Detailed route stopped at u_banks.read_register\[141\]/SI without an access point: _01536_ loses its wires
+    Detailed route after the ECO: 250 violations
+    After the ECO: setup -204.8 ps, hold -8.0 ps
+
+The worst path is the ECO's own, from `u_drain.active_valid` into the new
+decision register `read_wins` (-204.8 ps). Two things cost it. The
+register joined the clock leaf of `u_drain.partial_mask[15]`, whose
+arrival at SS is 333.6 ps against 407.0 ps at the launching register, so
+the path loses 73 ps to skew. And the patch's cells sit where their
+drivers are, but their nets reach across the arbiter: `eco_cell_50`
+(AO21x2) drives 18.6 fF at 123 ps of slew, and the OA211 after it takes
+163 ps. On placement estimates the same path had read -13.8 ps. Next come
+the base's directory write gate enables at -148.8 ps (base -139.4 ps).
+
+======================================== ================== ==================
+figure                                   base slice         ECO slice
+======================================== ================== ==================
+route violations at the cap              194                250
+setup at SS, the stage's extraction      -139.4 ps          -204.8 ps
+hold, the stage's extraction             -2.1 ps            -8.0 ps
+cells added, moved or resized            n/a                99 (96, 1, 2)
+cells removed                            n/a                7
+equivalence with the patched RTL         n/a                passes, 6 of 6
+frozen ports, pins, outline and tree     n/a                passes, 6 of 6
+scan shift                               12 of 12 chains    12 of 12 chains
+======================================== ================== ==================
+
+The cell counts are scripts/eco_count.tcl's; the sign-off run's frozen
+check counts 97 added or moved. Equivalence and frozen were first read in
+a sign-off run limited to those checks, and the full run (recorded) gives
+the same.
+
+The full run also finds what the route at its cap left behind: two clock
+nets of the tree open (`clknet_1_1_0_clk` and `clknet_2_2_0_clk`, each
+without its wire to one tree buffer's input), so that their parasitics
+are partial and the parasitics check fails outright, and 12 shorts, one of
+them between a new net and a clock leaf. The base's route at the same cap
+left no open. An ECO whose route cannot converge on the base's markers
+therefore damages nets that it never touched, and the route has to be held
+to the changed nets before the ECO can stand.
+
+Not checked: whether the route that lays every net again could be held to
+the changed nets (the held-net route that the kit's notes describe for
+sky130 was not tried), and whether the decision register on a later leaf
+and its cells sized for their routed loads would close the ECO's path.

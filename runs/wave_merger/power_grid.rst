@@ -185,3 +185,25 @@ the old routes overlap the new stacks. The deck ran on its sampled windows
 only, and LVS was not run. The fourth pass's floorplan stage was run again
 with the new script in a build folder of its own, and bumps.tcl gave the
 same pads from that floorplan as from the copy.
+
+On the sixth-pass rehearsal
+---------------------------
+
+The rehearsal top (runs/wave_merger/routing.rst) was placed and routed with
+this grid. Its sign-off ir check, run again with signoff 1.6d, and
+scripts/ir_top.tcl on the same database and power agree as before when
+the script draws each partition's current at its straps' middles, and the
+spread load stays within the top's share::
+
+    sign-off ir      drop/VDD: 3.36 % (at most 2), 23.5 mV at u_assembler (270.612, 246.24)
+                     drop/VSS: 2.585 % (at most 2), 18.1 mV at u_assembler (270.42, 246.24)
+    middle load      FAIL ir-top VDD: 23.52 mV, 3.36% of 0.70 V at the terminal of u_assembler
+                     FAIL ir-top VSS: 18.10 mV, 2.59% of 0.70 V at the terminal of u_assembler
+    spread load      PASS ir-top VDD: 10.68 mV, 1.53% of 0.70 V on the straps of u_assembler
+                     PASS ir-top VSS: 13.17 mV, 1.88% of 0.70 V at FILLER_1145_245 (19.872, 315.900) um
+
+With the partitions' own drops from their sign-off runs at this commit
+(assembler 0.28% and 0.41%, slice 0.55% on both rails), the worst total is
+1.81% on VDD and 1.88% on VSS against the specification's 3%. The
+rehearsal's DRC run had not finished when this was written, so the grid's
+markers on a routed top are not yet counted.

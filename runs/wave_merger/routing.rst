@@ -380,3 +380,77 @@ detailed route, extraction, routed repair or sign-off run on the fifth
 pass. The figures above are the global route stage's own, at SS on
 estimated wires, with hold not timed before the routed repair. The top's
 last sign-off run is still the fourth pass's.
+
+Sixth pass: routed rehearsal on the assembler's first-route views
+-------------------------------------------------------------------
+
+The assembler's routed repair takes three hours, so the top could not wait
+for its final views and still be routed in one session. We built it from
+its floorplan in a folder of its own on the slice's fifth-pass views and on
+views that flow/abstract.tcl wrote from the assembler's first route
+(5_route.odb, one corner a session). The top's database is therefore not
+the one that make builds on the assembler's final views, and it stands as
+a rehearsal; the assembler's GDS in its stream is the final one.
+
+Two fixes came first. In the functional mode the top no longer times its
+scan inputs, whose only loads are SI pins that scan_en at 0 leaves unread
+(the constraints comment gives the proof), so the level's detailed-route
+gate is back at 47 ps. The first detailed route then stopped at a net with
+a driver alone (DRT-0222) on the last of fifteen balance stages ahead of a
+root copy of the core tree: the copy clocked only slice 0's reset register,
+the tree stage moved that register three levels up and removed the copy,
+and its stages were left driving nothing. The stage now removes such a
+chain whole (four buffers here).
+
+The global route was clean and within the gate::
+
+    Global route: overflow 0, worst setup slack -19.7 ps
+    Global route on calibrated wires: worst setup slack -59.2 ps
+
+The first route ran its ten iterations on eight threads (77 minutes, much
+of it beside two other routes) and ended at 253 violations. On its
+extraction setup read -35.6 ps, on `ray_valid` into the ray skid's entry 0
+gate enables, and -45.3 ps on hclk from `ahb_haddr[9]` into the read data
+register. The routed repair then put 901 hold cells in, on the ray quad
+inputs, and its setup repair stopped at -81.1 ps; the second route ended
+at 272 violations::
+
+    iteration    0      1      2      3    4    5    6    7    8    9    10
+    first route  7,716  1,852  1,397  433  333  292  278  271  263  259  253
+    second route 8,520  2,316  1,811  517  357  321  304  287  285  282  272
+
+    After repair: setup -84.0 ps (was -46.0), hold -31.6 ps (was -96.5)
+
+A partial sign-off run on this top (routing, LVS, slack, clocks, electrical
+and IR; scratch output, not recorded) reads:
+
+==================================== ========================== ==========================
+item                                 fourth pass (sign-off)     sixth-pass rehearsal
+==================================== ========================== ==========================
+setup at SS                          -185.6 ps                  -84.0 ps (76 endpoints,
+                                                                `in_ray_quad` registers into
+                                                                slice 0, the ray skid's read
+                                                                pointer into them)
+hold at SS                           -5.8 ps                    -85.0 ps (779 endpoints,
+                                                                `ray_quad` into the ray skid)
+hold at FF                           -11.6 ps                   -52.4 ps
+port register skew at SS             69.8 ps, 31 registers      75.7 ps, 68 registers
+slew at SS                           0.49 ns, 479 pins          0.47 ns, 336 pins
+route markers (sign-off checker)     14,201                     276: 123 Rect Only, 114
+                                                                at y = 129.5 um
+shorts                               none, 12 wire ends lost    2
+==================================== ========================== ==========================
+
+The hold misses and the port skew are one cause: the ray and raster skids'
+entry registers, behind their gates, are clocked up to 76 ps after the mean
+arrival that the port budgets count from, so every ray quad input misses
+hold by about that much at every corner, and the routed repair's 901 hold
+cells then cost the read pointer's paths their setup. Of the 276 route
+markers, 123 are Rect Only where the clock trunks' double width meets a via
+or a pin (105 on clk, hclk and the partitions' clock net), as in the
+fourth pass. Another 114 lie along the assembler's south edge at y = 129.5
+um, shorts and spacing between VSS and drain 3's data wires on M4 to M6,
+where the 54% outline put those pins on every third M5 track under the
+top's grid. The rest are at the AHB pins on the die's north edge (x = 21
+um) and in the west strip. The two LVS shorts are VSS to three drain 3 data bits
+at that edge, and net1644 to net1647.
