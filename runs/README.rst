@@ -211,7 +211,7 @@ Setup and hold are its sign-off run's, DRC the router's count.
 (17) Sixth pass at the top, built in a folder of its own on the slice's
 fifth-pass views and views of the assembler's first route, so that it is a
 rehearsal and not make's database. "partial run" is a sign-off run limited
-to routing, LVS, slack, clocks, electrical and IR, not recorded; its DRC
+to routing, DRC, LVS, slack, clocks, electrical and IR, not recorded; its DRC
 count is the sign-off checker's markers.
 
 (18) The ECO stage on the slice of this commit, with the patch's cells

@@ -205,5 +205,8 @@ spread load stays within the top's share::
 With the partitions' own drops from their sign-off runs at this commit
 (assembler 0.28% and 0.41%, slice 0.55% on both rails), the worst total is
 1.81% on VDD and 1.88% on VSS against the specification's 3%. The
-rehearsal's DRC run had not finished when this was written, so the grid's
-markers on a routed top are not yet counted.
+rehearsal's DRC run, on 324 of the die's 1,617 windows, finds no marker of
+M9.W.5, M6.W.2 or V7 on the grid; its 330 judged markers lie in the route's
+wires (M4.W.3 135, M5.AUX.3 97, M4.AUX.3 48 and smaller counts), most in
+the west strip near (14 to 20, 368 to 378 um) and along the assembler's
+south edge.

@@ -421,8 +421,8 @@ at 272 violations::
 
     After repair: setup -84.0 ps (was -46.0), hold -31.6 ps (was -96.5)
 
-A partial sign-off run on this top (routing, LVS, slack, clocks, electrical
-and IR; scratch output, not recorded) reads:
+A partial sign-off run on this top (routing, DRC, LVS, slack, clocks,
+electrical and IR; scratch output, not recorded) reads:
 
 ==================================== ========================== ==========================
 item                                 fourth pass (sign-off)     sixth-pass rehearsal
@@ -439,6 +439,8 @@ slew at SS                           0.49 ns, 479 pins          0.47 ns, 336 pin
 route markers (sign-off checker)     14,201                     276: 123 Rect Only, 114
                                                                 at y = 129.5 um
 shorts                               none, 12 wire ends lost    2
+DRC markers judged (sampled windows) grid and route, 912 M6.W.2   330 in the route's wires,
+                                                                none on the grid
 ==================================== ========================== ==========================
 
 The hold misses and the port skew are one cause: the ray and raster skids'
