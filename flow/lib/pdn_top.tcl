@@ -174,3 +174,48 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# The assembler's drain pins stand on M5 along its south edge, and an M8
+# strap of the slice groups runs right under that edge. Its via stacks and
+# the top's M5 straps that end on it left no access from below: the
+# rehearsal's route put 114 shorts and spacing markers between VSS and
+# drain 3's pins there. The straps under the assembler stop 2 um short of
+# its edge, and the stacks and pads in that band go.
+set box [$assembler getBBox]
+set south [$box yMin]
+set band [expr {$south - round(2.0 * $micron)}]
+set trimmed 0
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax] ||
+          [$wire yMax] <= $band || [$wire yMin] >= $south} {
+        continue
+      }
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
+          odb::dbSBox_destroy $wire
+          incr removed
+        }
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getName] in {M1 M2 M8 M9}} {
+        continue
+      }
+      if {[$layer getName] eq "M5" && [$wire yMin] < $band} {
+        odb::dbSBox_create $swire $layer [$wire xMin] [$wire yMin] [$wire xMax] $band STRIPE
+        incr trimmed
+      } else {
+        incr removed
+      }
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
+puts "Assembler's south edge: $trimmed M5 straps trimmed, $removed vias and pads removed"

@@ -557,3 +557,143 @@ proc advance_reset_registers {levels} {
   puts "Reset registers: $moved clocked from $levels levels up the tree, $removed buffers left without a load removed"
 }
 advance_reset_registers 3
+
+# The port registers of clk are brought within about 20 ps of their mean
+# arrival. The sixth-pass rehearsal clocked the ray skid's gated entry
+# registers up to 76 ps after that mean, since the builder's south branch
+# carries a repair buffer and 100 um leaf wires that the north one does
+# not, and the routed top then missed hold by 85 ps at SS on 779 ray quad
+# inputs and port skew by 29 ps. Each gate or leaf buffer whose port
+# registers are early gets a stage ahead of its clock pin, a round at a
+# time, so that the mean rises to the late ones.
+proc clock_port {iterm} {
+  for {set level 0} {$level < 40} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Registers that take a data input port at D or drive an output port,
+# within six gates. The resets, the test mode and the scan ports carry no
+# budget against the clock's mean, and the reset bypass would bring in the
+# partitions' reset registers, which are clocked early on purpose.
+proc port_register_clocks {clock} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set pins {}
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[regexp {^(rst_n|hresetn|test_mode|scan_)} [$bterm getName]]} {
+      continue
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend front [list $net [$bterm getIoType]]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach item $front {
+      lassign $item net direction
+      set iterms [$net getITerms]
+      if {$direction eq "OUTPUT"} {
+        set iterms [list [$net getFirstOutput]]
+      }
+      foreach iterm $iterms {
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {$direction eq "INPUT" && [[$iterm getMTerm] getName] in {SE SI SETN RESETN}} {
+          continue
+        }
+        if {[dict exists $seen "$inst $direction"] || [[$inst getMaster] isBlock] ||
+            ($direction eq "INPUT" && ![$iterm isInputSignal])} {
+          continue
+        }
+        dict set seen "$inst $direction" 1
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[clock_port $clock_pin] eq $clock} {
+            lappend pins $clock_pin
+          }
+          continue
+        }
+        if {$direction eq "INPUT"} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] INPUT]
+          }
+        } else {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+              lappend next [list [$input getNet] OUTPUT]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $pins]
+}
+
+proc balance_port_registers {clock master tolerance} {
+  set pins [port_register_clocks $clock]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set groups [dict create]
+    set sum 0
+    foreach iterm $pins {
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      dict lappend groups [[$iterm getNet] getFirstOutput] $arrival
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    set all [concat {*}[dict values $groups]]
+    puts [format "Port registers of %s, round %d: %d registers, mean %.1f ps, from %.1f to %.1f ps" \
+      $clock $round [llength $pins] $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+    set delayed 0
+    dict for {driver arrivals} $groups {
+      if {[tcl::mathfunc::max {*}$arrivals] < $mean - $tolerance} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+          set input [$inst findITerm CLK]
+        }
+        delay_pin $input [$inst getName]_port_delay_$round $master
+        incr delayed
+      }
+    }
+    incr added $delayed
+    if {$delayed == 0} {
+      break
+    }
+  }
+  join_register_block
+  detailed_placement -max_displacement {100 70}
+  puts "Port registers of $clock: $added stages added"
+}
+balance_port_registers clk BUFx2_ASAP7_75t_L 20.0
