@@ -20,9 +20,10 @@ proc write_netlist_dump {file_name} {
   close $file
 }
 
-# Clock period, and the latest arrival and the setup slack at each net's
-# driver in ps, for the patch to select late inputs last and to load nets
-# that have slack
+# Clock period, the latest arrival and the setup slack at each net's
+# driver, and the latest clock arrival on each clock net, in ps, for the
+# patch to select late inputs last, to load nets that have slack and to
+# clock new registers late
 proc write_timing_dump {file_name} {
   set file [open $file_name w]
   set periods {}
@@ -31,7 +32,25 @@ proc write_timing_dump {file_name} {
   }
   puts $file "period [lindex [lsort -real $periods] 0]"
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    if {[$net getSigType] eq "CLOCK"} {
+      set latest ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+          if {$pin ne ""} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$latest eq "" || $arrival > $latest} {
+              set latest $arrival
+            }
+          }
+        }
+      }
+      if {$latest ne ""} {
+        puts $file [format "clock %s %.1f" [$net getName] $latest]
+      }
+      continue
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     foreach iterm [$net getITerms] {

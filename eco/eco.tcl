@@ -229,13 +229,29 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Detailed route to the level's cap for its final route. The router lays
-# every net again from the guides, not only the open ones. In a late
-# iteration it can stop on a pin of an untouched net without an access point
-# (DRT-1231, on u_banks.read_register[141]/SI after 12 iterations on the
-# rebuilt slice): that net then loses its wires too and the route starts
-# again, at most twice.
-set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
+# Every signal net that the ECO leaves alone keeps its wires: the router
+# takes it as fixed, as it does a bump's net. Left free, the router laid
+# 767 nets again around the patch, left two clock trunks open
+# (clknet_1_1_0_clk, clknet_2_2_0_clk) and ran its 16 iterations on the
+# base's own 194 violations for 3 h. With the rest fixed the base's
+# violations stay as they were, so a few iterations settle the patch's nets.
+# In a late iteration the router can stop on a pin of an untouched net
+# without an access point (DRT-1231, on u_banks.read_register[141]/SI after
+# 12 iterations on the rebuilt slice): that net then loses its wires and
+# its fixed mark, and the route starts again, at most twice.
+set free_nets {}
+foreach net [touched_nets 1] {
+  dict set free_nets [$net getName] 1
+}
+set held 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && [$net getWire] ne "NULL"} {
+    $net setFixedBump 1
+    incr held
+  }
+}
+puts "Detailed route: $held nets held, [dict size $free_nets] nets free"
+set iterations 6
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1} message]
@@ -248,7 +264,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set net [[[$block findInst $inst_name] findITerm $pin] getNet]
   odb::dbWire_destroy [$net getWire]
+  $net setFixedBump 0
   puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
+}
+foreach net [$block getNets] {
+  $net setFixedBump 0
 }
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_3_repair.odb
