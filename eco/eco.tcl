@@ -229,19 +229,40 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Every signal net that the ECO leaves alone keeps its wires: the router
-# takes it as fixed, as it does a bump's net. Left free, the router laid
-# 767 nets again around the patch, left two clock trunks open
-# (clknet_1_1_0_clk, clknet_2_2_0_clk) and ran its 16 iterations on the
-# base's own 194 violations for 3 h. With the rest fixed the base's
-# violations stay as they were, so a few iterations settle the patch's nets.
-# In a late iteration the router can stop on a pin of an untouched net
-# without an access point (DRT-1231, on u_banks.read_register[141]/SI after
-# 12 iterations on the rebuilt slice): that net then loses its wires and
-# its fixed mark, and the route starts again, at most twice.
+# Nets away from the patch keep their wires: the router takes them as
+# fixed, as it does a bump's net. Left free, the router laid 767 nets
+# again, left two clock trunks open (clknet_1_1_0_clk, clknet_2_2_0_clk)
+# and spent 3 h on the base's own 194 violations. With only the patch's
+# nets free it could not make room beside them and stayed at 663
+# violations after five iterations. So every signal net with a pin within
+# 8 um of a new or changed cell is free too, and clock nets are held
+# everywhere.
 set free_nets {}
 foreach net [touched_nets 1] {
   dict set free_nets [$net getName] 1
+}
+set reach [expr {8 * [$block getDbUnitsPerMicron]}]
+set centres {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach centre $centres {
+    lassign $centre centre_x centre_y
+    if {abs($x - $centre_x) <= $reach && abs($y - $centre_y) <= $reach} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set free_nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
 }
 set held 0
 foreach net [$block getNets] {
@@ -251,7 +272,13 @@ foreach net [$block getNets] {
   }
 }
 puts "Detailed route: $held nets held, [dict size $free_nets] nets free"
-set iterations 6
+
+# The route runs to the level's cap. In a late iteration it can stop on a
+# pin of an untouched net without an access point (DRT-1231, on
+# u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice):
+# that net then loses its wires and its fixed mark, and the route starts
+# again, at most twice.
+set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1} message]
