@@ -129,6 +129,10 @@ sixth, GR (17)      top       global route -19.7      n/a      n/a    0         
 sixth, route (17)   top       detailed     -35.6      n/a      -82.3  0          253   108,896
 sixth, final (17)   top       detailed     -84.0      n/a      -31.6  0          272   109,017
 partial run (17)    top       final        -84.0      -1.93    -52.4  n/a        276   109,017
+make's top, GR (19) top       global route -18.8      n/a      n/a    0          n/a   108,891
+first route (19)    top       detailed     -96.8      n/a      -110.9 0          76    108,891
+final route (19)    top       detailed     -112.4     n/a      -29.2  0          122   109,012
+sign-off run (6)    top       final        -85.9      -2.97    -29.2  n/a        125   109,012
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -218,6 +222,11 @@ count is the sign-off checker's markers.
 and a detailed route that lays every net again; the stage's own figures
 on its extraction.
 
+(19) Sixth pass at the top, built by make on the final views of the
+slice's fifth pass and the assembler's rebuild at 54%, with the port
+registers of clk balanced after the tree and the grid cleared under the
+assembler's south pins. The sign-off row's DRC is the checker's marker count.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -257,12 +266,14 @@ item finding                          result                                    
                                       of the level's run; fifth-pass views
                                       not timed flat
 4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst,
-                                      the routed repair; the rehearsal reads    wave_merger/routing.rst
-                                      0.47 ns on 336 pins (0.49 ns, 479)
+                                      the routed repair; make's sixth-pass top  wave_merger/routing.rst
+                                      reads 0.48 ns on 403 pins (0.49 ns, 479)
 5    top setup at its causes          reset hop, skid enables and AHB read off  wave_merger/routing.rst,
-                                      the worst paths; the routed rehearsal     wave_merger/placement.rst
-                                      reads -84.0 ps behind 901 hold cells at
-                                      the skids' late entry registers
+                                      the worst paths; port registers balanced  wave_merger/placement.rst
+                                      after the tree; make's sixth-pass top
+                                      reads -85.9 ps (AHB ready into the copy
+                                      gates) with 530 hold cells, hold -53.4 ps
+                                      at SS
 6    assembler loses 128 ps to route  wires calibrated; first routes now read   sorter_slice/routing.rst,
                                       within 3 ps of the estimate (slice); the  wave_assembler/routing.rst
                                       routed repair misses by 87 ps in the
@@ -280,8 +291,10 @@ item finding                          result                                    
                                       79.6 ps at 9 pins on its estimate         wave_merger/clock_tree.rst
 11   slice port skew and SE slew      SE pins clear; port register skew grew    sorter_slice/routing.rst
                                       to 67.3 ps on 141 registers
-12   top LVS, 12 wires lost in GDS    stage passes the router's database on; a  signoff/pending, the top's lvs
-                                      copy passes LVS                           row
-13   14,201 checker markers at top    same cause as 12; 48 markers on a copy    signoff/pending, the top's
-                                                                                routing row
+12   top LVS, 12 wires lost in GDS    stage passes the router's database on;    signoff/pending, the top's lvs
+                                      make's sixth-pass top loses no wire and   row
+                                      has one short at slice 1's south edge
+13   14,201 checker markers at top    same cause as 12; make's sixth-pass top   signoff/pending, the top's
+                                      has 125, 105 of them Rect Only at the     routing row
+                                      clock trunks
 ==== ================================ ========================================= ==============================

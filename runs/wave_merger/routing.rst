@@ -456,3 +456,89 @@ where the 54% outline put those pins on every third M5 track under the
 top's grid. The rest are at the AHB pins on the die's north edge (x = 21
 um) and in the west strip. The two LVS shorts are VSS to three drain 3 data bits
 at that edge, and net1644 to net1647.
+
+Sixth pass: make's top on the partitions' final views
+-----------------------------------------------------
+
+With the assembler's rebuild at 54% through its final database, make built
+the top from its sources on the final views of both partitions (commit
+83e0efe, four threads, routes on eight). The whole build took 2 h 3 min:
+placement 3 min, tree 6 and its repair 3, global route 6, first route 42
+and routed repair 62. Two fixes from the rehearsal went in first.
+
+The port registers of clk are balanced after the tree. The builder's
+south branch carries a long-wire repair buffer and leaf wires of about
+100 um that the north one lacks, so the ray skid's gated entry registers
+came last. The tree stage now takes the registers that read a data input
+at D or drive an output, within six gates, and puts a BUFx2 stage ahead of
+each gate or leaf buffer whose registers come more than 20 ps before their
+mean, a round at a time. The resets and the scan ports are left out: the
+reset bypass reaches the partitions' reset registers, which the stage
+before clocks early on purpose, and a first try that counted them put 24
+stages on those. On this build's placement the 1,058 port registers spread
+from 694.1 to 740.7 ps before (mean 717.5 ps), and 3 stages took the
+earliest to 701.2 ps.
+
+The top grid clears the assembler's south pin band. One M8 strap of the
+slice groups runs right under the assembler's south edge, and its via
+stacks and the ends of the top's M5 straps left drain 3's M5 pins no
+access from below. The M5 straps under the assembler now stop 2 um short
+of its edge, and the stacks and pads in that band go (66 straps trimmed,
+815 vias and pads removed).
+
+The global route was clean and within the 47 ps gate, and the first
+route converged far below the rehearsal's::
+
+    Global route: overflow 0, worst setup slack -18.8 ps
+    Global route on calibrated wires: worst setup slack -94.5 ps
+
+    iteration    0      1      2      3    4    5    6    7   8   9   10
+    first route  9,344  1,783  1,263  230  142  111  104  97  82  77  76
+    second route 10,127 2,170  1,711  331  224  189  153  131 128 128 122
+
+    After repair: setup -112.4 ps (was -96.8), hold -29.2 ps (was -110.9)
+
+The routed repair put 530 hold cells in, against 901 on the rehearsal.
+The recorded sign-off run on this database reads:
+
+==================================== ========================== ========================== ==========================
+item                                 fourth pass (sign-off)     sixth-pass rehearsal       sixth pass (sign-off)
+==================================== ========================== ========================== ==========================
+setup at SS                          -185.6 ps                  -84.0 ps                   -85.9 ps (112 endpoints,
+                                                                                           `ahb_hready` into the
+                                                                                           configuration copy gates)
+hold at SS                           -5.8 ps                    -85.0 ps, 779 endpoints    -53.4 ps, 21 endpoints
+hold at FF                           -11.6 ps                   -52.4 ps                   -29.2 ps, 72 endpoints
+port register skew at SS             69.8 ps, 31 registers      75.7 ps, 68 registers      70.0 ps, 12 of 1,062
+slew at SS                           0.49 ns, 479 pins          0.47 ns, 336 pins          0.48 ns, 403 pins
+route markers (sign-off checker)     14,201                     276                        125: 105 Rect Only, 20
+                                                                                           at slice 1's south edge
+                                                                                           and the AHB pins
+shorts                               none, 12 wire ends lost    2                          1 (VSS to two scan_out
+                                                                                           nets of slice 1)
+IR drop (sign-off, VDD and VSS)      2.43%, 2.07%               3.36%, 2.59%               3.34%, 2.58%
+==================================== ========================== ========================== ==========================
+
+No marker lies along the assembler's south edge now, where the rehearsal
+had 114. The same cause remains at slice 1's south edge, where an M8 VSS
+strap's stack stands under two of its scan_out pins at (118.6, 250.5 um):
+the one short and 18 of the spacing markers are there. The band of the
+assembler's edge has to be cleared at every partition edge that carries
+pins. The 105 Rect Only markers are the clock trunks' double width where
+it meets vias and pins, as before.
+
+The port registers still end 70.0 ps from their mean at SS, though on 12
+registers rather than 68: on routed wires their mean is 643.9 ps, and the
+ray skid's entry_1 bits around 234 arrive at 713.9 ps. The balance works on
+placement estimates, which read the mean 74 ps later than the routed
+wires do and the spread narrower. Hold at SS follows the same registers.
+
+The worst setup path is now on hclk. `ahb_hready` has 1.0 ns of the 2.0 ns
+period as its input budget and reaches the configuration copy gates' ENA
+pins through 13 cells, three of them load buffers for the gates' 30
+enables, and those gates are clocked 62 ps before the mean of hclk's port
+registers. On clk, `ray_valid` misses setup into the ray skid's occupancy
+register by 84.3 ps behind a 156 ps hold cell (HB4) on its port net, and
+the quad distributor's ray quad registers miss into slice 0's pins by
+83.6 ps. The IR figure is sign-off's lumped model of the partitions, which
+its pending row explains.
