@@ -210,3 +210,30 @@ M9.W.5, M6.W.2 or V7 on the grid; its 330 judged markers lie in the route's
 wires (M4.W.3 135, M5.AUX.3 97, M4.AUX.3 48 and smaller counts), most in
 the west strip near (14 to 20, 368 to 378 um) and along the assembler's
 south edge.
+
+On make's sixth-pass top
+------------------------
+
+The top that make built on the partitions' final views carries one change
+to the grid. An M8 strap of the slice groups runs right under the
+assembler's south edge, and its stacks and the ends of the top's M5 straps
+stood under drain 3's M5 pins, where the rehearsal's route left 114
+markers. The M5 straps under the assembler now stop 2 um short of its
+edge, and the stacks and pads in that band are removed after pdngen (66
+straps trimmed, 815 vias and pads). The band holds no marker now. The same
+cause remains at slice 1's south edge, where one stack stands under two of
+its scan_out pins, and the clearing should cover every partition edge that
+carries pins.
+
+The drop moved little. scripts/signoff_checks.sh ran the stand-in on this
+database with the sign-off run's power::
+
+    sign-off ir      drop/VDD: 3.3359 % (at most 2), 23.4 mV at u_assembler (270.612, 246.24)
+                     drop/VSS: 2.5834 % (at most 2), 18.1 mV at u_assembler (270.42, 246.24)
+    spread load      PASS ir-top VDD: 10.62 mV, 1.52% of 0.70 V on the straps of u_assembler at (313.812, 224.361) um
+                     PASS ir-top VSS: 13.15 mV, 1.88% of 0.70 V at _5019_ (19.791, 319.140) um
+
+With the slice's own 0.55%, the worst partition's, the totals are at most
+2.07% on VDD and 2.43% on VSS against the specification's 3%. The middle
+load was not run again on this database. Its DRC run, on 324 of the die's
+1,617 windows, finds no marker on the grid and 208 in the route's wires.
