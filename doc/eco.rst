@@ -82,16 +82,17 @@ place and lays only what the patch needs.
    cells, sizes, buffers and places this way. Other changed logic is
    rebuilt from the patched synthesis, with the latest input of a new
    register's data logic taken last, through one select.
-3. The new flops join the clock leaf and scan chain of the base register
-   nearest their data logic. The new cells are legalized with every other
+3. The new flops join the clock leaf and scan chain of a base register
+   near their data logic, the one on the latest leaf among those within
+   15 um of the nearest. The new cells are legalized with every other
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
 4. The changed nets lose their wires and are routed again globally, on the
-   kept routes of the rest. The detailed router then lays every net again
-   from the guides. Where it stops at a pin without an access point, that
-   pin's net loses its wires too and the route starts again, at most
-   twice. Fill, the netlist, the GDS and the views follow as in the base
-   flow.
+   kept routes of the rest. For the detailed route every clock net is held
+   as fixed, and signal nets are free. Where the route stops at a pin
+   without an access point, that pin's net loses its wires and the route
+   starts again, at most twice. Fill, the netlist, the GDS and the views
+   follow as in the base flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
 patched synthesis in any state, or when a net behind the patched endpoints
@@ -136,14 +137,24 @@ column's counts are scripts/eco_count.tcl's; its equivalence is the
 sign-off command's, from a run limited to the equiv and frozen checks,
 which both pass.
 
-The router lays every net of the slice again from its guides, not only
-the 128 whose pins changed, so the ECO's route is as large as the base's
-final route and ends where that one does, at its cap. The worst path is
+The router works on every net near a marker, not only the 128 whose pins
+changed: it laid 767 nets again, and its route ends where the base's final
+route does, at its cap. The worst path is
 the ECO's own, from the drain's active valid into the new decision
 register, which joined a clock leaf 73 ps earlier than its launching
 register's and whose new cells drive nets that span the arbiter. The
 route also left two of the tree's clock nets open and 12 shorts, which
 the base's route did not. IR drop was not measured on any ECO database.
+
+A second run held every net but the patch's and their neighbours' within
+8 um (4,872 free, 27,130 held, every clock net among the held), and put
+each new register on the latest leaf near its data logic by placement
+estimates. It did worse: 470 route violations at the cap, and setup
+-501.3 ps at the new decision register, where one patch net detoured to
+66.9 fF and took 719 ps to its next gate. The decision register's leaf,
+339.7 ps on placement estimates, arrives at 321.8 ps on the routed wires,
+87 ps before its launching register. The flow now holds only the clock
+nets; that variant has not been run.
 
 Sign-off
 --------

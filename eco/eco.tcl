@@ -229,49 +229,21 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Nets away from the patch keep their wires: the router takes them as
-# fixed, as it does a bump's net. Left free, the router laid 767 nets
-# again, left two clock trunks open (clknet_1_1_0_clk, clknet_2_2_0_clk)
-# and spent 3 h on the base's own 194 violations. With only the patch's
-# nets free it could not make room beside them and stayed at 663
-# violations after five iterations. So every signal net with a pin within
-# 8 um of a new or changed cell is free too, and clock nets are held
-# everywhere.
-set free_nets {}
-foreach net [touched_nets 1] {
-  dict set free_nets [$net getName] 1
-}
-set reach [expr {8 * [$block getDbUnitsPerMicron]}]
-set centres {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach centre $centres {
-    lassign $centre centre_x centre_y
-    if {abs($x - $centre_x) <= $reach && abs($y - $centre_y) <= $reach} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set free_nets [$net getName] 1
-        }
-      }
-      break
-    }
-  }
-}
+# Clock nets keep their wires: the router takes them as fixed, as it does
+# a bump's net. Left free, the route laid 767 nets again, two clock trunks
+# among them, and left those two open (clknet_1_1_0_clk, clknet_2_2_0_clk).
+# Signal nets stay free. Held too, apart from the 4,872 within 8 um of the
+# patch, they left the patch no room: the route ended at 470 violations
+# against 250, and one patch net detoured to 66.9 fF (eco_cell_28, 719 ps
+# to the next gate).
 set held 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
     $net setFixedBump 1
     incr held
   }
 }
-puts "Detailed route: $held nets held, [dict size $free_nets] nets free"
+puts "Detailed route: $held clock nets held"
 
 # The route runs to the level's cap. In a late iteration it can stop on a
 # pin of an untouched net without an access point (DRT-1231, on

@@ -158,3 +158,56 @@ Not checked: whether the route that lays every net again could be held to
 the changed nets (the held-net route that the kit's notes describe for
 sky130 was not tried), and whether the decision register on a later leaf
 and its cells sized for their routed loads would close the ECO's path.
+
+Held route
+----------
+
+The last run's route left two clock trunks open, and its route reworked
+767 nets around the patch. We tried holding the rest of the slice for the
+detailed route: the router takes a net marked as a bump's net as fixed.
+On the base slice with three nets taken up, a scratch route of two
+iterations changed only those three and a patch on clk's pin, so the mark
+holds. In the ECO stage the first try held every net but the patch's 129
+and read 2,039, 725, 731, 674 and 663 violations in its first five
+iterations, and was stopped. The second freed the signal nets with a pin
+within 8 um of a new or changed cell as well (4,872 free, 27,130 held,
+every clock net held). Its first five iterations read the same counts, so
+the neighbours made no difference there. It stopped again at DRT-1231 on
+`u_banks.read_register[141]/SI` in its twelfth iteration, and its second
+route ran the 16 iterations to 470. The stage and the views after it took
+3 h 34 min on six threads::
+
+    Detailed route: 27130 nets held, 4872 nets free
+    Detailed route after the ECO: 470 violations
+    After the ECO: setup -501.3 ps, hold -8.0 ps
+
+The new registers took the latest leaf within 15 um of the nearest
+register, by the placement estimates of the stage's timing dump:
+`read_wins` went onto `clknet_leaf_4_clk_regs` at 339.7 ps. On the routed
+wires that leaf arrives at 321.8 ps and the launching register at 409.3
+ps, so the register is still 87 ps early. The worst path then lost most of
+its time in one held detour::
+
+     848.9 ^ eco_cell_28/Y (XOR2x2)    66.9 fF, 530 ps of slew
+    1568.1 ^ eco_cell_52/Y (OA211x2)   719 ps later
+           u_arbiter.read_wins/D  slack -501.3
+
+==================================== ================== ================== ==================
+figure                               base slice         ECO, free route    ECO, held route
+==================================== ================== ================== ==================
+route violations at the cap          194                250                470
+setup at SS, the stage's extraction  -139.4 ps          -204.8 ps          -501.3 ps
+hold, the stage's extraction         -2.1 ps            -8.0 ps            -8.0 ps
+stage time                           n/a                3 h 22 min, 8      3 h 34 min with
+                                                        threads            views, 6 threads
+==================================== ================== ================== ==================
+
+Holding the signal nets leaves the patch's nets no room, and the route's
+cost goes into detours. The flow now holds only the clock nets, which is
+where the free route did its harm, and leaves the signal nets free as in
+the free route; that variant has not been run. The timing dump reads clock
+arrivals on placement estimates, which read the chosen leaf at 339.7 ps
+where the routed wires read 321.8 ps; it should read the base's extracted
+wires for them. scripts/eco_count.tcl and the scan shift passed on the ECO
+database of the free route, before this run replaced it; they were not run
+on this one.
