@@ -88,11 +88,11 @@ place and lays only what the patch needs.
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
 4. The changed nets lose their wires and are routed again globally, on the
-   kept routes of the rest. For the detailed route every clock net is held
-   as fixed, and signal nets are free. Where the route stops at a pin
-   without an access point, that pin's net loses its wires and the route
-   starts again, at most twice. Fill, the netlist, the GDS and the views
-   follow as in the base flow.
+   kept routes of the rest, and the detailed route runs to the level's cap
+   with every net free. Where it stops at a pin without an access point,
+   that pin's net loses its wires and the route starts again, at most
+   twice. Fill, the netlist, the GDS and the views follow as in the base
+   flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
 patched synthesis in any state, or when a net behind the patched endpoints
@@ -153,8 +153,11 @@ estimates. It did worse: 470 route violations at the cap, and setup
 -501.3 ps at the new decision register, where one patch net detoured to
 66.9 fF and took 719 ps to its next gate. The decision register's leaf,
 339.7 ps on placement estimates, arrives at 321.8 ps on the routed wires,
-87 ps before its launching register. The flow now holds only the clock
-nets; that variant has not been run.
+87 ps before its launching register. It left the same two clock nets
+open at the same breaks, though it held every clock net that still had
+its wires; their wires were laid again all the same, and the cause is not
+found. The flow is back on the free route, and the build's ECO database
+is the held route's.
 
 Sign-off
 --------

@@ -229,27 +229,16 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Clock nets keep their wires: the router takes them as fixed, as it does
-# a bump's net. Left free, the route laid 767 nets again, two clock trunks
-# among them, and left those two open (clknet_1_1_0_clk, clknet_2_2_0_clk).
-# Signal nets stay free. Held too, apart from the 4,872 within 8 um of the
-# patch, they left the patch no room: the route ended at 470 violations
-# against 250, and one patch net detoured to 66.9 fF (eco_cell_28, 719 ps
-# to the next gate).
-set held 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    $net setFixedBump 1
-    incr held
-  }
-}
-puts "Detailed route: $held clock nets held"
-
-# The route runs to the level's cap. In a late iteration it can stop on a
-# pin of an untouched net without an access point (DRT-1231, on
+# Detailed route to the level's cap, every net free. Holding the nets
+# away from the patch did worse: with 27,130 held (a bump's mark, which the
+# router takes as fixed) and 4,872 free near the patch, it ended at 470
+# violations against 250, and one patch net detoured to 66.9 fF. Both
+# routes left clknet_1_1_0_clk and clknet_2_2_0_clk open at the same
+# breaks, the held one too, though neither net's pins change; their wires
+# were laid again, and why is not found. In a late iteration the route can
+# stop on a pin of an untouched net without an access point (DRT-1231, on
 # u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice):
-# that net then loses its wires and its fixed mark, and the route starts
-# again, at most twice.
+# that net then loses its wires and the route starts again, at most twice.
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -263,11 +252,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set net [[[$block findInst $inst_name] findITerm $pin] getNet]
   odb::dbWire_destroy [$net getWire]
-  $net setFixedBump 0
   puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
-}
-foreach net [$block getNets] {
-  $net setFixedBump 0
 }
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_3_repair.odb

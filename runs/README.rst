@@ -52,6 +52,7 @@ final route (14)    slice     detailed     -139.4     n/a      -2.1   0         
 sign-off run (6)    slice     final        -139.4     -28.96   -2.1   n/a        175   10,958
 closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0          27    not kept
 ECO route (18)      slice     detailed     -204.8     n/a      -8.0   0          250   10,968
+held route (20)     slice     detailed     -501.3     n/a      -8.0   0          470   10,968
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -226,6 +227,10 @@ on its extraction.
 slice's fifth pass and the assembler's rebuild at 54%, with the port
 registers of clk balanced after the tree and the grid cleared under the
 assembler's south pins. The sign-off row's DRC is the checker's marker count.
+
+(20) The ECO stage with every net but the patch's and their neighbours'
+within 8 um held for the detailed route; the stage's own figures on its
+extraction. The flow went back to the free route after it.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

@@ -203,9 +203,17 @@ stage time                           n/a                3 h 22 min, 8      3 h 3
 ==================================== ================== ================== ==================
 
 Holding the signal nets leaves the patch's nets no room, and the route's
-cost goes into detours. The flow now holds only the clock nets, which is
-where the free route did its harm, and leaves the signal nets free as in
-the free route; that variant has not been run. The timing dump reads clock
+cost goes into detours. A sign-off run limited to routing, LVS and
+parasitics (not recorded) finds the held route's database with the same
+two clock nets open at the same breaks as before, 12 shorts among them
+one between those two trunks and two patch nets, and partial parasitics on
+both trunks. Their wires had been laid again (193 and 298 wire items in
+the base, 397 and 410 now), so either they had lost their wires before
+the hold was set or the hold did not keep them, though neither net's pins
+change and their buffers did not move. The
+route's rework of them is therefore not the cause that the last record
+supposed, and the cause is not found. The flow is back on the free route.
+The timing dump reads clock
 arrivals on placement estimates, which read the chosen leaf at 339.7 ps
 where the routed wires read 321.8 ps; it should read the base's extracted
 wires for them. scripts/eco_count.tcl and the scan shift passed on the ECO
