@@ -139,12 +139,11 @@ which both pass.
 
 The router works on every net near a marker, not only the 128 whose pins
 changed: it laid 767 nets again, and its route ends where the base's final
-route does, at its cap. The worst path is
-the ECO's own, from the drain's active valid into the new decision
+route does, at its cap. The worst path is the ECO's own, from the drain's active valid into the new decision
 register, which joined a clock leaf 73 ps earlier than its launching
 register's and whose new cells drive nets that span the arbiter. The
-route also left two of the tree's clock nets open and 12 shorts, which
-the base's route did not. IR drop was not measured on any ECO database.
+ECO also left two of the tree's clock nets open and 12 shorts, which the
+base's route did not. IR drop was not measured on any ECO database.
 
 A second run held every net but the patch's and their neighbours' within
 8 um (4,872 free, 27,130 held, every clock net among the held), and put
@@ -166,7 +165,7 @@ Neither revision is signed off. The base slice's last full run is the
 fifth pass's, open on routing, DRC, LVS, slack, clocks and electrical
 rules, and its release run at this commit fails on those. The ECO slice
 passes equivalence with the patched RTL and the frozen check, misses
-setup by 204.8 ps and fails on the two clock nets that its route left
+setup by 204.8 ps and fails on the two clock nets that it left
 open. The ECO top has not been built. The rows of
 signoff/pending under `sorter_slice_eco` and `wave_merger_eco` carry the
 figures.

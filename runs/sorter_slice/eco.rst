@@ -162,7 +162,7 @@ and its cells sized for their routed loads would close the ECO's path.
 Held route
 ----------
 
-The last run's route left two clock trunks open, and its route reworked
+The last run left two clock trunks open, and its route reworked
 767 nets around the patch. We tried holding the rest of the slice for the
 detailed route: the router takes a net marked as a bump's net as fixed.
 On the base slice with three nets taken up, a scratch route of two
@@ -204,8 +204,9 @@ stage time                           n/a                3 h 22 min, 8      3 h 3
 
 Holding the signal nets leaves the patch's nets no room, and the route's
 cost goes into detours. A sign-off run limited to routing, LVS and
-parasitics (not recorded) finds the held route's database with the same
-two clock nets open at the same breaks as before, 12 shorts among them
+parasitics (not recorded) finds the held route's database with 251
+checker markers (163 on the free route's), the same two clock nets open
+at the same breaks as before, and 12 shorts, among them
 one between those two trunks and two patch nets, and partial parasitics on
 both trunks. Their wires had been laid again (193 and 298 wire items in
 the base, 397 and 410 now), so either they had lost their wires before
