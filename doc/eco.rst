@@ -139,8 +139,8 @@ which both pass.
 
 The router works on every net near a marker, not only the 128 whose pins
 changed: it laid 767 nets again, and its route ends where the base's final
-route does, at its cap. The worst path is the ECO's own, from the drain's active valid into the new decision
-register, which joined a clock leaf 73 ps earlier than its launching
+route does, at its cap. The worst path is the ECO's own, from the drain's
+active valid into the new decision register, which joined a clock leaf 73 ps earlier than its launching
 register's and whose new cells drive nets that span the arbiter. The
 ECO also left two of the tree's clock nets open and 12 shorts, which the
 base's route did not. IR drop was not measured on any ECO database.
