@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # Patch from the changed modules of the base and the patched RTL, with
-# arrivals and slack on placement estimates
+# arrivals and slack on the base's extracted wires. On placement estimates
+# the patch clocked read_wins from a leaf that arrives 87 ps earlier routed.
 write_netlist_dump $out/eco.routed.txt
-estimate_parasitics -placement
+read_spef -corner SS $base/6_final_SS.spef
 write_timing_dump $out/eco.timing.txt
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 if {[catch {exec $python $eco_dir/patch.py --routed $out/eco.routed.txt \
@@ -225,6 +226,16 @@ foreach inst $changed {
   }
 }
 set rerouted [take_up_wires]
+
+# The clock trunks are laid again whole. Partly kept, clknet_1_1_0_clk and
+# clknet_2_2_0_clk came out of the route open, an M4 piece missing where
+# the new wires met the kept ones.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new or changed after repair,\
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
@@ -232,13 +243,11 @@ global_route -end_incremental -allow_congestion
 # Detailed route to the level's cap, every net free. Holding the nets
 # away from the patch did worse: with 27,130 held (a bump's mark, which the
 # router takes as fixed) and 4,872 free near the patch, it ended at 470
-# violations against 250, and one patch net detoured to 66.9 fF. Both
-# routes left clknet_1_1_0_clk and clknet_2_2_0_clk open at the same
-# breaks, the held one too, though neither net's pins change; their wires
-# were laid again, and why is not found. In a late iteration the route can
-# stop on a pin of an untouched net without an access point (DRT-1231, on
-# u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice):
-# that net then loses its wires and the route starts again, at most twice.
+# violations against 250, and one patch net detoured to 66.9 fF. In a
+# late iteration the route can stop on a pin of an untouched net without
+# an access point (DRT-1231, on u_banks.read_register[141]/SI after 12
+# iterations on the rebuilt slice): that net then loses its wires and the
+# route starts again, at most twice.
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
