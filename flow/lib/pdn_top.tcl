@@ -175,47 +175,96 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# The assembler's drain pins stand on M5 along its south edge, and an M8
-# strap of the slice groups runs right under that edge. Its via stacks and
-# the top's M5 straps that end on it left no access from below: the
-# rehearsal's route put 114 shorts and spacing markers between VSS and
-# drain 3's pins there. The straps under the assembler stop 2 um short of
-# its edge, and the stacks and pads in that band go.
-set box [$assembler getBBox]
-set south [$box yMin]
-set band [expr {$south - round(2.0 * $micron)}]
-set trimmed 0
-set removed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax] ||
-          [$wire yMax] <= $band || [$wire yMin] >= $south} {
-        continue
-      }
-      if {[$wire isVia]} {
-        set via [$wire getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$wire getTechVia]
+# Partition pins on M5 along a south or north edge need a clear band
+# outside that edge. Under the assembler's south edge runs an M8 strap of
+# the slice groups, and its via stacks and the top's M5 straps ending on it
+# left no access from below: the rehearsal's route put 114 shorts and
+# spacing markers between VSS and drain 3's pins there, and the sixth pass
+# put a short and 18 markers under slice 1's scan pins. Over the pins' span
+# and 2 um beyond, the top's M5 straps stop 2 um short of the edge, and the
+# stacks and pads in that band go.
+proc clear_pin_band {inst side} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is not placed R0"
+  }
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set height [$master getHeight]
+  set x0 ""
+  set x1 ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M5" ||
+            ($side eq "south" ? [$geometry yMin] > 0 : [$geometry yMax] < $height)} {
+          continue
         }
-        if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
-          odb::dbSBox_destroy $wire
-          incr removed
-        }
-        continue
+        set x0 [expr {$x0 eq "" ? [$geometry xMin] : min($x0, [$geometry xMin])}]
+        set x1 [expr {$x1 eq "" ? [$geometry xMax] : max($x1, [$geometry xMax])}]
       }
-      set layer [$wire getTechLayer]
-      if {[$layer getName] in {M1 M2 M8 M9}} {
-        continue
-      }
-      if {[$layer getName] eq "M5" && [$wire yMin] < $band} {
-        odb::dbSBox_create $swire $layer [$wire xMin] [$wire yMin] [$wire xMax] $band STRIPE
-        incr trimmed
-      } else {
-        incr removed
-      }
-      odb::dbSBox_destroy $wire
     }
   }
+  if {$x0 eq ""} {
+    return
+  }
+  set margin [expr {round(2.0 * $micron)}]
+  set x0 [expr {$origin_x + $x0 - $margin}]
+  set x1 [expr {$origin_x + $x1 + $margin}]
+  set box [$inst getBBox]
+  if {$side eq "south"} {
+    set low [expr {[$box yMin] - $margin}]
+    set high [$box yMin]
+  } else {
+    set low [$box yMax]
+    set high [expr {[$box yMax] + $margin}]
+  }
+
+  set trimmed 0
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMax] <= $low || [$wire yMin] >= $high} {
+          continue
+        }
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
+            odb::dbSBox_destroy $wire
+            incr removed
+          }
+          continue
+        }
+        set layer [$wire getTechLayer]
+        if {[$layer getName] in {M1 M2 M8 M9}} {
+          continue
+        }
+        if {[$layer getName] eq "M5" && $side eq "south" && [$wire yMin] < $low} {
+          odb::dbSBox_create $swire $layer [$wire xMin] [$wire yMin] [$wire xMax] $low STRIPE
+          incr trimmed
+        } elseif {[$layer getName] eq "M5" && $side eq "north" && [$wire yMax] > $high} {
+          odb::dbSBox_create $swire $layer [$wire xMin] $high [$wire xMax] [$wire yMax] STRIPE
+          incr trimmed
+        } else {
+          incr removed
+        }
+        odb::dbSBox_destroy $wire
+      }
+    }
+  }
+  puts [format "%s, %s edge from %.2f to %.2f um: %d M5 straps trimmed, %d vias and pads removed" \
+    [$inst getName] $side [expr {$x0 / double($micron)}] [expr {$x1 / double($micron)}] $trimmed $removed]
 }
-puts "Assembler's south edge: $trimmed M5 straps trimmed, $removed vias and pads removed"
+
+foreach inst [concat $slices [list $assembler]] {
+  clear_pin_band $inst south
+  clear_pin_band $inst north
+}

@@ -558,6 +558,12 @@ proc advance_reset_registers {levels} {
 }
 advance_reset_registers 3
 
+# The reset registers' buffers hang on the root's net and make it about
+# 390 um long. The repair stage buffered it after the balance, which took
+# the north branch 64 ps earlier, so the long wires are buffered again here.
+estimate_parasitics -placement
+repair_clock_nets
+
 # The port registers of clk are brought within about 20 ps of their mean
 # arrival. The sixth-pass rehearsal clocked the ray skid's gated entry
 # registers up to 76 ps after that mean, since the builder's south branch
@@ -565,7 +571,10 @@ advance_reset_registers 3
 # not, and the routed top then missed hold by 85 ps at SS on 779 ray quad
 # inputs and port skew by 29 ps. Each gate or leaf buffer whose port
 # registers are early gets a stage ahead of its clock pin, a round at a
-# time, so that the mean rises to the late ones.
+# time, so that the mean rises to the late ones. The arrivals are read on
+# the global route's wires: on placement estimates the sixth pass put the
+# ray skid's leaves 46 to 60 ps later than on its routed wires, and the
+# raster skid's 7 to 12 ps.
 proc clock_port {iterm} {
   for {set level 0} {$level < 40} {incr level} {
     set net [$iterm getNet]
@@ -592,9 +601,9 @@ proc clock_port {iterm} {
 }
 
 # Registers that take a data input port at D or drive an output port,
-# within six gates. The resets, the test mode and the scan ports carry no
-# budget against the clock's mean, and the reset bypass would bring in the
-# partitions' reset registers, which are clocked early on purpose.
+# within six gates. The resets and the scan ports carry no budget against
+# the clock's mean, and the reset bypass would bring in the partitions'
+# reset registers, which are clocked early on purpose.
 proc port_register_clocks {clock} {
   set block [ord::get_db_block]
   set seen [dict create]
@@ -602,7 +611,7 @@ proc port_register_clocks {clock} {
   set front {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[regexp {^(rst_n|hresetn|test_mode|scan_)} [$bterm getName]]} {
+    if {[regexp {^(rst_n|hresetn|scan_)} [$bterm getName]]} {
       continue
     }
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -663,7 +672,8 @@ proc balance_port_registers {clock master tolerance} {
   set pins [port_register_clocks $clock]
   set added 0
   for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics -placement
+    global_route -allow_congestion -congestion_iterations 20 -resistance_aware
+    estimate_parasitics -global_routing
     set groups [dict create]
     set sum 0
     foreach iterm $pins {
