@@ -34,6 +34,11 @@ if {![info exists ::timing_model] || !$::timing_model} {
 }
 set_load 4 [all_outputs]
 
+# The partitions' timing views give their input pins no slew limit, so the
+# top's wires into them are held to the cells' 320 ps here. Without it the
+# sixth pass drove slice 0's ray quad pins at up to 1,115 ps.
+set_max_transition 320 [current_design]
+
 # Port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
