@@ -369,10 +369,26 @@ if {[catch {read_spef $joined_file} message]} {
   give_up "$joined_file: $message"
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's sign-off, where the partitions are blocks. Read flat, the
+# mean would take in every partition register too, and it moved the top's
+# port paths by about 55 ps. The partitions' clock roots are cut while the
+# constraints measure it.
+set clock_roots {}
+foreach {instance level} $partitions {
+  set roots [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
+  if {![llength $roots]} {
+    give_up "$instance/clk reaches no cell inside $instance"
+  }
+  lappend clock_roots {*}$roots
+}
+set_disable_timing $clock_roots
+
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   give_up "$sdc: $message"
 }
+unset_disable_timing $clock_roots
 
 # The partitions' memories have one typical view for every corner and take
 # 10% each way in their own constraints, which the top's do not carry
@@ -445,6 +461,48 @@ if {$loaded + $partial > $unannotated_max} {
   result FAIL parasitics $detail
 } else {
   result PASS parasitics $detail
+}
+
+# Slew at the partitions' cells that the top's wires drive. Neither level's
+# own run sees it, since the partition drives its pins from a BUFx4 and its
+# timing view gives them no limit and takes no slew into its input checks.
+set boundary_loads [dict create]
+foreach {instance level} $partitions {
+  foreach pin [get_pins -quiet $instance/* -filter "direction == input"] {
+    set net [get_nets -quiet [get_full_name $pin]]
+    if {![llength $net]} {
+      give_up "[get_full_name $pin] has no net inside $instance"
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      dict set boundary_loads [get_full_name $load] 1
+    }
+  }
+}
+set text [report_text report_check_types -max_slew -violators -digits 1]
+set over 0
+set worst_slew 0
+set worst_pin ""
+foreach line [split $text "\n"] {
+  if {[string trim $line] eq "" || [regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)\s*$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+    give_up "slew report line not parsed: $line"
+  }
+  if {[dict exists $boundary_loads $name]} {
+    incr over
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin "$name ($slew ps against $limit ps)"
+    }
+  }
+}
+if {![dict size $boundary_loads]} {
+  result FAIL "partition pin slew" "no cell inside a partition is driven from the top"
+} elseif {$over} {
+  result FAIL "partition pin slew" "$over of [dict size $boundary_loads] cells driven from the top over their limit, worst $worst_pin"
+} else {
+  result PASS "partition pin slew" "[dict size $boundary_loads] cells driven from the top within their limits"
 }
 
 # Worst slack, total negative slack and violating endpoints
