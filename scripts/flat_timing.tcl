@@ -369,26 +369,10 @@ if {[catch {read_spef $joined_file} message]} {
   give_up "$joined_file: $message"
 }
 
-# Port budgets count from the mean clock arrival at the top's own registers,
-# as in the top's sign-off, where the partitions are blocks. Read flat, the
-# mean would take in every partition register too, and it moved the top's
-# port paths by about 55 ps. The partitions' clock roots are cut while the
-# constraints measure it.
-set clock_roots {}
-foreach {instance level} $partitions {
-  set roots [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
-  if {![llength $roots]} {
-    give_up "$instance/clk reaches no cell inside $instance"
-  }
-  lappend clock_roots {*}$roots
-}
-set_disable_timing $clock_roots
-
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   give_up "$sdc: $message"
 }
-unset_disable_timing $clock_roots
 
 # The partitions' memories have one typical view for every corner and take
 # 10% each way in their own constraints, which the top's do not carry
