@@ -199,6 +199,57 @@ condition. All eight fail as they should on the copied views. The coupling
 case replaced a node coordinate line, which the timer itself refuses
 before the joining reads it, and was run again alone.
 
+The sixth pass
+--------------
+
+On the sixth pass's views (make's top on both partitions' final views, run
+by scripts/signoff_checks.sh) the functional mode read -448.3 ps of setup at
+SS across slice 0, where the top's own sign-off run reads the same crossing
+at -83.6 ps. Both sessions launch from the quad distributor's register at
+733.6 ps and see the same data at the slice pin, 1,324.9 ps with 1,077.7 ps
+of slew. The net (`net4806`, from the placement buffer `place4806`) carries
+69 fF over 9.5 kOhm into three slices. The slice's pin feeds a hold cell
+(`u_slice_0/hold8080`, HB4xp67) that takes 105 ps on a sharp edge and
+434.5 ps on this one. The slice's timing view holds the pin's setup as one
+value (-46.2 ps), whatever the slew, and without the slice's 5% derates, so
+the top's run never sees either. The flat reading stands, and the top's run
+is optimistic at the partition pins.
+
+================================== ========
+share of the 364.7 ps difference   ps
+================================== ========
+slew at the pin, pin to D          343.4
+no derate in the view, data        12.3
+no derate in the view, clock       15.6
+slower clock edge into the slice   -6.6
+================================== ========
+
+The same path in the slice alone takes 258.8 ps from pin to D with a sharp
+edge, 366.4 ps at the kit's 320 ps slew limit and 602.5 ps at 1,077.6 ps. So
+even within the limit the view's single value is about 108 ps optimistic at
+a pin with a hold cell behind it.
+
+The 150 ps between the two clock arrivals is skew of the built top, which
+both sessions see. The distributor's ray registers were the top's latest at
+the tree stage (741.1 ps against the top's mean of 645.8 ps). The repair
+stage then put a BUFx24 (`max_length7098`) on the root net, which the reset
+registers' buffers make 390 um long, and it took the other half of the tree
+44 ps earlier. The rest is derate on about 1.3 ns of unshared clock path.
+
+Three changes follow. The top's constraints set a 320 ps slew limit on the
+whole design, so that the top's repairs see the partition pins, where 1,903
+pins of the sixth pass read over it. The top's tree stage buffers the long
+root net before the port balance, and the balance reads the global route's
+wires. The script gains a line for the slew at the partitions' cells that
+the top's wires drive, which fails on the sixth pass with 1,984 of 4,473
+cells over their limit, worst 1,239 ps at
+`u_slice_1/u_banks.read_register[588]/SE`. That run of the changed script on
+the sixth pass, at SS in the functional mode, is its only run so far and
+shows the item failing on a bad layout. A trial that measured the top's
+port budgets on the top's registers alone moved the top's port hold from
+-107.5 ps to -53.4 ps, the top's own figure. We kept the block's mean, as
+above, since the budgets are the block's.
+
 Not checked
 -----------
 
@@ -210,4 +261,6 @@ worst path in both, so a second path to an endpoint was not compared.
 Coupling between nets is taken to ground, as the timer does for each
 level's own SPEF. The TT corner is not timed flat. The fifth pass's views,
 with the partitions' smaller input hold margin and the top's routed repair,
-have not been timed flat.
+have not been timed flat. The sixth pass's slew line was read at SS in the
+functional mode only, and hold across the partitions with slow edges at
+their pins is not examined.

@@ -220,3 +220,41 @@ where the routed wires read 321.8 ps; it should read the base's extracted
 wires for them. scripts/eco_count.tcl and the scan shift passed on the ECO
 database of the free route, before this run replaced it; they were not run
 on this one.
+
+Open trunks
+-----------
+
+The held route's DEF shows how `clknet_1_1_0_clk` came apart. Its root
+buffer `clkbuf_1_1_0_clk` stands at (109.6, 80.5 um), in the patch's area.
+The base's wire runs on M4 from x = 110.457 um to a via up to M5 at x =
+118.572 um, y = 82.476 um, and on to the east. In the ECO, the M5 piece and
+its via from the base are still there, but the M4 run that reached them is
+gone. The new wires come up on M3 at x = 118.017 um to a via and a
+zero-length M4 patch at the same y, 0.55 um short of the kept via::
+
+    base  NEW M4 ( 110457 82476 24 ) ( 118572 * 24 )
+    ECO   NEW M3 ( 118017 80541 ) ( * 82476 )
+          NEW M4 ( 118017 82476 24 )
+          NEW M4 ( 118572 82476 ) VIA45
+
+So a long piece of the trunk's old wire went and the rest stayed, and the
+new wires end short of the kept ones.
+`clknet_2_2_0_clk` loses its M5 run at x = 107.580 um from y = 28.476 to
+57.132 um the same way, with a zero-length M5 stub where its new wires end
+near `clkbuf_4_8_0_clk`. The held route marked every clock net fixed and
+lost the same pieces, so they go before the router's own rip-up. Which
+step drops them was not traced; the likeliest is the router's reading of a
+net's old wires against its new guides.
+Both nets carry the trunk rule and pass through the patch's area, where
+the incremental global route gave them new guides, though their pins never
+change. The ECO stage now
+takes up the wires of every net with the trunk rule (11 nets in the slice)
+along with the changed nets, so that the router lays each trunk whole from
+its guides. [frozen] compares the tree's cells, places and sinks, which do
+not move, so the trunks' new wires stand within it.
+
+The timing dump now reads the base's SPEF at SS in place of placement
+estimates, for its arrivals, slacks and clock arrivals. The patch then puts
+`read_wins` on `clknet_leaf_4_clk_regs` at 363.0 ps, and the three stall
+count flops on leaves at 353.4 to 358.9 ps.
+
