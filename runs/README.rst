@@ -53,6 +53,7 @@ sign-off run (6)    slice     final        -139.4     -28.96   -2.1   n/a       
 closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0          27    not kept
 ECO route (18)      slice     detailed     -204.8     n/a      -8.0   0          250   10,968
 held route (20)     slice     detailed     -501.3     n/a      -8.0   0          470   10,968
+trunks whole (21)   slice     detailed     -488.1     n/a      -1.5   0          534   10,968
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -134,6 +135,10 @@ make's top, GR (19) top       global route -18.8      n/a      n/a    0         
 first route (19)    top       detailed     -96.8      n/a      -110.9 0          76    108,891
 final route (19)    top       detailed     -112.4     n/a      -29.2  0          122   109,012
 sign-off run (6)    top       final        -85.9      -2.97    -29.2  n/a        125   109,012
+seventh, GR (22)    top       global route -21.0      n/a      n/a    0          n/a   109,087
+first route (22)    top       detailed     -159.4     n/a      -119.8 0          116   109,087
+final route (22)    top       detailed     -76.7      n/a      -46.5  0          98    109,230
+sign-off run (6)    top       final        -73.7      -2.88    -42.4  n/a        101   109,230
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -232,6 +237,16 @@ assembler's south pins. The sign-off row's DRC is the checker's marker count.
 within 8 um held for the detailed route; the stage's own figures on its
 extraction. The flow went back to the free route after it.
 
+(21) The ECO stage on the free route with the clock trunks' wires taken
+up as well, so that they are laid again whole, and the patch timed on the
+base's extracted wires; the stage's own figures on its extraction.
+
+(22) Seventh pass at the top, built by make on the same partition views,
+with a pin band at every partition edge that carries pins, the root net
+buffered before the port balance, the balance on the global route's wires
+and a 320 ps slew limit on the whole design. The sign-off row's DRC is the
+checker's marker count.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -268,17 +283,20 @@ item finding                          result                                    
                                       and 18.10 mV); the stand-in reads 1.81%
                                       and 1.88% in all there
 3    flat timing against the levels   paths named; inside a level within 3.9 ps flat_timing.rst
-                                      of the level's run; fifth-pass views
-                                      not timed flat
+                                      of the level's run; the views' scalar
+                                      setup and no pin slew limit explained
+                                      the sixth pass's -448.3 ps; the seventh
+                                      reads -159.6 ps (inside the assembler)
 4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst,
-                                      the routed repair; make's sixth-pass top  wave_merger/routing.rst
-                                      reads 0.48 ns on 403 pins (0.49 ns, 479)
+                                      the routed repair; make's seventh-pass    wave_merger/routing.rst
+                                      top reads 1.05 ns on 272 pins, worst on
+                                      scan_mode's net, which repair leaves out
 5    top setup at its causes          reset hop, skid enables and AHB read off  wave_merger/routing.rst,
                                       the worst paths; port registers balanced  wave_merger/placement.rst
-                                      after the tree; make's sixth-pass top
-                                      reads -85.9 ps (AHB ready into the copy
-                                      gates) with 530 hold cells, hold -53.4 ps
-                                      at SS
+                                      after the tree; make's seventh-pass top
+                                      reads -73.7 ps (AHB address into the
+                                      copy gates) with 341 hold cells, hold
+                                      -50.2 ps at SS, port skew within limit
 6    assembler loses 128 ps to route  wires calibrated; first routes now read   sorter_slice/routing.rst,
                                       within 3 ps of the estimate (slice); the  wave_assembler/routing.rst
                                       routed repair misses by 87 ps in the
@@ -297,9 +315,10 @@ item finding                          result                                    
 11   slice port skew and SE slew      SE pins clear; port register skew grew    sorter_slice/routing.rst
                                       to 67.3 ps on 141 registers
 12   top LVS, 12 wires lost in GDS    stage passes the router's database on;    signoff/pending, the top's lvs
-                                      make's sixth-pass top loses no wire and   row
-                                      has one short at slice 1's south edge
-13   14,201 checker markers at top    same cause as 12; make's sixth-pass top   signoff/pending, the top's
-                                      has 125, 105 of them Rect Only at the     routing row
+                                      make's seventh-pass top loses no wire,    row
+                                      is clear at slice 1's south edge and has
+                                      one short in the west strip
+13   14,201 checker markers at top    same cause as 12; make's seventh-pass     signoff/pending, the top's
+                                      top has 101, 90 of them Rect Only at the  routing row
                                       clock trunks
 ==== ================================ ========================================= ==============================

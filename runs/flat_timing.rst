@@ -250,6 +250,26 @@ port budgets on the top's registers alone moved the top's port hold from
 -107.5 ps to -53.4 ps, the top's own figure. We kept the block's mean, as
 above, since the budgets are the block's.
 
+On the seventh pass's views (scripts/signoff_checks.sh at this commit's
+flow, three threads) the crossing into slice 0 reads -142.7 ps, and 50 of
+the 4,473 partition cells that the top drives stay over their limit, worst
+613.7 ps at `u_slice_3/hold8421/A`:
+
+========== =================== =================== =================== ===================
+session    setup, sixth pass   setup, seventh      hold, sixth pass    hold, seventh
+========== =================== =================== =================== ===================
+func SS    -448.3 (4,287)      -159.6 (3,853)      -107.5              -128.6 (775)
+func FF    not kept            +168.2              not kept            -72.0 (817)
+========== =================== =================== =================== ===================
+
+The worst setup now lies inside the assembler, as in its own run, and the
+top's own worst reads -73.7 ps, as in the top's run. Across slice 0 the
+distributor's register is clocked at 701.4 ps and the slice's pin register
+at 561.8 ps, 140 ps apart. Hold at SS is worse than in the sixth pass: the
+port balance now brings the top's port registers up to the ray skid's late
+leaves, and `ray_quad[232]` into the ray skid reads -128.6 ps against the
+block's mean, where the top's run reads -50.2 ps against the top's.
+
 Not checked
 -----------
 

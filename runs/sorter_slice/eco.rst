@@ -258,3 +258,49 @@ estimates, for its arrivals, slacks and clock arrivals. The patch then puts
 `read_wins` on `clknet_leaf_4_clk_regs` at 363.0 ps, and the three stall
 count flops on leaves at 353.4 to 358.9 ps.
 
+The run (commit ce79733, eight threads) took 3 h 38 min in the ECO stage.
+The route stopped at DRT-1231 on `u_banks.read_register[141]/SI` in its
+twelfth iteration again and ran its second route to the cap::
+
+    ECO: 91 cells from the patch, 98 cells new or changed after repair, 144 nets to route
+    first route   2,406  731  786  671  660  543  490  487  459  444  367  339  stopped
+    second route  2,544  892  804  764  748  742  738  729  729  726  596  581  574  562  541  541  534
+    After the ECO: setup -488.1 ps, hold -1.5 ps
+
+The recorded sign-off run finds no open net, and the parasitics check
+passes. The route is worse than the free route's, though. Its worst path
+runs through a patch net that the route detoured to 62.4 fF::
+
+     938.6 v eco_cell_24/Y (OR2x2)
+    1060.5 ^ eco_cell_26/Y (XOR2x2)    62.4 fF, 508.9 ps of slew
+    1625.8 v eco_cell_75/Y (AOI21x1)   565.3 ps
+           u_arbiter.read_wins/D       slack -488.1
+
+`eco_cell_26` stands at (166.8, 28.9 um) and `eco_cell_75` at (145.0,
+55.1 um), 48 um apart. The trunks laid again also moved the leaves:
+`read_wins`'s leaf, 363.0 ps on the base's wires, arrives at 319.4 ps, 94
+ps before the launching register `grant_taken`.
+
+==================================== ================== ================== ==================
+figure                               ECO, free route    ECO, held route    ECO, trunks whole
+==================================== ================== ================== ==================
+route violations at the cap          250                470                534
+setup at SS, the stage's extraction  -204.8 ps          -501.3 ps          -488.1 ps
+hold, the stage's extraction         -8.0 ps            -8.0 ps            -1.5 ps
+checker markers, shorts              163, 12 in LVS     251, 12 in LVS     196, 15 in LVS
+open nets                            2                  2                  0
+DRC markers                          26                 not run            38
+stage time                           3 h 22 min, 8      3 h 34 min with    3 h 38 min, 8
+                                     threads            views, 6 threads   threads
+==================================== ================== ================== ==================
+
+The opens are cured, and the route around the arbiter is the ECO's
+problem now. Three routes on this base have ended at its cap with 250 to
+534 violations, all of them around the arbiter at y = 78 um and in the
+base's own hot spots. The base route itself stops at its cap with 194, so
+the ECO has no clean route to start from. The patch also spreads its cells
+over 70 um, between `grant_taken` in the south-east corner and the arbiter.
+Not tried: holding the trunks' new wires in a second route, a placement
+of the patch's cells that keeps its nets short, and the ECO on a base
+whose route converges.
+

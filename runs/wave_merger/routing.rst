@@ -542,3 +542,65 @@ register by 84.3 ps behind a 156 ps hold cell (HB4) on its port net, and
 the quad distributor's ray quad registers miss into slice 0's pins by
 83.6 ps. The IR figure is sign-off's lumped model of the partitions, which
 its pending row explains.
+
+Seventh pass: pin bands, the root net's repair and the slew limit
+------------------------------------------------------------------
+
+Four changes went into make's top on the same partition views as the sixth
+pass (commits 0522e8a and cf93d23).
+
+The top grid clears a pin band at every partition edge with M5 pins, over
+the pins' span and 2 um beyond, where it cleared only the assembler's south
+edge before. Each slice's 25 scan pins on its south edge now have one (4 M5
+straps trimmed and 32 to 49 vias and pads removed at each), and the
+assembler's north edge gets one too (58 straps, 464 vias and pads).
+
+The repair stage no longer changes the tree after the port balance. Its
+`repair_clock_nets` put a BUFx24 (`max_length7098`) on the root net
+`clknet_0_clk_core`, which the reset registers' buffers make 390 um long
+(y = 69 to 460 um in the west strip), and that took the north branch 64 ps
+earlier after the balance was done. The tree stage now runs
+`repair_clock_nets` again after the reset registers' move, and the repair
+stage then finds no long wire. At a ray skid gate and a raster skid gate,
+on placement estimates at SS:
+
+=========================== =============== =============== ===============
+database                    ray skid gate   raster skid     gap
+                            (ps)            gate (ps)       (ps)
+=========================== =============== =============== ===============
+sixth pass, tree stage      756.4           684.9           71.5
+sixth pass, repair stage    770.6           617.6           153.0
+sixth pass, final           772.1           620.0           152.1
+=========================== =============== =============== ===============
+
+The port balance reads its arrivals on a global route of each round. On
+the sixth pass's final database the ray skid's leaves read 46 to 60 ps
+later on placement estimates than on the routed wires, and the raster
+skid's 7 to 12 ps, so a balance on estimates could not reach the routed
+spread. The tree stage's routes add 12 minutes to it (18 min in all).
+Round 0 read the 1,058 port registers from 657.5 to 700.9 ps, and 2 stages
+took the earliest to 660.8 ps.
+
+The top's constraints set a 320 ps slew limit on the whole design. The
+partitions' timing views give their input pins no limit, and the sixth
+pass drove slice 0's ray quad pins at up to 1,115 ps (see the flat timing
+record). Placement's repair found 977 slew violations and put in 2,176
+buffers.
+
+::
+
+    Global route: overflow 0, worst setup slack -21.0 ps
+    Global route on calibrated wires: worst setup slack -46.3 ps
+
+    iteration    0      1      2      3    4    5    6    7   8   9   10
+    first route  9,614  2,336  1,954  414  218  172  146  128 125 123 116
+    second route 10,449 2,715  2,364  316  177  143  124  118 113 107 98
+
+    Routed: setup -159.4 ps, hold -119.8 ps
+    After repair: setup -76.7 ps (was -159.4), hold -46.5 ps (was -119.8)
+
+The first route read the AHB address into the configuration copy gates at
+-156.2 ps, behind a NOR2x1 into 27.4 fF with 338 ps of slew, and the routed
+repair took it to -73.7 ps with 341 hold cells (530 in the sixth pass). The
+stages took 2 h 36 min from placement through the views, on four threads.
+
