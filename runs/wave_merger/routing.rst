@@ -600,7 +600,41 @@ buffers.
     After repair: setup -76.7 ps (was -159.4), hold -46.5 ps (was -119.8)
 
 The first route read the AHB address into the configuration copy gates at
--156.2 ps, behind a NOR2x1 into 27.4 fF with 338 ps of slew, and the routed
-repair took it to -73.7 ps with 341 hold cells (530 in the sixth pass). The
-stages took 2 h 36 min from placement through the views, on four threads.
+-156.2 ps, behind a NOR2x1 into 27.4 fF with 338 ps of slew. The routed
+repair put in 341 hold cells (530 in the sixth pass). The stages took
+2 h 36 min from placement through the views, on four threads. The
+recorded sign-off run reads:
+
+==================================== ========================== ==========================
+item                                 sixth pass (sign-off)      seventh pass (sign-off)
+==================================== ========================== ==========================
+setup at SS                          -85.9 ps, 112 endpoints    -73.7 ps, 96 endpoints
+                                                                (`ahb_haddr[10]` into the
+                                                                copy gates; on clk -41.7
+                                                                ps into the distributor's
+                                                                raster gates)
+hold at SS                           -53.4 ps, 21 endpoints     -50.2 ps, 30 endpoints
+hold at FF                           -29.2 ps, 72 endpoints     -42.4 ps, 105 endpoints
+port register skew at SS             70.0 ps, 12 of 1,062       within 47.2 ps
+slew at SS                           0.48 ns, 403 pins          1.05 ns, 272 pins
+route markers (sign-off checker)     125                        101: 90 Rect Only, 12 in
+                                                                the west strip and at the
+                                                                AHB pins
+shorts                               1 (VSS to slice 1's        1 (net6359 to net9724, west
+                                     scan_out)                  strip)
+DRC markers                          208                        246
+IR drop (sign-off, VDD and VSS)      3.34%, 2.58%               3.34%, 2.58%
+==================================== ========================== ==========================
+
+The port registers now pass, and slice 1's south edge has no marker. Of
+the 90 Rect Only markers, 78 are on hclk's tree: its three levels all take
+the trunk rule, which is meant for clk's long trunks, and hclk runs at 2 ns.
+The worst slew is on `scan_mode`'s net, where an INVx1 beside the pin at
+the south edge drives the reset bypass gate 380 um away in the west strip
+at 1.05 ns. The repairs leave the net out under the functional mode's case
+analysis, since they lift only `scan_en`'s, so the constant's tree has to
+be repaired with that case lifted as well. That procedure is shared with
+the partitions and changes at their next rebuild. Hold at FF is worse on
+the ray quad inputs, whose registers the balance now clocks later.
+
 
