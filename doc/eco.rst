@@ -154,9 +154,17 @@ estimates. It did worse: 470 route violations at the cap, and setup
 339.7 ps on placement estimates, arrives at 321.8 ps on the routed wires,
 87 ps before its launching register. It left the same two clock nets
 open at the same breaks, though it held every clock net that still had
-its wires; their wires were laid again all the same, and the cause is not
-found. The flow is back on the free route, and the build's ECO database
-is the held route's.
+its wires; their wires were laid again all the same. The flow went back
+to the free route.
+
+Both routes had lost a long piece of each trunk's old wire where the new
+wires met the kept ones. The stage now takes up the wires of every net
+with the trunk rule along with the changed nets, and the patch reads its
+arrivals on the base's extracted wires. That run leaves no net open, but
+its route ends at 534 violations and its setup at -488.1 ps, behind a
+patch net that the route detoured to 62.4 fF, and the trunks laid again
+moved the decision register's leaf 44 ps earlier than the base's wires
+read it.
 
 Sign-off
 --------
@@ -164,8 +172,8 @@ Sign-off
 Neither revision is signed off. The base slice's last full run is the
 fifth pass's, open on routing, DRC, LVS, slack, clocks and electrical
 rules, and its release run at this commit fails on those. The ECO slice
-passes equivalence with the patched RTL and the frozen check, misses
-setup by 204.8 ps and fails on the two clock nets that it left
-open. The ECO top has not been built. The rows of
+passes equivalence with the patched RTL and the frozen check, and misses
+setup by 488.1 ps with 196 checker markers and 15 shorts around the
+arbiter. The ECO top has not been built on it. The rows of
 signoff/pending under `sorter_slice_eco` and `wave_merger_eco` carry the
 figures.
