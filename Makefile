@@ -1,4 +1,4 @@
-# Physical flow of the wave merger: make synth|floorplan|place|cts|route|route_repair|final|views LEVEL=name
+# Physical flow of the wave merger: make synth|floorplan|place|cts|route|route_repair|closing|final|views LEVEL=name
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -40,7 +40,13 @@ GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.t
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/lib/calibration.tcl flow/lib/corners.tcl \
   flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
-FINAL_INPUTS := $(BUILD)/5_3_repair.odb flow/final.tcl $(SETUP)
+# A level with closing settings gets an ECO on its routed database ahead of
+# the final stage
+CLOSING := $(wildcard flow/$(LEVEL)/closing.tcl)
+ROUTED := $(if $(CLOSING),5_4_closing,5_3_repair)
+CLOSING_INPUTS := $(BUILD)/5_3_repair.odb $(CONSTRAINTS) $(ABSTRACTS) flow/closing.tcl $(CLOSING) flow/lib/calibration.tcl \
+  flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
+FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/final.tcl $(SETUP)
 
 # GDS from the DEF and the kit's cell layouts. The kit ships no layout for
 # fakeram7_64x256, only its LEF, Liberty and a stub model, and its own flow
@@ -80,7 +86,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global_route route route_repair final views abstract abstracts signoff ci-place clean
+.PHONY: synth floorplan place cts global_route route route_repair closing final views abstract abstracts signoff ci-place clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
@@ -106,9 +112,13 @@ route: global_route
 route_repair: route
 	$(call stage,$(BUILD)/5_3_repair.odb,$(REPAIR_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/route_repair.tcl)
 
+# Closing ECO on the repaired database
+closing: route_repair
+	$(if $(CLOSING),$(call stage,$(BUILD)/5_4_closing.odb,$(CLOSING_INPUTS),env CLOSING=$(CLOSING) openroad -exit -no_init -threads $(THREADS) flow/closing.tcl))
+
 # Fill, the final database, DEF and netlist, then the GDS
-final: route_repair $(PARTITION_GDS)
-	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+final: closing $(PARTITION_GDS)
+	$(call stage,$(BUILD)/6_final.odb,$(FINAL_INPUTS),env ROUTED=$(ROUTED) openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
 	$(call stage,$(BUILD)/6_final.png,$(BUILD)/6_final.odb flow/final_image.tcl flow/lib/report_timing.tcl $(SETUP),env QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/final_image.tcl)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)

@@ -5,7 +5,9 @@ source flow/$::env(LEVEL)/setup.tcl
 set out $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $out/5_3_repair.odb
+# The routed database, or the closing ECO's where the level has one
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_3_repair"}]
+read_db $out/$routed.odb
 
 # Kit fill and decap cells after routing, as the platform's own flow
 # fills an asap7 block
