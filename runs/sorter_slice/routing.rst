@@ -697,3 +697,56 @@ commit whose slice flow is unchanged, and every stage repeated its figures::
 
 The stages took 1 h 2 min to global route, 1 h 8 min for the first route
 and 3 h 24 min for the routed repair with its final route (11.7 GB peak).
+
+Hot spots of the fifth pass's final route
+-----------------------------------------
+
+We read the fifth pass's final database and DEF (read-only OpenROAD
+sessions on one thread, nothing placed or routed) to find why its route
+stops at the cap. Density does not single out the spots. The slice's mean
+is 0.356 with 7.8 pins per um2 of rows, the 99th percentile of 5 x 5 um
+windows 0.71 and 15.1, and the four spots rank only 48th to 98th, while
+the clean corners beside bank 1 rank highest. Two pieces of geometry do:
+
+=========================== ======== ============== ================== ============================
+spot                        markers  strap pair     density, pins per  what sits there
+                            (first   from macro     um2
+                            route)   edge (um)
+=========================== ======== ============== ================== ============================
+bank 2, south-west          75 (384) +0.94          0.78, 16.9         bank 2's read beat stage,
+                                                                       its read registers, 46 of
+                                                                       bank 3's write nets
+bank 2, north-west          22 (23)  +0.94          0.47, 12.2         bank 3's write nets
+bank 2, north-east          37 (73)  +0.09          0.38, 8.8          22 of bank 3's write nets,
+                                                                       14 nets between the bands
+bank 1, south-west          33 (100) -0.10          0.89               bank 1's read registers, a
+                                                                       scan enable BUFx16f
+bank 3, south-west (clean)  0        +2.3           0.75               the same cells as bank 2's
+=========================== ======== ============== ================== ============================
+
+Every bank piles cells to 0.75 to 0.89 just east of its channel mouth's
+screen, and only the piles that an M5 strap pair crosses within 1 um of
+the macro edge fail (banks 1 and 2); bank 3's read beat stage sits at its
+own pin corner with the same cells and is clean. The other cause is bank
+3's write data: 223 of its 264 write pins are driven from west of x =
+142.8 um, mostly by placement's repair buffers, so 177 of those nets run
+over bank 2 and 46 under it, about 110 um each, and 88 of the routed
+repair's 237 buffers sit on bank 2's and bank 3's write nets. The final
+iteration's 194 violations split by cause as bank 3's write nets 59, pin
+access at bank 2's south-west corner 55, nets between the south and north
+bands 19, the trunk rule 19 (all 18 Rect Only, at five trunk buffer inputs
+and clk's port, where the rule's 48 nm M4 width meets 39 nm jogs between
+V34 and V45), the supply straps' stacks 8 and the rest 34 (20 Recheck at
+bank 1). The global routes report no overflow, since each spot is under
+two gcells wide. The late iterations take about 20 minutes each at a cpu
+to elapsed ratio of 1.3 to 1.8, and the log does not name their windows.
+
+Changes for the next rebuild, none of them run yet: a strap pitch of 5.25
+um (the bank pitch of 47.25 um over 9) and an offset of 1.65 um for the
+slice in flow/lib/pdn_partition.tcl, which puts the pair nearest each
+macro edge 1.6 um outside it, inside the halo; bank 3's write data buffered
+from the north band, one BUFx2 per bank and bit at that bank's north
+channel mouth (1,024 buffers, against 888 repair buffers on those trees
+now); and the trunk rule at three times the minimum M4 and M5 width, an odd
+multiple that M4.W.3 and M5.W.3 allow, whose effect on Rect Only is not
+known. Not checked: placement, route, slack and IR with any of these.
