@@ -174,7 +174,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   foreach pin $pins {
-    if {[get_property [get_pins $pin] slack_max] < 150} {
+    if {[get_pins -quiet $pin] eq "" || [get_property [get_pins $pin] slack_max] < 150} {
       continue
     }
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \

@@ -139,6 +139,9 @@ seventh, GR (22)    top       global route -21.0      n/a      n/a    0         
 first route (22)    top       detailed     -159.4     n/a      -119.8 0          116   109,087
 final route (22)    top       detailed     -76.7      n/a      -46.5  0          98    109,230
 sign-off run (6)    top       final        -73.7      -2.88    -42.4  n/a        101   109,230
+closing, try (23)   top       detailed     -81.7      n/a      -39.1  n/a        18    not kept
+closing ECO (23)    top       detailed     -19.4      n/a      -40.5  n/a        15    109,293
+sign-off run (6)    top       final        -19.4      -0.17    -33.5  n/a        17    109,293
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -247,6 +250,10 @@ buffered before the port balance, the balance on the global route's wires
 and a 320 ps slew limit on the whole design. The sign-off row's DRC is the
 checker's marker count.
 
+(23) The closing ECO on the seventh pass's repaired database, on its
+extracted wires; the stage's own figures on its extraction. The first
+complete try moved no cell into the register block's region.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -289,14 +296,17 @@ item finding                          result                                    
                                       reads -159.6 ps (inside the assembler)
 4    no top repair after the tree     repair_electrical after the tree and in   wave_merger/clock_tree.rst,
                                       the routed repair; make's seventh-pass    wave_merger/routing.rst
-                                      top reads 1.05 ns on 272 pins, worst on
-                                      scan_mode's net, which repair leaves out
+                                      top read 1.05 ns on 272 pins, worst on
+                                      scan_mode's net, and after its closing
+                                      ECO, which frees scan_mode, 0.41 ns on 84
+                                      pins
 5    top setup at its causes          reset hop, skid enables and AHB read off  wave_merger/routing.rst,
                                       the worst paths; port registers balanced  wave_merger/placement.rst
                                       after the tree; make's seventh-pass top
-                                      reads -73.7 ps (AHB address into the
-                                      copy gates) with 341 hold cells, hold
-                                      -50.2 ps at SS, port skew within limit
+                                      read -73.7 ps (AHB address into the
+                                      copy gates), and after its closing ECO
+                                      -19.4 ps (the AHB path +44.9 ps), hold
+                                      -44.1 ps at SS, port skew within limit
 6    assembler loses 128 ps to route  wires calibrated; first routes now read   sorter_slice/routing.rst,
                                       within 3 ps of the estimate (slice); the  wave_assembler/routing.rst
                                       routed repair misses by 87 ps in the
@@ -316,9 +326,9 @@ item finding                          result                                    
                                       to 67.3 ps on 141 registers
 12   top LVS, 12 wires lost in GDS    stage passes the router's database on;    signoff/pending, the top's lvs
                                       make's seventh-pass top loses no wire,    row
-                                      is clear at slice 1's south edge and has
-                                      one short in the west strip
+                                      is clear at slice 1's south edge, and
+                                      after its closing ECO has no short
 13   14,201 checker markers at top    same cause as 12; make's seventh-pass     signoff/pending, the top's
-                                      top has 101, 90 of them Rect Only at the  routing row
-                                      clock trunks
+                                      top has 17 after its closing ECO, 15 of   routing row
+                                      them Rect Only at clk's trunks
 ==== ================================ ========================================= ==============================

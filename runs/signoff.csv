@@ -44,16 +44,16 @@ wave_assembler,timed_endpoints,53998
 wave_assembler,wire_length_um,685065
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
-wave_merger,cell_area_um2,1881.36
+wave_merger,cell_area_um2,1944.99
 wave_merger,core_area_um2,149859
 wave_merger,die_area_um2,160273
 wave_merger,excepted_endpoints,894
 wave_merger,exceptions,17
-wave_merger,hold_slack_ns,-0.050156
+wave_merger,hold_slack_ns,-0.044085
 wave_merger,max_delays_ns,0.943
 wave_merger,period_ns,0.943
-wave_merger,power_mw,211.084
-wave_merger,setup_slack_ns,-0.073686
+wave_merger,power_mw,211.195
+wave_merger,setup_slack_ns,-0.019429
 wave_merger,synth_cells,6057
 wave_merger,timed_endpoints,19240
-wave_merger,wire_length_um,552868
+wave_merger,wire_length_um,559398

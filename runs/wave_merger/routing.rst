@@ -638,3 +638,104 @@ the partitions and changes at their next rebuild. Hold at FF is worse on
 the ray quad inputs, whose registers the balance now clocks later.
 
 
+
+Closing ECO on the seventh pass
+-------------------------------
+
+The seventh pass's routed repair left the top with its last misses in a
+few classes: 98 route violations at the detailed route's cap (87 Rect
+Only, 75 of them on hclk's 14 trunk-rule nets), setup -76.7 ps on
+extracted wires (the AHB address into the configuration copy gates), hold
+-46.5 ps (ray quad inputs into the ray skid) and 1.05 ns of slew on
+scan_mode's net. A new stage between the routed repair and the final
+stage mends them on the routed database (flow/closing.tcl, with the top's
+settings in flow/wave_merger/closing.tcl). It reads the repaired database
+with its extracted wires, takes the trunk rule off hclk's tree, marks the
+nets in the route's violations, repairs slew with scan_mode's case
+analysis lifted, repairs setup with a 20 ps margin and hold, puts a delay
+cell at each hold endpoint within 10 ps, legalizes the changed cells with
+every other cell locked, takes up the wires of every net whose pins or
+cells changed, routes globally and routes the detailed wires to the cap.
+
+Three runs stopped on the way. With the global router's incremental mode
+started ahead of the repairs, the setup repair stopped on a net whose old
+wires missed its new pins (GRT-0703), so the stage now routes globally
+once, after the wires are taken up. Legalized within 40 by 20 um, nine
+repair buffers over partitions found no site (DPL-0036), and the window is
+now the placement's 100 by 70 um. The third run's detailed route stopped in
+its fourth iteration on five nets with a pin not reached (DRT-0206): the
+setup repair had swapped pins on 25 cells and removed 4 buffers, which
+changes a net's pins without moving a cell, so the stage now compares
+every net's pins before and after the repairs.
+
+The first complete run routed to 18 violations, but setup came out at
+-81.7 ps where the repair had estimated +0.2 ps. The AHB path ran from
+its logic in the register block's region to four buffers piled at the
+region's foot (y = 366 um, the region starting at 369.4 um) and back, 40
+um each way, five times: placement's buffers on nets that also leave the
+block join no group, so the legalizer keeps them out of the region, and
+the repair's new buffer on that path landed there too. The top's settings
+now move the cells of hclk's failing paths that sit within 10 um below the
+region into its group, at the middle of their pins (7 cells). That run is
+the one built by make:
+
+::
+
+    Routed: setup -76.7 ps, hold -46.5 ps
+    Trunk rule taken off 14 clock nets
+    Cells the level moves: 7
+    Delay cells at hold endpoints: 446, 5 endpoints still within 10 ps
+    Closing ECO: 824 cells new or changed, 1639 nets to route
+
+    iteration   0      1    2    3   4   5   6   7   8   9
+    violations  5,124  542  356  51  31  31  15  15  15  15
+
+    After the closing ECO: setup -19.4 ps (was -76.7), hold -40.5 ps (was -46.5)
+
+The AHB path now holds +44.9 ps. The worst setup is the configuration's
+cfg_slice_timeout[1] into slice 3's pin (-19.4 ps) and cfg_hash[22] into
+the quad distributor's ray gate enables (-14.3 ps). The 15 violations left
+are Rect Only on the partitions' clock root net and on clk, whose trunk
+rule stays. Hold is still short at the ray skid's entry_1 bits behind
+their port buffers (-30.0 ps at FF on ray_quad[261]): no delay cell went
+there, since on the repair's estimates those endpoints were not within 10
+ps. The stage took 40 minutes on eight threads.
+
+The recorded sign-off run on this database (SIGNOFF FAIL: LVS passes and
+fails only on its pending row, which goes, and the record check on the
+figures of the seventh pass, which are updated) reads:
+
+==================================== ========================== ==========================
+item                                 seventh pass (sign-off)    closing ECO (sign-off)
+==================================== ========================== ==========================
+setup at SS                          -73.7 ps, 96 endpoints     -19.4 ps, 19 endpoints
+                                                                (cfg_slice_timeout[1] into
+                                                                slice 3's pin)
+hold at SS                           -50.2 ps, 30 endpoints     -44.1 ps, 4 endpoints
+hold at FF                           -42.4 ps, 105 endpoints    -33.5 ps, 7 endpoints
+slew at SS                           1.05 ns, 272 pins          0.41 ns, 84 pins
+route markers (sign-off checker)     101                        17: 15 Rect Only on the
+                                                                partitions' clock root net
+                                                                and clk, 2 spacing
+shorts (LVS)                         1                          none
+DRC markers                          246                        63
+IR drop (sign-off, VDD and VSS)      3.34%, 2.58%               3.34%, 2.58%
+cell area                            1,881.4 um2                1,945.0 um2
+==================================== ========================== ==========================
+
+Flat timing on the same views (scripts/flat_timing.tcl) reads -14.3 ps of
+setup inside the top at SS, which is the level's own run's second path,
+and its cells over their slew limit at the partitions' pins fell from 50 to
+8 (worst 411.8 ps at u_slice_3/hold8418/A). Across slice 0 it still reads
+-122.5 ps, and hold -118.3 ps at SS on ray_quad[247] against the block's
+mean.
+
+What failed or went unchecked: the stage's hold cells missed the entry_1
+bits that the route left short, and the sign-off's slew misses are on nets
+that the stage's repair read within the limit on its estimates; neither
+was traced further. A trial with the threshold for delay cells at 25 ps
+put in 3,023 of them and was stopped before its route. The stage's handling
+of an output port among the hold endpoints was fixed after this run (it
+would have stopped the stage); the run had none within 10 ps. Of the 50
+DRC markers off the trunk wires, 7 lie on other nets' wires and 43 on no
+top-level wire, and they were not traced further.
