@@ -270,6 +270,18 @@ port balance now brings the top's port registers up to the ray skid's late
 leaves, and `ray_quad[232]` into the ray skid reads -128.6 ps against the
 block's mean, where the top's run reads -50.2 ps against the top's.
 
+After the top's closing ECO
+---------------------------
+
+On the closing ECO's top and the same partition views, flat timing at SS
+in the functional mode reads -14.3 ps inside the top, the top's own
+second path in its run (cfg_hash[22] into the quad distributor's ray gate
+enables). Across slice 0 it reads -122.5 ps, the distributor's register at
+692.9 ps against the slice's pin register at 557.8 ps, and hold -118.3 ps
+at SS on `ray_quad[247]` into the ray skid against the block's mean. Only
+8 of the 4,473 partition cells that the top drives are over their slew
+limit (411.8 ps at worst), against 50 before the stage.
+
 Not checked
 -----------
 

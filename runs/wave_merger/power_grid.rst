@@ -237,3 +237,13 @@ With the slice's own 0.55%, the worst partition's, the totals are at most
 2.07% on VDD and 2.43% on VSS against the specification's 3%. The middle
 load was not run again on this database. Its DRC run, on 324 of the die's
 1,617 windows, finds no marker on the grid and 208 in the route's wires.
+
+On the closing ECO's top (the seventh pass's grid, unchanged), the
+sign-off run reads 3.34% and 2.58% on its lumped model again, and the
+stand-in in scripts/signoff_checks.sh reads::
+
+    spread load      PASS ir-top VDD: 10.62 mV, 1.52% of 0.70 V on the straps of u_assembler at (313.812, 224.361) um
+                     PASS ir-top VSS: 11.19 mV, 1.60% of 0.70 V at u_quad_distributor.in_rast_quad\[143\] (20.061, 319.680) um
+
+With the slice's 0.55%, that is 2.07% on VDD and 2.15% on VSS against the
+specification's 3%.

@@ -730,6 +730,16 @@ and its cells over their slew limit at the partitions' pins fell from 50 to
 -122.5 ps, and hold -118.3 ps at SS on ray_quad[247] against the block's
 mean.
 
+A trial of the same stage in a scratch folder, on four threads and with
+the trunk rule on the two nets in the route's Rect Only markers
+(`clknet_0_clk_partitions` and `clk`) widened to three times the minimum
+M4 and M5 width, an odd multiple that M4.W.3 and M5.W.3 allow, routed to 4
+violations: the partitions' clock root net had none left, and clk kept its
+3 Rect Only at its port pin on the west edge (x = 0 um). Its extraction
+read setup -15.0 ps and hold -39.4 ps. It was not signed off and is not
+the stage's setting; the wider rule goes into the trunk rule at the next
+rebuild of the tree.
+
 What failed or went unchecked: the stage's hold cells missed the entry_1
 bits that the route left short, and the sign-off's slew misses are on nets
 that the stage's repair read within the limit on its estimates; neither
