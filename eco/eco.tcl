@@ -19,12 +19,9 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_route_layers $route_reserve
 
-# Every cell of the base with its place, to find what the ECO changed
+source flow/lib/eco.tcl
 set block [ord::get_db_block]
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+record_base
 
 # Patch from the changed modules of the base and the patched RTL, with
 # arrivals and slack on the base's extracted wires. On placement estimates
@@ -44,15 +41,6 @@ puts $output
 
 # The patch's commands. Each records the nets whose pins change, which
 # lose their wires before the route.
-set touched [dict create]
-
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] 1
-  }
-}
-
 proc eco_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
@@ -92,35 +80,6 @@ proc eco_place {inst_name x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Cells that are new or changed against the base
-proc changed_cells {} {
-  global base_cells
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name] || [dict get $base_cells $name] ne \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
-# Legalize the given cells with every other cell locked in place
-proc legalize {cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {40 20}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # Dont-touch on every cell and signal net but the given nets and the
 # cells on them, or on nothing. The resizer refuses to buffer a net that
 # has a held load (RSZ-3006), while it sizes a cell whose other nets are
@@ -158,23 +117,6 @@ proc touched_nets {{clocks 0}} {
   return $nets
 }
 
-# Nets left without pins go, and the touched nets lose their wires
-proc take_up_wires {} {
-  set count 0
-  foreach net [touched_nets 1] {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr count
-  }
-  return $count
-}
-
 # Fill comes out here and goes back in the final stage
 set fill 0
 foreach inst [$block getInsts] {
@@ -190,7 +132,7 @@ global_route -start_incremental
 source $out/eco.patch.tcl
 global_connect
 set added [changed_cells]
-legalize $added
+legalize $added {40 20}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {![$iterm isSpecial]} {
@@ -215,17 +157,10 @@ repair_electrical -slew_margin 40 -cap_margin 40
 repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_vt_swap
 hold_all_but {}
 set changed [changed_cells]
-legalize $changed
+legalize $changed {40 20}
 check_placement -verbose
 global_connect
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isSpecial]} {
-      touch [$iterm getNet]
-    }
-  }
-}
-set rerouted [take_up_wires]
+set rerouted [take_up_wires $changed]
 
 # The clock trunks are laid again whole. Partly kept, clknet_1_1_0_clk and
 # clknet_2_2_0_clk came out of the route open, an M4 piece missing where
@@ -244,25 +179,11 @@ global_route -end_incremental -allow_congestion
 # away from the patch did worse: with 27,130 held (a bump's mark, which the
 # router takes as fixed) and 4,872 free near the patch, it ended at 470
 # violations against 250, and one patch net detoured to 66.9 fF. In a
-# late iteration the route can stop on a pin of an untouched net without
-# an access point (DRT-1231, on u_banks.read_register[141]/SI after 12
-# iterations on the rebuilt slice): that net then loses its wires and the
-# route starts again, at most twice.
+# late iteration the route stopped once on a pin of an untouched net
+# without an access point (DRT-1231, on u_banks.read_register[141]/SI after
+# 12 iterations on the rebuilt slice).
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/5_3_repair.drc.rpt -droute_end_iter $iterations -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log match inst_name pin]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  odb::dbWire_destroy [$net getWire]
-  puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
-}
+route_with_retry $out/5_3_repair.drc.rpt $iterations
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_3_repair.odb
 

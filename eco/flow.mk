@@ -55,7 +55,7 @@ eco-boundary: eco-synth
 # The ECO on the base's final database: the patch, its cells placed and
 # the changed nets routed. Its database takes the place of a repaired one,
 # so that fill, netlist, GDS and views follow as in the base flow.
-ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(ECO_DUMPS) eco/eco.tcl eco/dump.tcl eco/patch.py $(CONSTRAINTS) \
+ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(ECO_DUMPS) eco/eco.tcl flow/lib/eco.tcl eco/dump.tcl eco/patch.py $(CONSTRAINTS) \
   flow/$(LEVEL)/routing.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 
 eco: eco-boundary

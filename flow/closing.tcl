@@ -27,66 +27,9 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Every cell with its master and place, to find what the ECO changed
+source flow/lib/eco.tcl
 set block [ord::get_db_block]
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Pins of every net. Nets whose pins the repairs change lose their wires,
-# the ones that pin swaps and removed buffers change among them: kept, they
-# left a pin unreached (DRT-0206).
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-set base_pins [net_pins]
-
-set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] 1
-  }
-}
-
-proc changed_cells {} {
-  global base_cells
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $base_cells $name] || [dict get $base_cells $name] ne \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-
-# Detailed placement of the given cells with every other cell locked.
-# Repair buffers that land over a partition at the top go to the nearest
-# channel: with 40 by 20 um, nine found no site (DPL-0036).
-proc legalize {cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {100 70}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
+record_base
 
 # Nets of a clock's tree, from its port through the tree's buffers
 proc clock_tree_nets {port} {
@@ -122,17 +65,7 @@ foreach clock $closing_plain_clocks {
 puts "Trunk rule taken off $plain clock nets"
 
 # Nets that the router left in a violation are laid again
-set report [open $out/5_3_repair.drc.rpt]
-set marked 0
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
-    touch $net
-    incr marked
-  }
-}
-close $report
-puts "Nets in the route's violations: $marked more"
+puts "Nets in the route's violations: [touch_violations $out/5_3_repair.drc.rpt] more"
 
 # The level's own moves, where its settings give them
 set moved {}
@@ -185,38 +118,10 @@ for {set round 0} {$round < 3} {incr round} {
 puts "Delay cells at hold endpoints: $delayed, [llength [hold_endpoints]] endpoints still within 10 ps"
 
 set changed [changed_cells]
-legalize $changed
+legalize $changed {100 70}
 check_placement -verbose
 global_connect
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isSpecial]} {
-      touch [$iterm getNet]
-    }
-  }
-}
-dict for {name pins} [net_pins] {
-  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne $pins} {
-    touch [$block findNet $name]
-  }
-}
-
-# Touched nets lose their wires, and nets left without pins go
-set rerouted 0
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [take_up_wires $changed]
 puts "Closing ECO: [llength $changed] cells new or changed, $rerouted nets to route"
 
 # A whole global route gives the nets without wires their guides, and the
@@ -224,28 +129,11 @@ puts "Closing ECO: [llength $changed] cells new or changed, $rerouted nets to ro
 # incremental mode running through the repairs, the setup repair stopped on
 # a net whose old wires missed its new pins (GRT-0703).
 source $platform/setRC.tcl
-set aware [expr {[info exists route_by_resistance] && !$route_by_resistance ? "" : "-resistance_aware"}]
-global_route -allow_congestion -congestion_iterations 20 {*}$aware
+global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment]
 
-# The route runs to the level's final cap. A late iteration can stop on a
-# pin of an untouched net without an access point (DRT-1231): that net then
-# loses its wires and the route starts again, at most twice.
+# The route runs to the level's final cap
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/5_4_closing.drc.rpt -droute_end_iter $iterations \
-    -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log match inst_name pin]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  odb::dbWire_destroy [$net getWire]
-  puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
-}
+route_with_retry $out/5_4_closing.drc.rpt $iterations
 puts "Detailed route after the closing ECO: [drt::detailed_route_num_drvs] violations"
 write_db $out/5_4_closing.odb
 

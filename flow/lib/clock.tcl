@@ -78,7 +78,7 @@ proc hang_macro_clocks {macros lead} {
 # slice), the global router dropped it net by net while overflow remained
 # and started its rip-up iterations again each time, for over an hour.
 proc protect_trunks {} {
-  create_ndr -name clock_trunk -spacing {M4 *2 M5 *2} -width {M4 *2 M5 *2}
+  create_ndr -name clock_trunk -spacing {M4 *2 M5 *2} -width {M4 *3 M5 *3}
   set level {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]

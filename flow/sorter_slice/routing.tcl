@@ -22,8 +22,6 @@ set route_setup_gate 65
 
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
-# repair, stops after 16 on 14 threads: run to 40 on eight, it took 100
-# minutes and ended at 20 violations, with 170 left after the sixteenth.
+# repair, stops after 16.
 set route_iterations 8
 set repair_route_iterations 16
-set repair_route_threads 14
