@@ -71,10 +71,14 @@ if {[info exists route_repair] && !$route_repair} {
   # global router here would route only the nets without wires and see
   # none of the kept ones: on the slice its guides ran through full tracks,
   # and the detailed route laid the changed nets with detours that read
-  # -477.5 ps and up to 1.37 ns of slew.
+  # -477.5 ps and up to 1.37 ns of slew. The kept nets keep their own
+  # guides, since read_guides replaces every net's: with all of them new,
+  # the route began from 30,116 violations and fell as slowly as a whole
+  # route.
   write_db $out/5_3_unrouted.odb
-  exec env GUIDE_INPUT=$out/5_3_unrouted.odb GUIDE_OUTPUT=$out/5_3_repair.guide \
+  exec env GUIDE_INPUT=$out/5_3_unrouted.odb GUIDE_OUTPUT=$out/5_3_global.guide \
     openroad -exit -no_init -threads $route_threads flow/route_guides.tcl >@ stdout 2>@ stderr
+  merge_guides $out/5_3_global.guide $out/5_3_repair.guide
   read_guides $out/5_3_repair.guide
 
   # The final detailed route runs to its own cap where the level gives one,
