@@ -44,7 +44,7 @@ REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_rep
 # the final stage
 CLOSING := $(wildcard flow/$(LEVEL)/closing.tcl)
 ROUTED := $(if $(CLOSING),5_4_closing,5_3_repair)
-CLOSING_INPUTS := $(BUILD)/5_3_repair.odb $(CONSTRAINTS) $(ABSTRACTS) flow/closing.tcl $(CLOSING) flow/lib/eco.tcl flow/lib/calibration.tcl \
+CLOSING_INPUTS := $(BUILD)/5_3_repair.odb $(CONSTRAINTS) $(ABSTRACTS) flow/closing.tcl $(CLOSING) flow/route_guides.tcl flow/lib/eco.tcl flow/lib/calibration.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/final.tcl $(SETUP)
 
