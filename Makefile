@@ -38,13 +38,13 @@ CTS_INPUTS := $(BUILD)/4_1_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/cts_repair.t
   flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 GRT_INPUTS := $(BUILD)/4_cts.odb $(CONSTRAINTS) $(ABSTRACTS) flow/global_route.tcl flow/lib/calibration.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
-REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/route_guides.tcl flow/lib/eco.tcl flow/lib/calibration.tcl flow/lib/corners.tcl \
+REPAIR_INPUTS := $(BUILD)/5_route.odb $(CONSTRAINTS) $(ABSTRACTS) flow/route_repair.tcl flow/lib/calibration.tcl flow/lib/corners.tcl \
   flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 # A level with closing settings gets an ECO on its routed database ahead of
 # the final stage
 CLOSING := $(wildcard flow/$(LEVEL)/closing.tcl)
 ROUTED := $(if $(CLOSING),5_4_closing,5_3_repair)
-CLOSING_INPUTS := $(BUILD)/5_3_repair.odb $(CONSTRAINTS) $(ABSTRACTS) flow/closing.tcl $(CLOSING) flow/route_guides.tcl flow/lib/eco.tcl flow/lib/calibration.tcl \
+CLOSING_INPUTS := $(BUILD)/5_3_repair.odb $(CONSTRAINTS) $(ABSTRACTS) flow/closing.tcl $(CLOSING) flow/lib/eco.tcl flow/lib/calibration.tcl \
   flow/lib/corners.tcl flow/lib/report_timing.tcl flow/$(LEVEL)/routing.tcl $(SETUP)
 FINAL_INPUTS := $(BUILD)/$(ROUTED).odb flow/final.tcl $(SETUP)
 

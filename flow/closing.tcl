@@ -124,17 +124,12 @@ global_connect
 set rerouted [take_up_wires $changed]
 puts "Closing ECO: [llength $changed] cells new or changed, $rerouted nets to route"
 
-# The nets without wires take guides from a global route of a copy without
-# any wires, as in the routed repair, and the detailed route keeps the
-# wires that are left. With the router's incremental mode running through
-# the repairs, the setup repair stopped on a net whose old wires missed its
-# new pins (GRT-0703). The top's recorded closing ECO routed its changed
-# nets globally in here instead.
-write_db $out/5_4_unrouted.odb
-exec env GUIDE_INPUT=$out/5_4_unrouted.odb GUIDE_OUTPUT=$out/5_4_global.guide \
-  openroad -exit -no_init -threads $route_threads flow/route_guides.tcl >@ stdout 2>@ stderr
-merge_guides $out/5_4_global.guide $out/5_4_closing.guide
-read_guides $out/5_4_closing.guide
+# A whole global route gives the nets without wires their guides, and the
+# detailed route keeps the wires that are left. With the router's
+# incremental mode running through the repairs, the setup repair stopped on
+# a net whose old wires missed its new pins (GRT-0703).
+source $platform/setRC.tcl
+global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment]
 
 # The route runs to the level's final cap
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]

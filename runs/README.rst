@@ -54,6 +54,9 @@ closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0         
 ECO route (18)      slice     detailed     -204.8     n/a      -8.0   0          250   10,968
 held route (20)     slice     detailed     -501.3     n/a      -8.0   0          470   10,968
 trunks whole (21)   slice     detailed     -488.1     n/a      -1.5   0          534   10,968
+repair on kept (24) slice     detailed     -477.5     n/a      -136.4 0          6     not kept
+sixth, GR (25)      slice     global route -58.0      n/a      0.5    0          n/a   10,906
+first route (25)    slice     detailed     -150.6     n/a      -13.5  0          779   10,906
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -95,6 +98,7 @@ second tree, GR(15) assembler global route -53.4      n/a      -11.9  0         
 second tree, route  assembler detailed     -153.0     n/a      -12.8  0          252   11,697
 final route (15)    assembler detailed     -163.1     n/a      -24.6  0          12    11,826
 sign-off run (6)    assembler final        -163.1     -59.79   -24.6  n/a        12    11,826
+next pass, GR (25)  assembler global route -84.2      n/a      -1.4   0          n/a   11,698
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -253,6 +257,17 @@ checker's marker count.
 (23) The closing ECO on the seventh pass's repaired database, on its
 extracted wires; the stage's own figures on its extraction. The first
 complete try moved no cell into the register block's region.
+
+(24) The routed repair keeping the wires it does not change, on a scratch
+copy of the fifth pass's first route, with the router's own global route
+for the changed nets, the first route's violation nets taken up as well
+and useful skew; the stage's own figures on its extraction.
+
+(25) The slice's sixth pass and the assembler's next pass, commit bf891f4
+and after, each in a folder of its own: the slice's straps off the bank
+edges and the trunk rule at three times the minimum width. The
+assembler's row is the run that stopped at its 60 ps gate; it ran again
+with a gate of 90 ps to the same figures.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

@@ -115,41 +115,6 @@ proc take_up_wires {changed} {
   return $rerouted
 }
 
-# A guide file with the new guides of the nets that have no wires and the
-# database's own guides of the rest
-proc merge_guides {new merged} {
-  set block [ord::get_db_block]
-  set out [open $merged w]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} {
-      continue
-    }
-    puts $out "[$net getName]\n("
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
-    puts $out ")"
-  }
-  set in [open $new]
-  set name ""
-  while {[gets $in line] >= 0} {
-    if {$name eq ""} {
-      set name $line
-      set net [$block findNet $name]
-      set take [expr {$net ne "NULL" && [$net getWire] eq "NULL"}]
-    }
-    if {$take} {
-      puts $out $line
-    }
-    if {$line eq ")"} {
-      set name ""
-    }
-  }
-  close $in
-  close $out
-}
-
 # Layers by resistance and length, unless the level's routing settings ask
 # for length alone
 proc layer_assignment {} {

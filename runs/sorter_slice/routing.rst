@@ -750,3 +750,105 @@ channel mouth (1,024 buffers, against 888 repair buffers on those trees
 now); and the trunk rule at three times the minimum M4 and M5 width, an odd
 multiple that M4.W.3 and M5.W.3 allow, whose effect on Rect Only is not
 known. Not checked: placement, route, slack and IR with any of these.
+
+Sixth pass: straps off the bank edges, and a routed repair on kept wires
+------------------------------------------------------------------------
+
+The sixth pass (commit bf891f4 and after, built in a folder of its own)
+takes the first and third of the changes above: the slice's M5 straps step
+by 5.25 um from an offset of 1.65 um, so that the pair nearest each bank
+edge stands 1.6 um outside it, and the trunk rule is three times the
+minimum width on M4 and M5. Bank 3's write data is still driven as before.
+Global route and the first detailed route::
+
+    Global route: overflow 0, worst setup slack -58.0 ps
+    Global route on calibrated wires: worst setup slack -130.7 ps
+
+    iteration    0       1      2      3      4      5      6      7    8
+    violations   21,869  9,166  8,224  2,633  1,549  1,174  1,005  879  779
+
+A parse of the two first routes' violation reports by place (marker
+centres, scratch script) shows what the straps did:
+
+=========================================== ============ ============
+place                                       fifth pass   sixth pass
+=========================================== ============ ============
+all markers                                 961          779
+within 3 um of a bank edge                  883          712
+bank 2, south-west (x 104-112, y 18-32 um)  384          334
+channels 2 and 3, north mouths (y 74-82 um) 26           147
+bank 1, west edge (x 58-66 um)              112          27
+=========================================== ============ ============
+
+Bank 1's west edge cleared, but bank 2's south-west corner did not, and
+the channels' north mouths got worse. The memories' pins are all on their
+west edges, and the pair now 1.6 um west of each bank (VSS at 107.67 um
+and VDD at 107.86 um beside bank 2) brings its via stacks down to the M2
+rails right where the pin wires leave the macro: the first route's shorts
+at bank 2 include VDD on M4 at x = 107.9 um. A next try keeps the pair on
+each bank's west side over the macro or well inside the channel, and
+still needs bank 3's write data buffered from the north band.
+
+A routed repair on kept wires, tried and taken back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth pass's final route took 3 h 24 min and read 88 ps worse than
+the routed repair's estimate, since the stage takes up every wire and lays
+the whole slice again after the repair. We changed the stage to keep the
+wires of the nets that the repair does not change (commits bf891f4 and
+7a242de), tried it first on a scratch copy of the fifth pass's first
+route, then on the sixth pass:
+
+- Extracting again in the stage rewrote the wires in memory without the
+  router's patches: the final route passed 750,000 violations a third of
+  the way into its first iteration and was stopped. The tries below read
+  the route stage's SPEF instead; the stage as it stands extracts again,
+  which does no harm once every wire is taken up.
+- With the router's own global route for the changed nets, the violations
+  that the first route left taken up as well, and useful skew (below),
+  the final route converged quickly: 21,936, 905, 549, 103, 63, 42 and 35
+  violations over its first iterations and 6 at its cap, in 59 minutes
+  for the whole stage. Its extraction read -477.5 ps of setup and -136.4
+  ps of hold, against the repair's estimate of -53.5 and +3.7 ps. The
+  global router routes only the nets without wires and sees none of the
+  kept ones (it reported 15.3% of the tracks in use, against 36.9% in the
+  global route stage), so the changed nets got guides through full tracks
+  and detoured; net4596, 28 pins over 71 x 59 um, read 913 ps of slew.
+  Among the violations' nets were clk, clknet_0_clk, leaf nets and gated
+  clock nets, whose detours delayed the input ring's leaves to 374 ps at
+  FF.
+- Taking up only the changed nets, with every net's guides from a global
+  route of a copy without any wires, run in a process of its own
+  (read_guides replaces the guides of every net), the sixth pass's final
+  route began from 30,116 violations and read 11,783 after its second
+  iteration; it was stopped.
+- With the kept nets keeping their own guides and the new ones for the
+  changed nets only, it began from 27,720 and read 11,118, 10,037 and
+  8,895 over the next three iterations, where the fifth pass's whole route
+  had read 2,194 after its fourth. Its shorts stood on M2 to M4 (1,373,
+  1,364 and 1,418). It was stopped, and the stage went back to taking up
+  every wire. Why the kept wires route so much worse with guides that see
+  the whole slice than with the router's own was not found.
+
+Both sixth-pass repairs stopped once at the same unchanged pin without an
+access point (DRT-1231, u_input_fifo.gen_ring[4].data[92]/SE, net7631),
+and the retry that takes up its net's wires got past it. Their repair
+estimate was -43.7 ps of setup and +5.0 ps of hold, with 255 cells added
+and 778 new or changed, 1,816 nets to route; the fifth pass's own repair
+had estimated -51.6 ps. The sixth pass's routed repair, with the stage as
+it stands, has not run.
+
+Useful skew, tried and not adopted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In probes on the fifth pass's final database (read-only sessions), moving
+the drain's active valid to a clock net 80 ps earlier took the worst path
+only from -139.4 to -134.1 ps, since the drain's other state registers on
+the same leaf reach the directory write gates as late. Rounds over the
+startpoints of every failing endpoint took it to -117.9 ps, but the first
+version also moved gated registers (directory write payload bits) off
+their gates, which would have made them load every cycle; it was fixed to
+skip them before any build used it. In the scratch repair above, the
+rounds moved the active valid, the raster pin valid, grant_taken and the
+drain's first-sent flag, and the repair's estimate came out at -53.5 ps
+against -51.6 ps without them, so the stage does not do it.

@@ -628,3 +628,36 @@ thread count was not narrowed further. The flow still runs the stage on
 four threads, since this build's databases came from it that way and a
 change of the stage's script would make every one of them stale; the
 partitions take the single thread with their next rebuild.
+
+Next pass, with the shared changes of commit bf891f4
+----------------------------------------------------
+
+The assembler was built again in a folder of its own with the shared
+change of the slice's sixth pass, the trunk rule at three times the
+minimum width. Its straps keep their pitch and offset. The tree repair stage still ran on four threads; taking
+it to one was forgotten in this pass. The global route stage stopped at its
+gate::
+
+    final |  19 |  980 |  53 |  5 |  13 | +0.1% |  -54.459 | ... | g_pin\[3\].u_gate.u_cell_30/ENA
+    Global route: overflow 0, worst setup slack -84.2 ps
+    Global route on calibrated wires: worst setup slack -173.9 ps
+    [ERROR GUI-0070] global route not fit for detailed route
+
+Setup repair had ended at -54.5 ps; the hold repair's 267 buffers were
+then placed and routed, and one path read -84.2 ps, the merge buffer's
+read entry 1 into the first skid memory's write data through an AOI21x1
+that drives 18.8 fF at 203 ps of slew. The next path read -50.8 ps, and
+the rest were the drain valid ports into the pin gates' enables as
+before. The gate is 90 ps for the assembler now, since the routed repair
+sizes such a gate, and the stage ran again to the same figures. Its first
+route began from 36,155 violations and read 12,330 and 11,109 after its
+next two iterations; the rest of this pass had not run when these records
+were written.
+
+A probe on the rebuild's final database (read-only) moved the merge
+buffer's select registers up to 100 ps earlier on the clock, since the
+skid memories are hung about 110 ps ahead of them for their own hold and
+the registers had 109 to 437 ps to spare at their inputs: with 24 moves
+the worst path went from -163.1 to -92.6 ps and hold to -81.9 ps before
+any repair. It was not run in a build; the slice's record says why the
+routed repair does not move clock pins.
