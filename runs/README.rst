@@ -99,6 +99,7 @@ second tree, route  assembler detailed     -153.0     n/a      -12.8  0         
 final route (15)    assembler detailed     -163.1     n/a      -24.6  0          12    11,826
 sign-off run (6)    assembler final        -163.1     -59.79   -24.6  n/a        12    11,826
 next pass, GR (25)  assembler global route -84.2      n/a      -1.4   0          n/a   11,698
+first route (25)    assembler detailed     -170.5     n/a      -13.9  0          126   11,698
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355

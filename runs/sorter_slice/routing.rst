@@ -827,8 +827,18 @@ route, then on the sixth pass:
   8,895 over the next three iterations, where the fifth pass's whole route
   had read 2,194 after its fourth. Its shorts stood on M2 to M4 (1,373,
   1,364 and 1,418). It was stopped, and the stage went back to taking up
-  every wire. Why the kept wires route so much worse with guides that see
-  the whole slice than with the router's own was not found.
+  every wire.
+- Last, on a scratch copy of the sixth pass's first route, the router's
+  own guides again with no violation net taken up and no useful skew: the
+  route read 21,948, 6,081, 5,781, 5,162, 5,117, 5,090 and 5,087
+  violations, its late iterations under a minute each, and was stopped at
+  that plateau. Shorts made most of it (768 on M2, 1,272 on M3, 589 on M4,
+  367 on M5), and the wire length had grown from 443,046 to 467,458 um.
+  So the one fast route, on the fifth pass's copy, took up the first
+  route's violation nets, clock nets among them, and the sixth pass's
+  kept wires do not route well with either kind of guide. Which of the
+  two passes' differences (the straps, the trunk rule's width, the nets
+  taken up) decides it was not found.
 
 Both sixth-pass repairs stopped once at the same unchanged pin without an
 access point (DRT-1231, u_input_fifo.gen_ring[4].data[92]/SE, net7631),

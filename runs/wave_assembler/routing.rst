@@ -649,10 +649,15 @@ read entry 1 into the first skid memory's write data through an AOI21x1
 that drives 18.8 fF at 203 ps of slew. The next path read -50.8 ps, and
 the rest were the drain valid ports into the pin gates' enables as
 before. The gate is 90 ps for the assembler now, since the routed repair
-sizes such a gate, and the stage ran again to the same figures. Its first
-route began from 36,155 violations and read 12,330 and 11,109 after its
-next two iterations; the rest of this pass had not run when these records
-were written.
+sizes such a gate, and the stage ran again to the same figures. The first
+route converged better than the rebuild's (126 violations after eight
+iterations against 252), and its extraction read -170.5 ps on the same
+path, -120.7 ps on the next and -13.9 ps of hold::
+
+    iteration    0       1       2       3      4    5    6    7    8
+    violations   36,155  12,330  11,109  1,687  492  244  182  173  126
+
+The routed repair and the rest of this pass have not run.
 
 A probe on the rebuild's final database (read-only) moved the merge
 buffer's select registers up to 100 ps earlier on the clock, since the
