@@ -834,11 +834,14 @@ route, then on the sixth pass:
   violations, its late iterations under a minute each, and was stopped at
   that plateau. Shorts made most of it (768 on M2, 1,272 on M3, 589 on M4,
   367 on M5), and the wire length had grown from 443,046 to 467,458 um.
-  So the one fast route, on the fifth pass's copy, took up the first
-  route's violation nets, clock nets among them, and the sixth pass's
-  kept wires do not route well with either kind of guide. Which of the
-  two passes' differences (the straps, the trunk rule's width, the nets
-  taken up) decides it was not found.
+- With the fifth pass's recipe on the sixth pass's copy (the router's own
+  guides, the first route's 414 violation nets taken up, no useful skew)
+  the route read 28,961 and 7,387 violations over its first two
+  iterations, against 21,936 and 905 on the fifth pass's copy, and was
+  stopped. So the nets taken up do not decide it: the sixth pass's kept
+  wires route badly with either kind of guide. Which of the two passes'
+  differences, the straps or the trunk rule's width, is the cause was not
+  found.
 
 Both sixth-pass repairs stopped once at the same unchanged pin without an
 access point (DRT-1231, u_input_fifo.gen_ring[4].data[92]/SE, net7631),
