@@ -28,7 +28,6 @@ set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 source flow/lib/eco.tcl
-set block [ord::get_db_block]
 record_base
 
 # Nets of a clock's tree, from its port through the tree's buffers
