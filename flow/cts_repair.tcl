@@ -5,7 +5,8 @@ source flow/lib/repair.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/corners.tcl
 set out $::env(BUILD)
-set_thread_count $threads
+# One thread: on more the stage's database differs from run to run
+set_thread_count 1
 
 read_db $out/4_1_cts.odb
 read_both_corners
@@ -65,7 +66,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Double width and spacing on the trunks
+# Triple width and double spacing on the trunks
 source flow/lib/clock.tcl
 protect_trunks
 write_db $out/4_cts.odb

@@ -71,7 +71,7 @@ proc hang_macro_clocks {macros lead} {
   }
 }
 
-# Double width and spacing on the trunks next to the root: the clock port's
+# Triple width and double spacing on the trunks next to the root: the clock port's
 # net and the nets of the three buffer levels below it. With two levels, a
 # net of the third level in the routed slice had 87 ps of wire delay at SS.
 # With the rule on every net that drives no register leaf (75 nets in the
