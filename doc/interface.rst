@@ -49,7 +49,8 @@ bits      field     meaning
 [17:10]   mask      bit s set when slot s holds a quad; slots fill from 0
 [18]      partial   fewer than eight quads
 [19]      merged    quads of more than one bucket
-[20]      flush     sent because of a flush
+[20]      flush     a merge entry sent at the end of a flush, once every
+                    slice has signalled (see Flush); no other wave
 [63:21]   zero
 ========= ========= ==================================================
 
@@ -91,8 +92,8 @@ port                dir   width   use
 =================== ===== ======= =================================================
 
 The west lanes are independent valid/ready ports. `valid` must stay high and
-the quad stable until it is taken. Both `ready` outputs are register outputs
-and are low while the core is in reset.
+the quad stable until it is taken. Both `ready` outputs are register outputs,
+low in a core reset as given under Resets.
 
 Scan chains are numbered as follows: `scan_in[9:0]` are the top's own (chains
 0 to 7 on `clk`, 8 and 9 on `hclk`), then twelve for each slice in order
@@ -165,19 +166,19 @@ second half read of a granted bucket always wins. Reads are at least two
 cycles apart, so a write waits at most one cycle.
 
 In the ECO revision a first half read that meets a write wins whenever the
-slice's count of complete buckets waiting (its field in COMPLETE) is three or
-more. A complete bucket counts until its grant is taken, so a complete bucket
-being read counts itself. The write goes in the next cycle and then holds the
-priority, as the loser of any conflict does. A write that has waited four
-cycles running would win over a first half read, but since a write waits at
-most one cycle, that never happens.
+slice's count of complete buckets waiting (see Complete-bucket count) is three
+or more. A complete bucket counts until its grant is taken, so a complete
+bucket being read counts itself. The write goes in the next cycle and then
+holds the priority, as the loser of a conflict with a first half read does. A
+write that has waited four cycles running would win over a first half read,
+but since a write waits at most one cycle, that never happens.
 
 Drain order. A slice drains one bucket at a time. Waiting complete and
 partial buckets alternate when both kinds wait; within a kind the order is
 free.
 
 Complete-bucket count. Each slice keeps the number of complete buckets that
-wait to be granted in a register, readable in COMPLETE.
+wait to be granted in a register (see COMPLETE).
 
 Wave assembler behaviour
 ------------------------
@@ -237,12 +238,13 @@ address    name     access  reset       fields
 0x024      WAVES    RO      0           waves sent east
 0x028      PARTIALS RO      0           waves sent east with `partial` set
 0x02C      MERGES   RO      0           waves sent east with `merged` set
-0x030      COMPLETE RO      0           complete buckets waiting: slice n at [8n+5:8n]
+0x030      COMPLETE RO      0           complete buckets waiting at the last snapshot:
+                                        slice n at [8n+5:8n]
 ========== ======== ======= =========== ====================================================
 
-Bits not named read 0 and ignore writes. The counters are free-running in the
-core, wrap at 2^32, and are reset by `rst_n`. The counter registers return the
-last snapshot.
+Bits not named read 0 and ignore writes. The counters behind QUADS to MERGES
+are free-running in the core, wrap at 2^32 and are reset by `rst_n`, and the
+registers return their values at the last snapshot.
 
 Hash. The slice of a quad is
 
@@ -255,8 +257,9 @@ slice. The reset value mixes in the tile, which spreads one shader's tiles
 over the slices. A POSITION_MASK other than zero splits buckets across slices,
 and the parts are then merged in the assembler.
 
-A HASH write takes effect in `clk` a few cycles later. Quads already hashed
-keep their slice. A bucket whose quads then land in two slices leaves as
+A HASH write takes effect in `clk` a few cycles later. Quads already sent to
+a slice keep their slice. A quad still waiting at the hash stage is hashed
+with the new value. A bucket whose quads then land in two slices leaves as
 partial buckets that the assembler merges; no quad is lost or repeated.
 
 AHB transfers
@@ -276,7 +279,8 @@ word, unmapped address                      OKAY, reads 0, write ignored
 HASH or TIMEOUT write while a configuration OKAY after waits: `ahb_hreadyout` stays low until
 transfer is in flight                       the transfer ends, then the write is taken
 SNAPSHOT write                              OKAY after waits until the counters are copied
-FLUSH write of 1 while the core is in reset one wait state, then ERROR, no effect
+FLUSH write while the core is in reset      one wait state, then ERROR and no effect for a 1,
+                                            OKAY for a 0
 HASH or TIMEOUT write while the core is in  OKAY with no wait; delivered by the resend
 reset
 SNAPSHOT write while the core is in reset   OKAY with no wait; the copies read 0
@@ -284,13 +288,16 @@ SNAPSHOT write while the core is in reset   OKAY with no wait; the copies read 0
 
 Every HASH or TIMEOUT write sends the whole configuration to `clk` by a
 four-phase request and acknowledge, with the data held stable until the
-acknowledge. A transfer is in flight from its request until its acknowledge
+acknowledge. With the handshake idle, a HASH, TIMEOUT or FLUSH.START write
+starts a transfer in the cycle after its data phase. Another such write whose
+address phase is that data phase takes no wait and goes with the next
+transfer. A transfer is in flight from its start until its acknowledge
 arrives, about five `hclk` cycles, and a waiting write is taken then. Writes
 taken while the handshake returns to idle are sent together in the next
 transfer, so `clk` may never see a value that was overwritten in that time.
 A FLUSH start during a transfer takes no wait and goes with the next
 transfer. STATUS[2] reads 1 while a transfer or a resend is pending, which
-includes the whole of a core reset. The FLUSH ERROR in core reset takes one
+includes the whole of a core reset. A FLUSH write in core reset takes one
 wait state because the write data only arrives in the data phase.
 
 Resets
@@ -298,11 +305,11 @@ Resets
 
 `rst_n` resets the core: every quad, bucket, merge entry, wave and credit in
 flight is dropped, the `clk` copy of the configuration returns to its reset
-values and the counters clear. `rast_ready` and `ray_ready` are low from the
-second `clk` edge after `rst_n` falls until the core has left reset, and
-`wave_valid` is low. The AHB registers keep their
-values, STATUS shows the core in reset, and when the core leaves reset the
-register block sends the whole configuration again, so the core runs with the
+values and the counters clear. `rast_ready` and `ray_ready` are low at every
+`clk` edge from the second after `rst_n` falls until the core has left reset,
+and `wave_valid` is low at every edge from the third. The AHB registers keep
+their values, STATUS shows the core in reset, and when the core leaves reset
+the register block sends the whole configuration again, so the core runs with the
 values that AHB reads back. A flush in flight ends with the reset and
 FLUSH.BUSY clears.
 
@@ -317,7 +324,7 @@ reset        minimum length                            first transfer after it
 ============ ========================================= ==============================
 `rst_n`      the longer of 8 `clk` and 4 `hclk` cycles quads and credits from the
                                                        eighth `clk` edge after release
-`hresetn`    2 `hclk` cycles                           the first `hclk` cycle
+`hresetn`    the longer of 2 `hclk` and 3 `clk` cycles the first `hclk` cycle
 ============ ========================================= ==============================
 
 Where requests meet
@@ -338,14 +345,14 @@ buckets waiting
 a write and a first half read on one bank in the    the read wins; the write goes next cycle and holds
 ECO revision, with three or more complete buckets   the priority for the next conflict
 waiting
-a write and the second half read of a granted       the read wins; the write goes next cycle
-bucket
+a write and the second half read of a granted       the read wins; the write goes next cycle, and the
+bucket                                              priority does not change
 two slices requesting the assembler in one cycle    rotating priority, a loaded first half preferred;
                                                     one complete and one partial can be granted at once
 a merge that would pass eight quads                 the entry is sent east as it is and the bucket
                                                     starts another entry
 no free merge entry                                 the oldest entry is sent east, then the bucket goes in
-a HASH write with quads in flight                   quads already hashed keep their slice
+a HASH write with quads in flight                   as in the paragraph Hash under Registers
 flush during traffic                                as under Flush
 FLUSH written during a flush                        a second flush follows the first
 a full directory with no closed bucket              the oldest open bucket is closed

@@ -131,8 +131,8 @@ take a bank every cycle, and the drain here cannot.
 The ECO revision changes this arbitration only while three or more complete
 buckets wait in the slice. A first half read that meets a write then goes
 first, and the write goes in the next cycle. The priority passes to the loser
-as after any conflict, so the next conflict that rotation decides goes to the
-write. A 3-bit count of the cycles that a write has waited running lets it
+as after any such conflict, so the next conflict that rotation decides goes to
+the write. A 3-bit count of the cycles that a write has waited running lets it
 win over a first half read once the count reaches four. The second half read
 still wins over every write. With reads at least two cycles
 apart the count never passes one, so the limit is never reached. A proof on
