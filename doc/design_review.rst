@@ -165,7 +165,7 @@ run.
        east output, and the outline was recomputed.
      - Global-route overflow and congestion map of the assembler
        (runs/wave_assembler), and the floorplan check in CI
-     - open: at 47% utilization (target 54%), with routability-driven placement and a middle band of two thirds, the assembler's global route after its tree has no overflow at 10% and 5% reserve; the detailed route, stopped after six iterations, left 803 violations in the GDS with the drain data pins on every second track (5,115 with a pin on every track); the floorplan check fails on utilization
+     - open: the assembler is sized at 54%, and its routed design reads 57.8% placed against 54% +- 2 in the floorplan check (rebuild at 54%), which fails it
    * - B3
      - One source point per bump, 50 um apart, was estimated at about 2.7%
        drop at 1.6 W/mm2, above the top's 2% share.

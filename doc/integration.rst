@@ -388,9 +388,8 @@ short:
 - Flat timing across the levels fails, and the record Flat timing across
   the levels names the worst paths, among them the top's wires into the
   slices' quad pins and the reset hop into slice 0.
-- The assembler's 54% outline has routed but not been signed off, so its
-  signed-off views are still those of the fourth pass at 47.9%.
-- The top has not yet been routed on the grid described above.
-- The ECO revision's slice is built on the fifth pass's slice, with the
-  figures of :ref:`eco`, and the ECO top is not built.
+- The assembler's routed design misses its utilization target, 57.8% placed
+  against 54% +- 2 (rebuild at 54%).
+- The ECO revision's slice was built on the fifth pass's slice, with the
+  figures of :ref:`eco`, and the ECO top has not been built.
 - Timing through the memories, power and IR drop are estimates.

@@ -422,25 +422,27 @@ the macro row, and its height follows from the cell area with 25% growth and
 the macros at 52%, which gives about 1.7:1. A 2:1 outline thinned the north
 and south bands, which carry all of the slice's west-east wiring, and
 overflowed six times as much in global routing. The assembler has twice the
-cells of its estimate, so at 54% it needs about 20,400 um2. At the planned
-55 um width its longest paths carried about 370 ps of buffered wire, so it
-was planned at 88.4 x 231.1 um (1:2.6). At that outline its global route
-never ended without overflow, so the assembler is sized at 47% with the same
-shape, which misses the 54% target. The top is a 16.2 um west strip, the
-slice column with 6.48 um channels between slices, a 10.8 um channel and the
-assembler, and 6.48 um of rows on the east edge and along the south edge for
-port buffers. The column of four slices sets its height, and it comes out at
-1:1.46 rather than the 1:1.6 of the first plan. Every channel between
-partitions stays within 12 um. The placement records in the runs folder give
-the figures of each run.
+cells of its estimate, so at 54% it needs about 20,400 um2 of core. At the
+planned 55 um width its longest paths carried about 370 ps of buffered wire,
+so it is sized at 54% in a 1:2.6 shape instead. The top is a 16.2 um west
+strip, the slice column with 6.48 um channels between slices, a 10.8 um
+channel and the assembler, and 6.48 um of rows on the east edge and along
+the south edge for port buffers. The column of four slices sets its height,
+and it comes out at 1:1.49 rather than the 1:1.6 of the first plan. Every
+channel between partitions stays within 12 um.
 
 ================ ============ =========== ================= =================== ======
 level            target       sized at    core (um)         die (um)            shape
 ================ ============ =========== ================= =================== ======
 `sorter_slice`   52%          52%         189.0 x 110.16    191.16 x 112.32     1.7:1
-`wave_assembler` 54%          47%         94.824 x 248.4    96.984 x 250.56     1:2.6
-`wave_merger`    n/a          n/a         321.84 x 475.2    334.8 x 488.16      1:1.46
+`wave_assembler` 54%          54%         88.506 x 231.12   90.666 x 233.28     1:2.6
+`wave_merger`    n/a          n/a         315.36 x 475.2    328.32 x 488.16     1:1.49
 ================ ============ =========== ================= =================== ======
+
+Repair and the clock tree grow the assembler's cells by more than the 25%
+allowed for, so its routed design misses the target although its placement
+meets it. The figures of the floorplan check are in the README's table of
+targets.
 
 Macros are never turned by 90 degrees, because their pins are on M4, which
 runs horizontally. Mirrors keep the pins on M4, and the assembler uses them. No west-to-east signal of a partition crosses a macro, since
