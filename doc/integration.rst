@@ -359,10 +359,12 @@ still awaits approval by the dispatcher's owner.
 eco/flow.mk builds the ECO revision. `make eco-views LEVEL=sorter_slice`
 synthesizes the patched RTL, runs the ECO script on the base slice's final
 database, then fill, netlist and GDS, and writes the slice's views into
-build/sorter_slice_eco/views/ with the base's names. `make eco-top` then runs the top's flow
-again on the ECO slice's views and the base assembler's, and writes its
-views into build/wave_merger_eco/views/. The ECO top keeps the base top's
-logic, ports, pins and outline, but it is placed, clocked and routed anew.
+build/sorter_slice_eco/views/ with the base's names. `make eco-top` then
+takes the base top's final database as it stands, with the ECO slice's
+timing views and GDS in place of the base slice's, and writes its views
+into build/wave_merger_eco/views/. The ECO top's placement, clock tree and
+wires are the base top's, and the stage stops if the ECO slice's abstract
+differs from the base slice's, against which the base top was routed.
 The assembler is the same in both revisions, so its base views serve both.
 For the chip, the ECO revision's top views replace the base's, and a
 gate-level netlist of the whole block takes the ECO slice's netlist with

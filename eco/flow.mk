@@ -13,7 +13,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_MODULES := $(sort $(patsubst rtl/%.v,%,$(shell sed -n 's|^+++ b/\(rtl/[^ \t]*\.v\).*|\1|p' eco/rtl.patch)))
 
 .PHONY: eco eco-design eco-synth eco-boundary eco-final eco-abstract eco-views eco-count eco-count-cases \
-  eco-patch-cases eco-scan eco-top
+  eco-patch-cases eco-scan eco-top eco-top-views
 
 # Design descriptions on the patched RTL, for the ECO's sign-off
 eco-design: eco-rtl
@@ -109,18 +109,42 @@ eco-scan:
 	SCAN_SHIFT_BUILD=build/checks_scratch/scan_shift/$(LEVEL)_eco bash scripts/scan_shift.sh $(LEVEL) \
 	  $(ECO_OUT)/6_final.odb
 
-# The top on the ECO slice's views and the base assembler's, into
-# build/wave_merger_eco. The top's flow reads each partition from
-# build/PARTITION, so it runs in a folder of links to this checkout whose
-# build/ points the slice at the ECO slice and the top at its ECO folder.
+# The ECO revision's top is the base top's routed database with the ECO
+# slice's views in place of the base slice's. The ECO keeps the slice's
+# pins, outline and abstract, so the top keeps its placement, clock tree
+# and wires, and only its timing and its GDS change. The stage fails when
+# the two slice abstracts differ, since the base top was routed against the
+# base's. Timing, views and the merged GDS come from a folder of links to
+# this checkout whose build/ points the slice at the ECO slice and the top
+# at its ECO folder, so that the flow's scripts read the ECO views.
+ECO_TOP := build/wave_merger_eco
+BASE_TOP := build/wave_merger
 ECO_TOP_ROOT := $(ECO_BUILD)/top
 ECO_TOP_LINKS := Makefile ci.mk constraints designs eco flow model rtl scripts signoff tb tests
+ECO_TOP_FILES := 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.cells.gds
+ECO_TOP_PARTITION_GDS := build/sorter_slice_eco/6_final.gds build/wave_assembler/6_final.gds
+eco_top_abstract = env LEVEL=wave_merger BUILD=build/wave_merger SDC=constraints/wave_merger.func.sdc CORNER=$(1) \
+  ABSTRACT_SOURCE=6_final openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl
 
 eco-top:
-	rm -rf $(ECO_TOP_ROOT)
-	mkdir -p $(ECO_TOP_ROOT)/build build/wave_merger_eco
+	@cmp -s build/sorter_slice/sorter_slice.lef build/sorter_slice_eco/sorter_slice.lef || \
+	  { echo "the ECO slice's abstract differs from the base slice's, against which the base top was routed"; exit 1; }
+	rm -rf $(ECO_TOP_ROOT) $(ECO_TOP)
+	mkdir -p $(ECO_TOP_ROOT)/build $(ECO_TOP)
+	$(foreach file,$(ECO_TOP_FILES),cp $(BASE_TOP)/$(file) $(ECO_TOP)/$(file) &&) true
 	$(foreach item,$(ECO_TOP_LINKS),ln -s $(CURDIR)/$(item) $(ECO_TOP_ROOT)/$(item) &&) true
 	ln -s $(CURDIR)/build/sorter_slice_eco $(ECO_TOP_ROOT)/build/sorter_slice
 	ln -s $(CURDIR)/build/wave_assembler $(ECO_TOP_ROOT)/build/wave_assembler
-	ln -s $(CURDIR)/build/wave_merger_eco $(ECO_TOP_ROOT)/build/wave_merger
-	$(MAKE) -C $(ECO_TOP_ROOT) views LEVEL=wave_merger THREADS=$(THREADS)
+	ln -s $(CURDIR)/$(ECO_TOP) $(ECO_TOP_ROOT)/build/wave_merger
+	klayout -zz -rd top_gds=$(ECO_TOP)/6_final.cells.gds -rd partition_gds="$(ECO_TOP_PARTITION_GDS)" \
+	  -rd out_gds=$(ECO_TOP)/6_final.gds -rd allow_empty=fakeram7_64x256 -r flow/lib/merge_partitions.py \
+	  > $(ECO_TOP)/6_final.merge.log
+	cd $(ECO_TOP_ROOT) && $(call eco_top_abstract,SS) > build/wave_merger/abstract_SS.log
+	cd $(ECO_TOP_ROOT) && $(call eco_top_abstract,TT) > build/wave_merger/abstract_TT.log
+	cd $(ECO_TOP_ROOT) && $(call eco_top_abstract,FF) > build/wave_merger/abstract_FF.log
+	cd $(ECO_TOP_ROOT) && env LEVEL=wave_merger BUILD=build/wave_merger SDC=constraints/wave_merger.func.sdc \
+	  openroad -exit -no_init -threads $(THREADS) eco/top.tcl | tee build/wave_merger/eco_top.log
+	$(MAKE) --no-print-directory eco-top-views LEVEL=wave_merger
+
+eco-top-views:
+	$(call copy_views,$(ECO_TOP))
