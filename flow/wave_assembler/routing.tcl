@@ -1,6 +1,10 @@
 # Wave assembler routing
 
-set route_reserve {0.10 0.05}
+# M2 and M3 keep 8% of their tracks for pin access. At 10% the global
+# route after hold repair kept two overflows after its twenty rip-up
+# iterations, one track each at the north skid memory's read data pins,
+# which leave on every M4 track of 12 um of its east edge.
+set route_reserve {0.08 0.05}
 set route_threads 7
 
 # Detailed route within 90 ps of setup at global route. The third attempt
