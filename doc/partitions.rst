@@ -51,7 +51,9 @@ port                 dir   width  use
 
 Input lanes. In one cycle each lane carries either a quad (`valid`) or its
 marker, never both. The quad bus is shared by the four slices; only the slice
-whose `valid` is high takes it. A marker is taken by every slice.
+whose `valid` is high takes it. A marker is taken by every slice, and the two
+markers of a flush come in the same cycle, one on each lane, with no quad
+beside them.
 
 Input FIFO and credits. The FIFO holds 8 entries, counted from the pin
 register onwards. A quad or a marker takes one entry; when both lanes write in
@@ -78,13 +80,18 @@ but never shifts them. Without contention, with the grant registered in the
 assembler at edge 6 and taken by the slice at edge 7, beat 0 is in the slice's
 output register at edge 8.
 
-Flush. A slice that has taken both markers closes its open buckets, marks
-every bucket it holds at that point, and pulses `drain_flush` in the cycle
-after the last marked bucket has sent its last beat (at once if it held none).
-Marks rather than a count are needed because the drain order is free. Markers
-are counted per lane, so a lane's marker of the next flush may arrive before
-the other lane's marker of this one; the next flush point waits for this
-flush's pulse.
+Flush. The two markers of a flush enter the input FIFO in one cycle, so they
+are next to each other, the raster marker first, and the directory takes them
+in two consecutive reads. From the second marker on, the directory takes no
+quad until the flush point, at which it closes its open buckets and marks
+every bucket it holds. A quad behind the markers therefore always joins a
+bucket opened after the flush point. The slice pulses `drain_flush` in the
+cycle after the last marked bucket has sent its last beat (at once if it held
+none). Marks rather than a count are needed because the drain order is free.
+The slice relies on the markers arriving together. It stops taking quads only
+once it holds both, so a quad that came between them would join a bucket that
+the flush closes. The top sends the markers of the next flush only after the
+assembler has reported this flush done.
 
 Wave assembler ports
 --------------------
@@ -128,8 +135,15 @@ The west input register of each lane is a two-entry skid buffer, so
 `rast_ready` and `ray_ready` are register outputs. The hash and distribution
 register then drives both lanes on the shared quad buses with one valid bit per
 lane and slice, and spends credits. A lane whose slice lacks a credit waits,
-and the other lane goes on. A marker waits until every slice has a credit
-(two when both lanes send a marker or a quad to it in one cycle).
+and the other lane goes on. Both lanes' quads can go to one slice in the same
+cycle only when it has two credits. The two markers of a flush leave together,
+once both are at the heads of their skids and every slice has two credits.
+Until then neither goes, and the quads behind each marker wait with it, so a
+lane whose marker reaches its head first holds its later quads until the other
+lane's marker has caught up.
 
 The core's reset is `rst_n` through a two-stage reset synchronizer, held off
-while `scan_mode` is high. `hresetn` resets the register block directly.
+while `scan_mode` is high. The synchronizer's output is registered once more
+for each partition and for the top's own logic, and the skids' ready registers
+also take it directly, so that ready is already low at the edge at which the
+skids clear. `hresetn` resets the register block directly.

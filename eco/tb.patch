@@ -1,6 +1,6 @@
 --- a/tb/wave_merger_tb.sv
 +++ b/tb/wave_merger_tb.sv
-@@ -1370,6 +1370,188 @@
+@@ -1454,6 +1454,188 @@
          end
        end
        flush_all();
@@ -189,7 +189,7 @@
      endtask
  
      // Partial buckets and merging
-@@ -2742,6 +2924,7 @@
+@@ -3025,6 +3207,7 @@
          "fabric_reset": run_fabric_reset();
          "reset_sweep":  run_reset_sweep();
          "random":       run_random();

@@ -1,10 +1,11 @@
 // Hash and distribution stage for both west lanes.
 // The quad at each skid head is hashed to a slice and moved into the lane's
-// distribution register when that slice has a credit, and a marker moves when
-// every slice has one. When both lanes need the last credit of a slice, the
-// lane that lost the previous such conflict goes first. Both skid entries are
-// hashed before the head is selected, and every credit count is prepared for
-// each spend, because the take decision ends the longest path of the cycle.
+// distribution register when that slice has a credit. The two markers of a
+// flush move together, once both are at their skid heads and every slice has
+// two credits. When both lanes need the last credit of a slice, the lane that
+// lost the previous such conflict goes first. Both skid entries are hashed
+// before the head is selected, and every credit count is prepared for each
+// spend, because the take decision ends the longest path of the cycle.
 module quad_distributor (
   input              clk,
   input              reset_n,
@@ -46,6 +47,7 @@ module quad_distributor (
   wire [3:0]  ray_need;
   wire [3:0]  credit_one;
   wire [3:0]  credit_two;
+  wire        markers_fit;
   wire        rast_fits;
   wire        ray_fits;
   wire        both_fit;
@@ -90,10 +92,16 @@ module quad_distributor (
     end
   endgenerate
 
+  // Flush markers
+  // Neither marker leaves alone. Sent in one cycle, the two sit next to each
+  // other in every slice's FIFO, so no quad behind either of them can reach a
+  // directory that has taken only one.
+  assign markers_fit = rast_head_marker & ray_head_marker & (&credit_two);
+
   // Lane arbitration
-  assign rast_fits = (rast_head_quad | rast_head_marker) & ~|(rast_need & ~credit_one);
-  assign ray_fits = (ray_head_quad | ray_head_marker) & ~|(ray_need & ~credit_one);
-  assign both_fit = ~|(rast_need & ray_need & ~credit_two);
+  assign rast_fits = (rast_head_quad & ~|(rast_select & ~credit_one)) | markers_fit;
+  assign ray_fits = (ray_head_quad & ~|(ray_select & ~credit_one)) | markers_fit;
+  assign both_fit = ~|(rast_select & ray_select & ~credit_two);
   assign lanes_conflict = rast_fits & ray_fits & ~both_fit;
   assign rast_take = rast_fits & ~(lanes_conflict & ray_first);
   assign ray_take = ray_fits & ~(lanes_conflict & ~ray_first);

@@ -42,6 +42,7 @@ module wave_merger (
   reg  [3:0]    slice_reset_n;
   reg           assembler_reset_n;
   reg  [2:0]    west_open;
+  wire          lane_open;
 
   genvar        slice;
 
@@ -166,12 +167,16 @@ module wave_merger (
     end
   end
 
+  // The skids reset one edge after the synchronizer's output falls, so their
+  // ready registers take that output as well and are low at that edge.
+  assign lane_open = west_open[2] & core_reset_sync_n;
+
   // West input skids
   input_skid u_rast_skid (
     .clk          (clk),
     .reset_n      (core_reset_n),
     .scan_en      (scan_en),
-    .lane_open    (west_open[2]),
+    .lane_open    (lane_open),
     .valid        (rast_valid),
     .ready        (rast_ready),
     .quad         (rast_quad),
@@ -189,7 +194,7 @@ module wave_merger (
     .clk          (clk),
     .reset_n      (core_reset_n),
     .scan_en      (scan_en),
-    .lane_open    (west_open[2]),
+    .lane_open    (lane_open),
     .valid        (ray_valid),
     .ready        (ray_ready),
     .quad         (ray_quad),

@@ -134,6 +134,10 @@ module wave_merger_tb;
   longint takes_total = 0;
   int lanes_blocked = 0;
   bit early_ready_seen = 1'b0;
+  bit reset_ready_seen = 1'b0;
+  bit reset_take_seen = 1'b0;
+  int takes_in_reset = 0;
+  int edge_one_takes = 0;
 
   // Dispatcher credits
   longint credit_due[$];
@@ -194,6 +198,13 @@ module wave_merger_tb;
 
   // Flush
   real flush_written_ns = 0.0;
+
+  // Each flush point lies between the FLUSH write and its window's end, or is unknown where the end is
+  // negative. After hresetn a flush can still run in the core unseen, so a flush written then may wait for it.
+  real flush_window_from[$];
+  real flush_window_to[$];
+  bit flush_hidden = 1'b0;
+  int flush_hidden_windows = 0;
 
   // Traffic
   int unsigned next_tag = 1;
@@ -289,8 +300,10 @@ module wave_merger_tb;
       end
 
       // Ready around reset
-      if (!rst_n && edges_since_assert >= 2 && (rast_ready || ray_ready)) begin
-        fail("a west ready is high while the core is in reset");
+      if (!rst_n && edges_since_assert >= 1 && (rast_ready || ray_ready) && !reset_ready_seen) begin
+        fail($sformatf("rast_ready %0b, ray_ready %0b at edge %0d after rst_n fell; both must be low from the second",
+                       rast_ready, ray_ready, edges_since_assert + 1));
+        reset_ready_seen = 1'b1;
       end
       if (rst_n && edges_since_release < FIRST_EDGE_AFTER_RESET - 1 && (rast_ready || ray_ready)
           && !early_ready_seen) begin
@@ -306,6 +319,15 @@ module wave_merger_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if (rst_n && edges_since_release == FIRST_EDGE_AFTER_RESET && lane_offer[lane] && !lane_take[lane]) begin
           fail($sformatf("lane %0d: a quad offered at the eighth edge after rst_n rose was not taken", lane));
+        end
+        if (lane_take[lane] && !rst_n && edges_since_assert == 1) edge_one_takes++;
+        if (lane_take[lane] && !rst_n && edges_since_assert >= 2) begin
+          takes_in_reset++;
+          if (!reset_take_seen) begin
+            fail($sformatf("lane %0d: quad %0d was taken at edge %0d after rst_n fell", lane,
+                           tag_of(lane_item[lane].quad), edges_since_assert));
+          end
+          reset_take_seen = 1'b1;
         end
         if (lane_take[lane]) begin
           lane_take[lane] = 1'b0;
@@ -427,6 +449,7 @@ module wave_merger_tb;
         east_in_wave = 1'b0;
         if (!east_debris) begin
           model.check_wave(east_header, east_beats, east_first_ns, east_first_cycle);
+          check_flush_boundary(model.waves[model.waves.size() - 1]);
           dispatcher_wave_done();
         end
       end
@@ -457,6 +480,61 @@ module wave_merger_tb;
 
     static function bit config_settled();
       return settle_queue.size() == 0 && model.hash_history.settled() && timeout_history.settled();
+    endfunction
+
+    // Flush window. The flush goes to clk with the next configuration transfer, so its point comes at most
+    // one settling time after the write and after every transfer still pending. A flush written while
+    // another may still run starts when that one ends, at a point the bench cannot bound.
+    static function void flush_window_open(real address_ns);
+      real point_by;
+      bit running;
+      running = flush_hidden;
+      foreach (model.flush_to[i]) begin
+        if (model.flush_to[i] < 0.0) running = 1'b1;
+      end
+      point_by = $realtime;
+      foreach (settle_queue[i]) begin
+        if (settle_queue[i].due > point_by) point_by = settle_queue[i].due;
+      end
+      flush_window_from.push_back(address_ns);
+      flush_window_to.push_back(running ? -1.0 : point_by + CONFIG_SETTLE_NS);
+    endfunction
+
+    // A flush that has not reached clk when hresetn falls may be lost
+    static function void flush_windows_at_fabric_reset();
+      foreach (flush_window_to[i]) begin
+        if (flush_window_to[i] > $realtime) flush_window_to[i] = -1.0;
+      end
+      foreach (model.flush_to[i]) begin
+        if (model.flush_to[i] < 0.0) flush_hidden = 1'b1;
+      end
+      flush_hidden_windows = flush_window_from.size();
+    endfunction
+
+    // A bucket that holds a quad taken before a flush point is closed by that flush, so no quad taken after
+    // the point joins it. A merged wave may hold two buckets of one key, and is left out.
+    static function void check_flush_boundary(wave_record wave);
+      quad_record record;
+      quad_record earliest;
+      quad_record latest;
+      if (header_merged(wave.header) || wave.tags.size() < 2) return;
+      earliest = null;
+      latest = null;
+      foreach (wave.tags[i]) begin
+        record = model.records[model.by_tag[wave.tags[i]]];
+        if (earliest == null || record.taken_ns < earliest.taken_ns) earliest = record;
+        if (latest == null || record.taken_ns > latest.taken_ns) latest = record;
+      end
+      foreach (flush_window_from[f]) begin
+        if (flush_window_to[f] >= 0.0 && earliest.taken_ns < flush_window_from[f]
+            && latest.taken_ns > flush_window_to[f]) begin
+          fail({$sformatf("wave %0d is one bucket across a flush: quad %0d was taken at %0.1f ns, before the FLUSH ",
+                          wave.number, tag_of(earliest.quad), earliest.taken_ns),
+                $sformatf("write at %0.1f ns, and quad %0d at %0.1f ns, after the flush reached clk (by %0.1f ns)",
+                          flush_window_from[f], tag_of(latest.quad), latest.taken_ns, flush_window_to[f])});
+          return;
+        end
+      end
     endfunction
 
     // Resets
@@ -494,6 +572,7 @@ module wave_merger_tb;
       core_in_reset = 1'b0;
       model.core_reset_released();
       model.close_flushes($realtime);
+      flush_hidden = 1'b0;
       credits_counted = 0;
       credits_used = 0;
       credit_arrivals.delete();
@@ -510,6 +589,7 @@ module wave_merger_tb;
       next_hresetn = 1'b0;
       drive();
       fabric_in_reset = 1'b1;
+      flush_windows_at_fabric_reset();
       ahb_hash_value = RESET_HASH;
       ahb_timeout_value = RESET_TIMEOUT;
       void'(model.hash_history.note(RESET_HASH, $realtime));
@@ -681,7 +761,10 @@ module wave_merger_tb;
           config_note(1'b1, value, transfer.address_ns, core_in_reset ? 0.0 : CONFIG_SETTLE_NS);
         end
         REGISTER_FLUSH: begin
-          if (transfer.data[0]) model.open_flush(transfer.address_ns);
+          if (transfer.data[0]) begin
+            flush_window_open(transfer.address_ns);
+            model.open_flush(transfer.address_ns);
+          end
         end
         default: begin
         end
@@ -881,6 +964,7 @@ module wave_merger_tb;
         end
       end while (value[0]);
       model.close_flushes($realtime);
+      if (flush_window_from.size() > flush_hidden_windows) flush_hidden = 1'b0;
       if (model.in_flight_taken_before(before_ns) > 0) begin
         fail($sformatf("FLUSH.BUSY cleared with %0d quads of the flush still in the block",
                        model.in_flight_taken_before(before_ns)));
@@ -1964,6 +2048,182 @@ module wave_merger_tb;
         wait_cycles(int'(start + TICK_CYCLES * 24 + 5 * entry + 60 - cycle));
         flush_all();
       end
+
+      // Flushes behind back-pressure, first with one key in slice 2 and slice 0 clogged, then at random
+      write_timeout(0, 0);
+      wait_config_settled();
+      flush_behind_back_pressure(1'b0);
+      for (int round = 0; round < 6; round++) flush_behind_back_pressure(1'b1);
+      wait_all_left(3000);
+    endtask
+
+    static function string tag_text(int unsigned tags[$]);
+      string text;
+      text = "";
+      foreach (tags[i]) text = {text, $sformatf(" %0d", tags[i])};
+      return text;
+    endfunction
+
+    // The quads of the list left together, in one wave that holds no other quad
+    static function void check_one_wave(int unsigned tags[$], string what);
+      wave_record wave;
+      int unsigned expected[$];
+      int unsigned seen[$];
+      foreach (tags[i]) begin
+        if (model.wave_of(tags[i]) == null) begin
+          fail($sformatf("%s: quad %0d did not leave", what, tags[i]));
+          return;
+        end
+      end
+      wave = model.wave_of(tags[0]);
+      expected = tags;
+      expected.sort();
+      seen = wave.tags;
+      seen.sort();
+      if (seen != expected) begin
+        fail($sformatf("%s: wave %0d holds quads%s, expected%s", what, wave.number, tag_text(seen),
+                       tag_text(expected)));
+      end
+    endfunction
+
+    // Flush behind back-pressure. The east is blocked and the skid buffer full, and the clogged slice holds a
+    // full directory of complete buckets and a full input FIFO. Each credit then drains one of its buckets and
+    // returns one slice credit, which only one lane's marker can take. Keys with quads on both sides of the
+    // flush must leave in two buckets, the first one with the flush.
+    static task flush_behind_back_pressure(bit randomized);
+      logic [9:0] shader;
+      logic [13:0] tile;
+      logic [9:0] key_shaders[$];
+      logic [13:0] key_tiles[$];
+      int unsigned tags[$];
+      int unsigned earlier[$][$];
+      int unsigned later[$][$];
+      int clogged;
+      int clog_lane;
+      int ahead;
+      int keys;
+      int spacing;
+      int pulses;
+      int slice;
+      int lane;
+      int count;
+      real point_by;
+      wave_record wave;
+      string what;
+      if (randomized) begin
+        clogged = rng.below(SLICES);
+        clog_lane = rng.below(2);
+        ahead = rng.below(3) - 1;
+        keys = rng.between(2, 4);
+        spacing = rng.between(20, 50);
+        pulses = rng.between(3, 6);
+      end else begin
+        clogged = 0;
+        clog_lane = RAY;
+        ahead = -1;
+        keys = 1;
+        spacing = 30;
+        pulses = 4;
+      end
+      what = $sformatf("flush behind back-pressure with slice %0d clogged", clogged);
+      if (ahead >= 0) what = {what, $sformatf(" and a quad for it ahead of lane %0d's marker", ahead)};
+
+      // East blocked, skid buffer full
+      credit_return = 1'b0;
+      dispatcher_spaces = 0;
+      core_reset(CORE_RESET_MIN_NS);
+      wait_cycles(20);
+      wait_config_settled();
+      for (int b = 0; b < SKID_WAVES; b++) begin
+        shader = 10'(rng.next());
+        slice = randomized ? (clogged + 1 + b % 3) % SLICES : 1 + 2 * (b % 2);
+        key_for_slice(slice, RESET_HASH, shader, tile);
+        send_key(b % 2, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+      end
+      wait_lanes_idle(500);
+      wait_cycles(100);
+
+      // Directory and input FIFO of the clogged slice. The directory's buckets come from one lane so that each
+      // completes. Each FIFO entry is a key of its own, which waits for a free entry, so that the slice
+      // returns one credit for each bucket that it drains.
+      for (int b = 0; b < BUCKETS; b++) begin
+        shader = 10'(rng.next());
+        key_for_slice(clogged, RESET_HASH, shader, tile);
+        send_key(clog_lane, shader, tile, SLOTS, 1'b1, RESET_HASH, tags);
+      end
+      shader = fresh_shader();
+      for (int q = 0; q < SLOTS; q++) begin
+        key_for_slice(clogged, RESET_HASH, shader, tile, 1'b1);
+        send_key(clog_lane, shader, tile, 1, 1'b0, RESET_HASH, tags);
+      end
+      wait_lanes_idle(1000);
+      wait_cycles(50);
+      ahb_write(REGISTER_SNAPSHOT, 32'h0);
+      ahb_expect(REGISTER_COMPLETE, 32'(BUCKETS) << (8 * clogged), {what, ": COMPLETE before the flush"});
+
+      // Buckets open at the flush
+      for (int k = 0; k < keys; k++) begin
+        shader = fresh_shader();
+        slice = randomized ? (clogged + 1 + rng.below(SLICES - 1)) % SLICES : 2;
+        key_for_slice(slice, RESET_HASH, shader, tile, 1'b1);
+        key_shaders.push_back(shader);
+        key_tiles.push_back(tile);
+        lane = randomized ? rng.below(2) : RASTER;
+        count = randomized ? rng.between(1, 3) : 1;
+        tags.delete();
+        send_key(lane, shader, tile, count, 1'b0, RESET_HASH, tags);
+        earlier.push_back(tags);
+      end
+      if (ahead >= 0) begin
+        shader = fresh_shader();
+        key_for_slice(clogged, RESET_HASH, shader, tile, 1'b1);
+        send_key(ahead, shader, tile, 1, 1'b0, RESET_HASH, tags);
+      end
+      wait_lanes_idle(200);
+      wait_cycles(30);
+
+      // Flush, then quads of the same keys on both lanes once the flush has reached clk
+      flush_start();
+      point_by = flush_window_to[flush_window_to.size() - 1];
+      if (point_by < 0.0) fail({"bench fault: ", what, ": the flush point has no bound"});
+      while ($realtime <= point_by) @(negedge clk);
+      wait_cycles(20);
+      for (int k = 0; k < keys; k++) begin
+        tags.delete();
+        for (int l = 0; l < 2; l++) begin
+          count = randomized ? rng.below(3) : 2;
+          if (l == RAY && tags.size() == 0) count = 1 + rng.below(2);
+          send_key(l, key_shaders[k], key_tiles[k], count, 1'b0, RESET_HASH, tags);
+        end
+        later.push_back(tags);
+      end
+      wait_cycles(20);
+
+      // Credits one at a time, then the dispatcher's usual return
+      for (int p = 0; p < pulses; p++) begin
+        give_credits(1);
+        wait_cycles(spacing);
+      end
+      credit_return = 1'b1;
+      dispatcher_spaces = DISPATCHER_WAVES;
+      give_credits(DISPATCHER_WAVES);
+      flush_wait(20000, flush_written_ns);
+      wait_lanes_idle(2000);
+      flush_all();
+      wait_all_left(3000);
+
+      // Two buckets of each key. Where the partial buckets of the flush hold more shaders than there are merge
+      // entries, an entry is sent for room, with or without the flush flag.
+      for (int k = 0; k < keys; k++) begin
+        check_one_wave(earlier[k], $sformatf("%s: shader %0d, bucket open at the flush", what, key_shaders[k]));
+        wave = model.wave_of(earlier[k][0]);
+        if (wave != null && !header_flush(wave.header) && keys + (ahead >= 0) < MERGE_ENTRIES) begin
+          fail($sformatf("%s: shader %0d, the bucket open at the flush left without the flush flag", what,
+                         key_shaders[k]));
+        end
+        check_one_wave(later[k], $sformatf("%s: shader %0d, quads taken after the flush point", what,
+                                           key_shaders[k]));
+      end
     endtask
 
     // Directory and timeouts
@@ -2356,6 +2616,26 @@ module wave_merger_tb;
       logic [13:0] tile;
       split = make_hash(14'h3FFF, 10'h3FF, 2'b01);
 
+      // Quads offered across rst_n. Both lanes offer at full rate with ready high when rst_n falls, before or
+      // after a rising edge, so each takes a quad at the first edge, which the reset drops, and none from the
+      // second. The lanes offer through power-up too.
+      write_timeout(2, 2);
+      wait_config_settled();
+      for (int r = 0; r < 4; r++) begin
+        queue_spread_buckets(6, RESET_HASH, 1'b0);
+        wait_cycles(40);
+        edge_one_takes = 0;
+        core_reset(CORE_RESET_MIN_NS, 0.1 + 0.2 * r);
+        if (edge_one_takes != 2) begin
+          fail($sformatf("bench fault: %0d quads taken at the first edge after rst_n fell, with both lanes offering",
+                         edge_one_takes));
+        end
+      end
+      wait_lanes_idle(2000);
+      wait_all_left(3000);
+      check_counters(1'b1);
+      if (takes_in_reset > 0) fail($sformatf("%0d quads were taken while the core was in reset", takes_in_reset));
+
       // Mid-traffic, credits from zero
       write_timeout(2, 2);
       wait_config_settled();
@@ -2724,6 +3004,9 @@ module wave_merger_tb;
       void'($value$plusargs("seed=%d", seed));
       rng = new(seed);
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+      // Quads offered through power-up
+      if (test_name == "core_reset") queue_spread_buckets(2, RESET_HASH, 1'b0);
       if (test_name == "reset_sweep") begin
         power_up(CORE_RESET_MIN_NS, FABRIC_RESET_MIN_CYCLES);
       end else begin
