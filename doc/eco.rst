@@ -88,11 +88,15 @@ place and lays only what the patch needs.
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
 4. The changed nets lose their wires and are routed again globally, on the
-   kept routes of the rest, and the detailed route runs to the level's cap
-   with every net free. Where it stops at a pin without an access point,
-   that pin's net loses its wires and the route starts again, at most
-   twice. Fill, the netlist, the GDS and the views follow as in the base
-   flow.
+   kept routes of the rest. The clock nets whose pins did not change keep
+   the base's wires: for the detailed route each becomes a special net drawn
+   as special wires, with its own wire set aside and its pins off it, and
+   gets its pins and wire back afterwards. The leaves of the new registers
+   are routed with the patch. The detailed route runs to the level's cap
+   with every signal net free. Where it stops at a pin without an access
+   point, that pin's net loses its wires and the route starts again, at
+   most twice. Fill, the netlist, the GDS and the views follow as in the
+   base flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
 patched synthesis in any state, or when a net behind the patched endpoints
@@ -101,6 +105,12 @@ states hold at one value cannot be taken for another. Its bad cases are in
 tests/cases/eco_patch_cases.sh (`make eco-patch-cases`). The sign-off
 command then proves the ECO slice's netlist equal to the patched RTL's
 synthesis.
+
+`make eco-clock-wires` compares every clock net's segments, vias, patches
+and rule in the ECO slice with the base's, with scripts/clock_wires.tcl. It
+lets only the nets whose pins changed differ and fails on an open, missing,
+special or new clock net; its bad cases run with
+`make eco-clock-wires-cases`.
 
 `make eco-count` counts the cells that the ECO added, removed, moved and
 resized against the base database with scripts/eco_count.tcl, which fails
@@ -158,13 +168,14 @@ its wires; their wires were laid again all the same. The flow went back
 to the free route.
 
 Both routes had lost a long piece of each trunk's old wire where the new
-wires met the kept ones. The stage now takes up the wires of every net
-with the trunk rule along with the changed nets, and the patch reads its
-arrivals on the base's extracted wires. That run leaves no net open, but
-its route ends at 534 violations and its setup at -488.1 ps, behind a
-patch net that the route detoured to 62.4 fF, and the trunks laid again
-moved the decision register's leaf 44 ps earlier than the base's wires
-read it.
+wires met the kept ones. A third run took up the wires of every net with
+the trunk rule along with the changed nets, with the patch reading its
+arrivals on the base's extracted wires. It left no net open, but its route
+ended at 534 violations and its setup at -488.1 ps, behind a patch net that
+the route detoured to 62.4 fF, and the trunks laid again moved the decision
+register's leaf 44 ps earlier than the base's wires read it. The stage now
+holds the clock nets' own wires instead (step 4), which has not yet run on
+the slice.
 
 Sign-off
 --------

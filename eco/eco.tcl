@@ -162,29 +162,27 @@ check_placement -verbose
 global_connect
 set rerouted [take_up_wires $changed]
 
-# The clock trunks are laid again whole. Partly kept, clknet_1_1_0_clk and
-# clknet_2_2_0_clk came out of the route open, an M4 piece missing where
-# the new wires met the kept ones.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
 puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new or changed after repair,\
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# Detailed route to the level's cap, every net free. Holding the nets
-# away from the patch did worse: with 27,130 held (a bump's mark, which the
-# router takes as fixed) and 4,872 free near the patch, it ended at 470
-# violations against 250, and one patch net detoured to 66.9 fF. In a
-# late iteration the route stopped once on a pin of an untouched net
-# without an access point (DRT-1231, on u_banks.read_register[141]/SI after
-# 12 iterations on the rebuilt slice).
+# The clock tree keeps the base's wires through the detailed route. The
+# clock nets whose pins or cells the patch changed, the leaves of the new
+# registers, lost theirs above and are routed with the patch's nets.
+set held [hold_clock_wires]
+puts "Clock nets held: [llength $held]"
+
+# Detailed route to the level's cap, every signal net free. Holding the
+# signal nets away from the patch did worse: with 27,130 held (a bump's
+# mark, which the router takes as fixed) and 4,872 free near the patch, it
+# ended at 470 violations against 250, and one patch net detoured to
+# 66.9 fF. In a late iteration the route stopped once on a pin of an
+# untouched net without an access point (DRT-1231, on
+# u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice).
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 route_with_retry $out/5_3_repair.drc.rpt $iterations
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
+release_clock_wires $held
 write_db $out/5_3_repair.odb
 
 # Reports on extracted wires, after the database is written: extraction

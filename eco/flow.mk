@@ -13,7 +13,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_MODULES := $(sort $(patsubst rtl/%.v,%,$(shell sed -n 's|^+++ b/\(rtl/[^ \t]*\.v\).*|\1|p' eco/rtl.patch)))
 
 .PHONY: eco eco-design eco-synth eco-boundary eco-final eco-abstract eco-views eco-count eco-count-cases \
-  eco-patch-cases eco-scan eco-top eco-top-views
+  eco-clock-wires eco-clock-wires-cases eco-patch-cases eco-scan eco-top eco-top-views
 
 # Design descriptions on the patched RTL, for the ECO's sign-off
 eco-design: eco-rtl
@@ -99,6 +99,15 @@ eco-count:
 
 eco-count-cases:
 	bash tests/cases/eco_count_cases.sh $(BUILD)/6_final.odb
+
+# Clock nets' wires against the base, where only the nets whose pins
+# changed may differ, and the comparison's own bad cases
+eco-clock-wires:
+	BASE=$(BUILD)/6_final.odb ECO=$(ECO_OUT)/6_final.odb openroad -exit -no_init scripts/clock_wires.tcl \
+	  | tee $(ECO_OUT)/clock_wires.log
+
+eco-clock-wires-cases:
+	bash tests/cases/clock_wires_cases.sh $(BUILD)/6_final.odb
 
 # The patch's own comparison on bad inputs, on the routed netlist and the
 # timing that the ECO stage dumped

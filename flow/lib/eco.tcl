@@ -1,5 +1,6 @@
 # Incremental changes on a routed database: what changed, legalization with
-# the rest locked, and the route of the nets that lost their wires
+# the rest locked, and the route of the nets that lost their wires, with the
+# clock nets' wires held
 
 # Every cell with its master and place, and the pins of every net
 proc record_base {} {
@@ -143,5 +144,210 @@ proc route_with_retry {report iterations} {
     }
     odb::dbWire_destroy [$net getWire]
     puts "Detailed route stopped at $inst_name/$pin without an access point: [$net getName] loses its wires"
+  }
+}
+
+# Clock nets: every net of signal type CLOCK, and the tree from each clock
+# port through buffers, inverters and clock gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && \
+        ([$bterm getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK")} {
+      lappend front $net
+    }
+  }
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      dict set nets [$net getName] $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set output [tree_output $iterm]
+          if {$output ne ""} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $nets]
+}
+
+# The net after a buffer, an inverter or a clock gate on the given input,
+# or nothing. A clock gate's output reaches a clock pin, maybe through
+# buffers, and a register's does not.
+proc tree_output {iterm} {
+  set output [single_output [$iterm getInst]]
+  if {$output eq ""} {
+    return ""
+  }
+  if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+    return [expr {[signal_inputs [$iterm getInst]] == 1 ? $output : ""}]
+  }
+  return [expr {[reaches_clock_pin $output 8] ? $output : ""}]
+}
+
+proc single_output {inst} {
+  set outputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      lappend outputs [$pin getNet]
+    }
+  }
+  return [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+}
+
+proc signal_inputs {inst} {
+  set inputs 0
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      incr inputs
+    }
+  }
+  return $inputs
+}
+
+proc reaches_clock_pin {net depth} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    set inst [$load getInst]
+    set output [single_output $inst]
+    if {$depth > 0 && $output ne "" && [signal_inputs $inst] == 1 && [reaches_clock_pin $output [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Boxes and vias of a wire as odb draws them, and its patches. odb's path
+# iterator leaves the patches out, and the decoder gives their offsets only
+# through references, which Tcl cannot pass, so they come from the wire's
+# own records, in order: a record whose low five bits are 14 starts a patch,
+# and it and the next three hold its offsets.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $paths -delete
+  $path -delete
+  $path_shape -delete
+
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap k {0 1 2 3} {$wire getData [expr {$index + $k}]}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+      set point {}
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      if {$point eq {} || [llength $offsets] == 0} {
+        error "patch of [[$wire getNet] getName] without its place"
+      }
+      lassign $point x y
+      lassign [lindex $offsets 0] x1 y1 x2 y2
+      set offsets [lrange $offsets 1 end]
+      lappend shapes [list box $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+        [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+    }
+  }
+  return $shapes
+}
+
+# Clock nets that kept their wires, held through the detailed route. The
+# router lays again any net near its markers, whatever its wire type or
+# dont-touch mark, and a net that keeps part of its wires can come out open,
+# a piece missing where new wires meet kept ones. So each held net becomes
+# special, drawn as special wires that the router takes as fixed, and its
+# own wire is set aside until the route is done. Its pins come off it
+# meanwhile, since on a special net's pins the router crashed as it wrote
+# the access points (signal 11 in dbITerm::setAccessPoint), and so do its
+# old guides, on which the router stops (DRT-0218).
+proc hold_clock_wires {} {
+  set held {}
+  foreach net [clock_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    lappend held [list $net $wire $swire $iterms]
+  }
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire swire iterms
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      error "the route laid wires on held clock net [$net getName]"
+    }
+    $wire attach $net
   }
 }
