@@ -2607,6 +2607,67 @@ module wave_merger_tb;
       wait_transfer_done();
     endtask
 
+    // Merge entries across rst_n. Four partial buckets of four shaders hold the four merge entries when rst_n
+    // falls, either filling with the merge timeout off or waiting behind a blocked east port. No wave of those
+    // entries may leave after the reset, and new buckets of the same shaders must merge as into empty entries.
+    static task merge_entries_across_reset(bit waiting);
+      logic [9:0] shaders[$];
+      int unsigned tags[$];
+      merge_buffer_model merge;
+      expected_wave expected[$];
+      expected_wave flushed[$];
+      int first_wave;
+      string what;
+      what = waiting ? "merge entries waiting at rst_n" : "merge entries filling at rst_n";
+      wait_all_left(3000);
+      if (waiting) begin
+        block_east();
+        write_timeout(2, 2);
+      end else begin
+        write_timeout(2, 0);
+      end
+      wait_config_settled();
+
+      // Entries before the reset, two buckets in each while filling
+      merge = new();
+      first_wave = waves_seen();
+      for (int s = 0; s < MERGE_ENTRIES; s++) begin
+        shaders.push_back(fresh_shader());
+        partial_bucket(shaders[s], s, s % 2, 2 + s % 2, tags);
+        merge.add_bucket(shaders[s], tags, expected);
+        if (!waiting) begin
+          partial_bucket(shaders[s], (s + 2) % SLICES, RAY - s % 2, 1 + s % 3, tags);
+          merge.add_bucket(shaders[s], tags, expected);
+        end
+      end
+      compare_waves(expected, first_wave, 0, {what, ", before the reset"});
+
+      // Reset, with the dispatcher's credits back
+      credit_return = 1'b1;
+      dispatcher_spaces = DISPATCHER_WAVES;
+      core_reset(CORE_RESET_MIN_NS);
+      wait_cycles(20);
+      write_timeout(2, 0);
+      wait_config_settled();
+
+      // New buckets of the same shaders, two for the first two
+      merge = new();
+      expected.delete();
+      first_wave = waves_seen();
+      for (int s = 0; s < MERGE_ENTRIES; s++) begin
+        partial_bucket(shaders[s], (s + 1) % SLICES, s % 2, 1 + s % 2, tags);
+        merge.add_bucket(shaders[s], tags, expected);
+        if (s < 2) begin
+          partial_bucket(shaders[s], (s + 3) % SLICES, RAY - s % 2, 3, tags);
+          merge.add_bucket(shaders[s], tags, expected);
+        end
+      end
+      compare_waves(expected, first_wave, 0, {what, ", new buckets after the reset"});
+      flush_all();
+      merge.flush(flushed);
+      compare_waves(flushed, first_wave, 0, {what, ", new buckets at a flush after the reset"});
+    endtask
+
     // rst_n alone
     static task run_core_reset();
       logic [31:0] split;
@@ -2635,6 +2696,10 @@ module wave_merger_tb;
       wait_all_left(3000);
       check_counters(1'b1);
       if (takes_in_reset > 0) fail($sformatf("%0d quads were taken while the core was in reset", takes_in_reset));
+
+      // Merge entries filling, then waiting, when rst_n falls
+      merge_entries_across_reset(1'b0);
+      merge_entries_across_reset(1'b1);
 
       // Mid-traffic, credits from zero
       write_timeout(2, 2);
