@@ -666,3 +666,45 @@ the registers had 109 to 437 ps to spare at their inputs: with 24 moves
 the worst path went from -163.1 to -92.6 ps and hold to -81.9 ps before
 any repair. It was not run in a build; the slice's record says why the
 routed repair does not move clock pins.
+
+Rebuild from an empty build folder
+----------------------------------
+
+The build folders of every earlier pass were gone at the start of this
+rebuild, so the assembler was made again from its sources with the flow
+of commit 5c4082c, whose only change for it is the tree repair stage on
+one thread. The tree repair took 437 s. The global route stage stopped at
+its gate on overflow, not on setup::
+
+    M2              496369        206885           41.68%             1 /  0 /  1
+    M3              732150        478287           65.33%             0 /  1 /  1
+    Global route: overflow 2, worst setup slack -77.6 ps
+    [ERROR GUI-0070] global route not fit for detailed route
+
+Both overflows are one track over capacity, in two gcells at
+x = 34.2 to 34.8 um, y = 167.0 to 169.3 um: the north skid memory's east
+edge, where its 256 read data pins take every M4 track of 12.2 um
+(y = 166.0 to 178.3 um). Every net named in the congestion report is one of
+those read data nets. Their sinks, the east output's read selects, lie
+from y = 159 to 220 um, so many of the nets turn north or south in the
+first gcells beside the pins. The route after hold repair, the stage's
+fourth, kept the two after its twenty rip-up iterations.
+
+Two runs of the stage from the same tree database, in scratch copies,
+tried the two settings that bear on this. With 50 rip-up iterations
+instead of 20 each of the four routes ended with no overflow and the
+stage read -60.9 ps; that setting sits in the stage that the slice
+shares, whose rebuild was in detailed route at the time. With the M2 and
+M3 reserve at 8% instead of 10%, which the assembler's own routing
+settings give, the four routes also ended clean and the stage read
+-56.4 ps (-137.1 ps on the calibrated wires). The flow takes the reserve at
+8% for the assembler (commit 87b9fa1), and the stage, run again by make,
+repeated the scratch figures exactly.
+
+=================================== ======================= =======================
+figure                              reserve 10%             reserve 8%
+=================================== ======================= =======================
+overflow after the last route       2                       0
+setup at SS on the platform's wires -77.6 ps                -56.4 ps
+setup on the calibrated wires       -168.2 ps               -137.1 ps
+=================================== ======================= =======================
