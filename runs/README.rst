@@ -57,6 +57,10 @@ trunks whole (21)   slice     detailed     -488.1     n/a      -1.5   0         
 repair on kept (24) slice     detailed     -477.5     n/a      -136.4 0          6     not kept
 sixth, GR (25)      slice     global route -58.0      n/a      0.5    0          n/a   10,906
 first route (25)    slice     detailed     -150.6     n/a      -13.5  0          779   10,906
+rebuilt, GR (26)    slice     global route -58.0      -7.97    0.5    0          n/a   10,906
+first route (26)    slice     detailed     -150.1     -61.91   -13.6  0          768   10,906
+final route (26)    slice     detailed     -222.9     -83.02   -46.8  0          19    10,955
+sign-off run (6)    slice     final        -222.9     -83.58   -46.8  n/a        19    10,955
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -100,6 +104,8 @@ final route (15)    assembler detailed     -163.1     n/a      -24.6  0         
 sign-off run (6)    assembler final        -163.1     -59.79   -24.6  n/a        12    11,826
 next pass, GR (25)  assembler global route -84.2      n/a      -1.4   0          n/a   11,698
 first route (25)    assembler detailed     -170.5     n/a      -13.9  0          126   11,698
+rebuilt, GR (26)    assembler global route -77.6      n/a      n/a    2          n/a   not kept
+8% reserve, GR (26) assembler global route -56.4      -5.11    1.0    0          n/a   11,704
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -269,6 +275,12 @@ and after, each in a folder of its own: the slice's straps off the bank
 edges and the trunk rule at three times the minimum width. The
 assembler's row is the run that stopped at its 60 ps gate; it ran again
 with a gate of 90 ps to the same figures.
+
+(26) Both partitions rebuilt from an empty build folder at commit
+5c4082c and after, the tree repair on one thread; the slice on the sixth
+pass's floorplan, the assembler first at its 10% reserve, where the stage
+stopped on two overflows, then with 8% on M2 and M3 (commit 87b9fa1). The
+sign-off row is the run at b7dce9c, whose DRC is the checker's marker count.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
