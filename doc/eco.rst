@@ -88,12 +88,13 @@ place and lays only what the patch needs.
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
 4. The changed nets lose their wires and are routed again globally, on the
-   kept routes of the rest. The clock nets whose pins did not change keep
-   the base's wires: for the detailed route each becomes a special net drawn
-   as special wires, with its own wire set aside and its pins off it, and
-   gets its pins and wire back afterwards. The leaves of the new registers
-   are routed with the patch. The detailed route runs to the level's cap
-   with every signal net free. Where it stops at a pin without an access
+   kept routes of the rest. The clock trunks, the nets with the trunk rule,
+   keep the base's wires: for the detailed route each becomes a special net
+   drawn as special wires, with its own wire set aside and its pins off it,
+   and gets its pins and wire back afterwards. The other clock nets keep
+   their wires as ordinary wires, which the router may lay again, and the
+   leaves of the new registers are routed with the patch. The detailed
+   route runs to the level's cap with every other net free. Where it stops at a pin without an access
    point, that pin's net loses its wires and the route starts again, at
    most twice. Fill, the netlist, the GDS and the views follow as in the
    base flow.
@@ -174,8 +175,12 @@ arrivals on the base's extracted wires. It left no net open, but its route
 ended at 534 violations and its setup at -488.1 ps, behind a patch net that
 the route detoured to 62.4 fF, and the trunks laid again moved the decision
 register's leaf 44 ps earlier than the base's wires read it. The stage now
-holds the clock nets' own wires instead (step 4), which has not yet run on
-the slice.
+holds the trunks' own wires instead (step 4). On the rebuilt slice, whose
+base route ends at 19 violations, that route ends at its cap with 946,
+around the arbiter, and 11 clock nets besides the new registers' leaves
+come out with wires other than the base's; holding every clock net
+stopped the route on pins without an access point
+(runs/sorter_slice/eco.rst).
 
 Sign-off
 --------

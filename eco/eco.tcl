@@ -166,10 +166,14 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# The clock tree keeps the base's wires through the detailed route. The
-# clock nets whose pins or cells the patch changed, the leaves of the new
-# registers, lost theirs above and are routed with the patch's nets.
-set held [hold_clock_wires]
+# The clock trunks keep the base's wires through the detailed route. The
+# leaves keep theirs as ordinary wires, which the router may move: held as
+# fixed shapes as well, they took the last access points of neighbouring
+# pins, and the route stopped on three unchanged pins without one (DRT-1231
+# at u_directory.ray_markers[1]/SE, u_banks.read_register[302]/SE and
+# u_input_fifo.gen_ring[2].data[210]/D). The leaves of the new registers
+# lost their wires above and are routed with the patch's nets.
+set held [hold_clock_wires trunks]
 puts "Clock nets held: [llength $held]"
 
 # Detailed route to the level's cap, every signal net free. Holding the

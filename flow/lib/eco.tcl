@@ -313,12 +313,16 @@ proc wire_shapes {wire} {
 # own wire is set aside until the route is done. Its pins come off it
 # meanwhile, since on a special net's pins the router crashed as it wrote
 # the access points (signal 11 in dbITerm::setAccessPoint), and so do its
-# old guides, on which the router stops (DRT-0218).
-proc hold_clock_wires {} {
+# old guides, on which the router stops (DRT-0218). With trunks, only the
+# nets with a non-default rule are held.
+proc hold_clock_wires {{which all}} {
   set held {}
   foreach net [clock_nets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {$which eq "trunks" && [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]

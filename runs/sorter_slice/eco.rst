@@ -304,3 +304,65 @@ Not tried: holding the trunks' new wires in a second route, a placement
 of the patch's cells that keeps its nets short, and the ECO on a base
 whose route converges.
 
+
+Clock wires held, on the rebuilt base
+-------------------------------------
+
+The stage now keeps the base's clock wires through its detailed route
+(flow/lib/eco.tcl, hold_clock_wires): each held net becomes a special net
+drawn from its own shapes, its wire and pins set aside until the route is
+done. It ran on the slice rebuilt from an empty folder, whose final route
+had converged to 19 violations, with the same patch as before (91 cells,
+8 removed, the four new registers on leaves 4, 2 and 21 of clk_regs) and
+137 nets to route.
+
+With every clock net that kept its pins held (1,283 nets), the route
+stopped three times on an unchanged pin without an access point, each
+time at the start of a route::
+
+    [ERROR DRT-1231] Pin u_directory.ray_markers\[1\]/SE does not have access point
+    [ERROR DRT-1231] Pin u_banks.read_register\[302\]/SE does not have access point
+    [ERROR DRT-1231] Pin u_input_fifo.gen_ring\[2\].data\[210\]/D does not have access point
+
+The retry takes up the net of the pin named and routes again, at most
+twice, so the stage failed on the third. The first two pins came up again,
+in the same order, when only the 11 trunk-rule nets were held, and the
+retry got past them, so they are not the held leaves' doing; why this base
+has pins that an incremental route finds no access point for was not
+traced. The stage holds the trunks alone now, and its route ran to the
+cap of 16 iterations without converging (3,508 s on four threads)::
+
+    iteration    0      1      2      3      4      ...  12   13   ...  16
+    violations   1,960  2,852  1,351  1,330  1,173  ...  963  963  ...  946
+
+Most of the 946 lie around the arbiter between banks 2 and 3 (x = 100 to
+120 um, y = 70 to 90 um): 363 shorts, 165 spacing and 357 end-of-line and
+cut rules, the patch's own nets among them. The stage's extraction reads
+-687.4 ps of setup, from rst_n into the drain's registers through a
+repair buffer whose net the route took 777 ps to cross, and -46.8 ps of
+hold, the base's.
+
+scripts/clock_wires.tcl on the base and the ECO database::
+
+    FAIL clock-wires verdict: 1286 clock nets, 1272 with the base's wires, 3 changed as
+    expected (clknet_leaf_21_clk_regs clknet_leaf_2_clk_regs clknet_leaf_4_clk_regs),
+    11 differing otherwise, 0 open
+
+The 11 are leaves and lower tree nets that the router laid again near its
+markers, eight of them beside the arbiter; the trunks are all the base's.
+scripts/eco_count.tcl counts 103 cells added, moved or resized against
+300, and 8 removed.
+
+==================================== ================== ================== ==================
+figure                               trunks whole,      every clock net    trunks held,
+                                     fifth-pass base    held, rebuilt base rebuilt base
+==================================== ================== ================== ==================
+base route violations                194                19                 19
+ECO route violations at the cap      534                stopped            946
+setup at SS, the stage's extraction  -488.1 ps          not reached        -687.4 ps
+clock nets not the base's            all trunks         not reached        11 besides the 3
+                                                                           new registers'
+==================================== ================== ================== ==================
+
+So the ECO keeps the trunks but not the whole tree, and its route is worse
+than the trunks-whole stage's on the older base.

@@ -708,3 +708,36 @@ overflow after the last route       2                       0
 setup at SS on the platform's wires -77.6 ps                -56.4 ps
 setup on the calibrated wires       -168.2 ps               -137.1 ps
 =================================== ======================= =======================
+
+The first route ended after eight iterations with 155 violations and read
+-130.5 ps on its extraction (the routed repair read -141.2 ps on the
+calibrated values) and -10.6 ps of hold::
+
+    iteration    0       1       2       3      4    5    6    7    8
+    violations   37,296  13,075  11,930  2,111  970  518  334  275  155
+
+The routed repair added 540 cells, and its route of the whole block ran
+to its cap of 30 iterations, ending with 9 violations: three shorts, three
+spacing markers at the north skid memory's east edge (x = 34.2 to 34.5 um,
+y = 165.7 to 172.6 um) and the south one's (34.3, 34.9 um), and three Rect
+Only at clk's pin on the west edge (0.02, 115.5 um), where the trunk rule's
+triple-width wire meets the pin::
+
+    iteration    0       1       2       ...  15  16  17   18  19  ...  27  28  29
+    violations   38,677  13,741  12,855  ...  53  53  244  48  31  ...  9   9   9
+
+Setup after it reads -95.2 ps, the best of any assembler pass, on the merge
+buffer's read beat and read entry registers into the skid memories' write
+data, then rst_n into a merge slot's gate enable and the drain 3 valid
+port into the pin gates' enables; hold reads -10.7 ps.
+
+==================================== ====================== ======================
+figure                               rebuild at 54%         this rebuild
+==================================== ====================== ======================
+global route, setup                  -53.4 ps               -56.4 ps
+first route, violations              252                    155
+final route, violations              12 (cap)               9 (cap)
+setup after the final route          -163.1 ps              -95.2 ps
+hold after the final route           -24.6 ps               -10.7 ps
+design area                          11,826 um2             11,804 um2
+==================================== ====================== ======================
