@@ -15,19 +15,19 @@ sorter_slice,timed_endpoints,26902
 sorter_slice,wire_length_um,455161
 sorter_slice_eco,bench_latency_cycles,10
 sorter_slice_eco,bench_quads_per_kcycle,2000
-sorter_slice_eco,cell_area_um2,4664.39
+sorter_slice_eco,cell_area_um2,4661.68
 sorter_slice_eco,core_area_um2,20820.2
 sorter_slice_eco,die_area_um2,21471.1
-sorter_slice_eco,eco_cells_changed,97
+sorter_slice_eco,eco_cells_changed,101
 sorter_slice_eco,excepted_endpoints,0
 sorter_slice_eco,exceptions,2
-sorter_slice_eco,hold_slack_ns,-0.002136
+sorter_slice_eco,hold_slack_ns,-0.046826
 sorter_slice_eco,period_ns,0.943
-sorter_slice_eco,power_mw,40.7792
-sorter_slice_eco,setup_slack_ns,-0.488097
+sorter_slice_eco,power_mw,40.8631
+sorter_slice_eco,setup_slack_ns,-0.694512
 sorter_slice_eco,synth_cells,24703
 sorter_slice_eco,timed_endpoints,26918
-sorter_slice_eco,wire_length_um,450323
+sorter_slice_eco,wire_length_um,460570
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
 wave_assembler,cell_area_um2,8631.8
