@@ -54,6 +54,8 @@ closure stage (16)  slice     detailed     -211.5     n/a      -57.4  0         
 ECO route (18)      slice     detailed     -204.8     n/a      -8.0   0          250   10,968
 held route (20)     slice     detailed     -501.3     n/a      -8.0   0          470   10,968
 trunks whole (21)   slice     detailed     -488.1     n/a      -1.5   0          534   10,968
+trunks held (26)    slice     detailed     -687.4     n/a      -46.8  0          946   10,886
+sign-off run (6)    slice     final        -694.5     -105.5   -46.8  n/a        117   10,886
 repair on kept (24) slice     detailed     -477.5     n/a      -136.4 0          6     not kept
 sixth, GR (25)      slice     global route -58.0      n/a      0.5    0          n/a   10,906
 first route (25)    slice     detailed     -150.6     n/a      -13.5  0          779   10,906
@@ -106,6 +108,9 @@ next pass, GR (25)  assembler global route -84.2      n/a      -1.4   0         
 first route (25)    assembler detailed     -170.5     n/a      -13.9  0          126   11,698
 rebuilt, GR (26)    assembler global route -77.6      n/a      n/a    2          n/a   not kept
 8% reserve, GR (26) assembler global route -56.4      -5.11    1.0    0          n/a   11,704
+first route (26)    assembler detailed     -130.5     -59.22   -10.6  0          155   11,704
+final route (26)    assembler detailed     -95.2      -28.87   -10.7  0          9     11,804
+sign-off run (6)    assembler final        -95.2      -31.18   -5.1   n/a        9     11,804
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -280,7 +285,10 @@ with a gate of 90 ps to the same figures.
 5c4082c and after, the tree repair on one thread; the slice on the sixth
 pass's floorplan, the assembler first at its 10% reserve, where the stage
 stopped on two overflows, then with 8% on M2 and M3 (commit 87b9fa1). The
-sign-off row is the run at b7dce9c, whose DRC is the checker's marker count.
+sign-off rows are the runs at b7dce9c (slice) and 289584e (assembler),
+whose DRC is the checker's marker count. The ECO rows are the ECO stage on
+the rebuilt slice with its trunks held (commit 90ce08b), the stage's own
+figures on its extraction, and its sign-off run.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

@@ -741,3 +741,13 @@ setup after the final route          -163.1 ps              -95.2 ps
 hold after the final route           -24.6 ps               -10.7 ps
 design area                          11,826 um2             11,804 um2
 ==================================== ====================== ======================
+
+The sign-off run on this rebuild (commit 289584e) ended in SIGNOFF FAIL on
+two items of the project's own records: the DRC pending row, under which
+nothing fails any more (the deck's 48 windows are clean), and the record
+of the rebuild at 54%. Both were brought up to date after it; it was not
+run again. Its open items are the route's 9 markers with one short
+(read_data[0] to read_data[74] on M3 at the north skid memory), setup
+-95.2 ps and hold -5.1 ps at FF, clock slew 128.4 ps at TT at
+u_scheduler.grant[1], and slew up to 0.43 ns on 649 pins. IR drop reads
+0.35%, and the utilization that the sign-off command reads is 57.7%.
