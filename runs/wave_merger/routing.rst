@@ -749,3 +749,29 @@ of an output port among the hold endpoints was fixed after this run (it
 would have stopped the stage); the run had none within 10 ps. Of the 50
 DRC markers off the trunk wires, 7 lie on other nets' wires and 43 on no
 top-level wire, and they were not traced further.
+
+Top on the rebuilt partitions
+-----------------------------
+
+After both partitions were rebuilt from an empty folder, make started the
+top on their new final views, with this commit's RTL (flush markers sent
+together, the skids' ready taking the reset synchronizer's output). The
+placed top read -73.4 ps, on slice 0's scan outputs into the top's scan
+output ports, where the seventh pass's placement read +9.8 ps. The tree
+stage took 2,122 s, its repair on one thread 228 s, and the global route
+stage passed its gate::
+
+    Global route: overflow 0, worst setup slack -40.4 ps
+    Global route on calibrated wires: worst setup slack -39.8 ps
+
+The worst path is the reset hop into slice 0 (slice_reset_n[0] to
+u_slice_0/rst_n), then the configuration's cfg_hash[4] into the quad
+distributor's raster gate enables at -11.5 ps. Hold after the stage reads
+-76.0 ps with -40.5 ns in all, which the routed repair takes on. The first
+detailed route ended after its ten iterations with 98 violations::
+
+    iteration    0      1      2      3    4    5    6    7    8    9
+    violations   9,497  2,573  2,102  359  167  139  126  122  122  98
+
+The routed repair, the closing ECO and the sign-off run of this top had not
+finished when this record was written.
