@@ -149,6 +149,8 @@ sixth, final (17)   top       detailed     -84.0      n/a      -31.6  0         
 partial run (17)    top       final        -84.0      -1.93    -52.4  n/a        276   109,017
 make's top, GR (19) top       global route -18.8      n/a      n/a    0          n/a   108,891
 first route (19)    top       detailed     -96.8      n/a      -110.9 0          76    108,891
+rebuilt views, GR   top       global route -40.4      -0.20    -76.0  0          n/a   109,084
+first route (26)    top       detailed     -85.9      -5.74    -82.5  0          98    109,084
 final route (19)    top       detailed     -112.4     n/a      -29.2  0          122   109,012
 sign-off run (6)    top       final        -85.9      -2.97    -29.2  n/a        125   109,012
 seventh, GR (22)    top       global route -21.0      n/a      n/a    0          n/a   109,087
@@ -288,7 +290,8 @@ stopped on two overflows, then with 8% on M2 and M3 (commit 87b9fa1). The
 sign-off rows are the runs at b7dce9c (slice) and 289584e (assembler),
 whose DRC is the checker's marker count. The ECO rows are the ECO stage on
 the rebuilt slice with its trunks held (commit 90ce08b), the stage's own
-figures on its extraction, and its sign-off run.
+figures on its extraction, and its sign-off run. The top's rows are make's
+top on the rebuilt partitions' final views, with the RTL of commit b4f666a.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

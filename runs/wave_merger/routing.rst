@@ -773,5 +773,10 @@ detailed route ended after its ten iterations with 98 violations::
     iteration    0      1      2      3    4    5    6    7    8    9
     violations   9,497  2,573  2,102  359  167  139  126  122  122  98
 
-The routed repair, the closing ECO and the sign-off run of this top had not
-finished when this record was written.
+Its extraction reads -85.9 ps of setup, on ahb_haddr[6] into the
+configuration copy gates as in the seventh pass before its closing ECO,
+then -65.0 ps on the reset hop into slice 0 and -54.0 ps from the ray
+skid's read pointer into the distribution register's ray quad bits; hold
+reads -82.5 ps with -23.6 ns in all. The routed repair, the closing ECO and
+the sign-off run of this top had not finished when this record was
+written.
