@@ -366,3 +366,11 @@ clock nets not the base's            all trunks         not reached        11 be
 
 So the ECO keeps the trunks but not the whole tree, and its route is worse
 than the trunks-whole stage's on the older base.
+
+Its sign-off run at commit 5e3f37d ends in SIGNOFF OPEN: equivalence with
+the patched RTL, the frozen table (ports, pins, pin order, outline and the
+clock tree's cells, places and sinks) and the 300-cell goal (101 counted)
+pass, and routing (117 checker markers), IR (1.20%, as in the base), DRC
+(15 markers), LVS (5 shorts at the arbiter), slack, clocks and electrical
+stay open on their pending rows. Its first run, at 90ce08b, had failed on
+the IR miss and the record before both were written down.
