@@ -151,6 +151,7 @@ make's top, GR (19) top       global route -18.8      n/a      n/a    0         
 first route (19)    top       detailed     -96.8      n/a      -110.9 0          76    108,891
 rebuilt views, GR   top       global route -40.4      -0.20    -76.0  0          n/a   109,084
 first route (26)    top       detailed     -85.9      -5.74    -82.5  0          98    109,084
+final route (26)    top       detailed     -48.4      -2.58    -22.3  0          67    109,218
 final route (19)    top       detailed     -112.4     n/a      -29.2  0          122   109,012
 sign-off run (6)    top       final        -85.9      -2.97    -29.2  n/a        125   109,012
 seventh, GR (22)    top       global route -21.0      n/a      n/a    0          n/a   109,087

@@ -777,6 +777,13 @@ Its extraction reads -85.9 ps of setup, on ahb_haddr[6] into the
 configuration copy gates as in the seventh pass before its closing ECO,
 then -65.0 ps on the reset hop into slice 0 and -54.0 ps from the ray
 skid's read pointer into the distribution register's ray quad bits; hold
-reads -82.5 ps with -23.6 ns in all. The routed repair, the closing ECO and
-the sign-off run of this top had not finished when this record was
-written.
+reads -82.5 ps with -23.6 ns in all. The routed repair added 1,155 cells
+and routed the top again to its cap of ten iterations, ending with 67
+violations, and reads -48.4 ps of setup, on ray_valid into the ray skid's
+entry gate enables, and -22.3 ps of hold (5,798 s)::
+
+    iteration    0       1      2      3    4    5    6   7   8   9
+    violations   10,307  2,914  2,606  338  183  100  89  85  80  79
+
+The closing ECO and the sign-off run of this top had not finished when
+this record was written.
