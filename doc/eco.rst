@@ -94,10 +94,10 @@ place and lays only what the patch needs.
    and gets its pins and wire back afterwards. The other clock nets keep
    their wires as ordinary wires, which the router may lay again, and the
    leaves of the new registers are routed with the patch. The detailed
-   route runs to the level's cap with every other net free. Where it stops at a pin without an access
-   point, that pin's net loses its wires and the route starts again, at
-   most twice. Fill, the netlist, the GDS and the views follow as in the
-   base flow.
+   route runs to the level's cap with every other net free. Where it stops
+   at a pin without an access point, that pin's net loses its wires and the
+   route starts again, at most twice. Fill, the netlist, the GDS and the
+   views follow as in the base flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
 patched synthesis in any state, or when a net behind the patched endpoints

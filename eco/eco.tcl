@@ -167,20 +167,21 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
 global_route -end_incremental -allow_congestion
 
 # The clock trunks keep the base's wires through the detailed route. The
-# leaves keep theirs as ordinary wires, which the router may move: held as
-# fixed shapes as well, they took the last access points of neighbouring
-# pins, and the route stopped on three unchanged pins without one (DRT-1231
-# at u_directory.ray_markers[1]/SE, u_banks.read_register[302]/SE and
-# u_input_fifo.gen_ring[2].data[210]/D). The leaves of the new registers
-# lost their wires above and are routed with the patch's nets.
+# leaves keep theirs as ordinary wires, which the router may move. With
+# every clock net held, the route stopped on three unchanged pins without
+# an access point (DRT-1231 at u_directory.ray_markers[1]/SE,
+# u_banks.read_register[302]/SE and u_input_fifo.gen_ring[2].data[210]/D),
+# one more than the retry takes; with the trunks alone it stopped on the
+# first two again and got past them. The leaves of the new registers lost
+# their wires above and are routed with the patch's nets.
 set held [hold_clock_wires trunks]
 puts "Clock nets held: [llength $held]"
 
-# Detailed route to the level's cap, every signal net free. Holding the
-# signal nets away from the patch did worse: with 27,130 held (a bump's
-# mark, which the router takes as fixed) and 4,872 free near the patch, it
-# ended at 470 violations against 250, and one patch net detoured to
-# 66.9 fF. In a late iteration the route stopped once on a pin of an
+# Detailed route to the level's cap, every net but the trunks free.
+# Holding the signal nets away from the patch did worse: with 27,130 held
+# (a bump's mark, which the router takes as fixed) and 4,872 free near the
+# patch, it ended at 470 violations against 250, and one patch net detoured
+# to 66.9 fF. In a late iteration the route stopped once on a pin of an
 # untouched net without an access point (DRT-1231, on
 # u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice).
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
