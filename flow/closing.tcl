@@ -11,8 +11,6 @@ set_thread_count $route_threads
 
 read_db $out/5_3_repair.odb
 read_both_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 source flow/lib/calibration.tcl
 set_route_layers $route_reserve
@@ -23,6 +21,13 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out/5_3_repair.spef
 }
+
+# The constraints come after the wires, since their port budgets count from
+# the registers' mean clock arrival when they are read, as in sign-off. Read
+# ahead of the wires, the budgets put the top's ray quad inputs 29 ps of
+# hold at FF ahead of sign-off's figure.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
