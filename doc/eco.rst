@@ -70,7 +70,8 @@ The ECO stage
 `make eco-views LEVEL=sorter_slice` runs the ECO on the base slice's final
 database and writes the ECO slice's views into build/sorter_slice_eco/views/
 under the base's names. The stage, eco/eco.tcl, keeps every base cell in
-place and lays only what the patch needs.
+place and every clock wire as the base has it, and lays the signal nets
+again.
 
 1. The base and the patched RTL are synthesized once more with the arbiter
    kept whole, and eco/patch.py compares the two arbiters and finds their
@@ -87,15 +88,13 @@ place and lays only what the patch needs.
    15 um of the nearest. The new cells are legalized with every other
    cell locked, and slew, capacitance and setup are repaired on the patch's
    nets alone.
-4. The changed nets lose their wires and are routed again globally, on the
-   kept routes of the rest. The clock trunks, the nets with the trunk rule,
-   keep the base's wires: for the detailed route each becomes a special net
-   drawn as special wires, with its own wire set aside and its pins off it,
-   and gets its pins and wire back afterwards. The other clock nets keep
-   their wires as ordinary wires, which the router may lay again, and the
-   leaves of the new registers are routed with the patch. The detailed
-   route runs to the level's cap with every other net free. Where it stops
-   at a pin without an access point, that pin's net loses its wires and the
+4. Every clock net whose pins did not change keeps the base's wires: for
+   the route each becomes a special net drawn as special wires, with its
+   own wire set aside and its pins off it, and gets its pins and wire back
+   afterwards. Every other net, the leaves of the new registers among them,
+   loses its wires and is laid again by a whole global route and the
+   detailed route, which runs to the level's cap. Where the route stops at
+   a pin without an access point, that pin's net loses its wires and the
    route starts again, at most twice. Fill, the netlist, the GDS and the
    views follow as in the base flow.
 

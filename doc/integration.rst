@@ -374,7 +374,11 @@ signoff/sorter_slice_eco.toml and signoff/wave_merger_eco.toml sign off the
 ECO revision on the design descriptions that `make eco-design` writes, with
 the same limits, a frozen table against the base's database and, for the
 slice, at most 300 cells added or moved. `make eco-count` lists the cells
-that the ECO added, moved and removed against the base slice.
+that the ECO added, moved and removed against the base slice, and
+`make eco-clock-wires` compares its clock wires with the base's. The ECO
+top's database is the base top's, byte for byte, and sign-off's frozen
+check does not compare a layout with itself, so `make eco-top-frozen`
+checks the bytes in its place.
 
 What is not signed off
 ----------------------

@@ -166,24 +166,24 @@ puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new o
   $rerouted nets to route"
 global_route -end_incremental -allow_congestion
 
-# The clock trunks keep the base's wires through the detailed route. The
-# leaves keep theirs as ordinary wires, which the router may move. With
-# every clock net held, the route stopped on three unchanged pins without
-# an access point (DRT-1231 at u_directory.ray_markers[1]/SE,
-# u_banks.read_register[302]/SE and u_input_fifo.gen_ring[2].data[210]/D),
-# one more than the retry takes; with the trunks alone it stopped on the
-# first two again and got past them. The leaves of the new registers lost
-# their wires above and are routed with the patch's nets.
-set held [hold_clock_wires trunks]
-puts "Clock nets held: [llength $held]"
+# Every clock net that kept its pins keeps the base's wires through the
+# route, and every other net is laid again from a whole global route. From
+# the base's signal wires, with only the trunks held, the route stayed at
+# 946 violations around the arbiter after 16 iterations and laid 11 other
+# clock nets again; with every clock net held there it stopped on three
+# unchanged pins without an access point (DRT-1231). From empty signal
+# nets no such pin came up.
+set held [hold_clock_wires all]
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "Clock nets held: [llength $held], signal nets laid again: $cleared"
+global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment] -verbose
 
-# Detailed route to the level's cap, every net but the trunks free.
-# Holding the signal nets away from the patch did worse: with 27,130 held
-# (a bump's mark, which the router takes as fixed) and 4,872 free near the
-# patch, it ended at 470 violations against 250, and one patch net detoured
-# to 66.9 fF. In a late iteration the route stopped once on a pin of an
-# untouched net without an access point (DRT-1231, on
-# u_banks.read_register[141]/SI after 12 iterations on the rebuilt slice).
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 route_with_retry $out/5_3_repair.drc.rpt $iterations
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"

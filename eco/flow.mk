@@ -13,7 +13,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_MODULES := $(sort $(patsubst rtl/%.v,%,$(shell sed -n 's|^+++ b/\(rtl/[^ \t]*\.v\).*|\1|p' eco/rtl.patch)))
 
 .PHONY: eco eco-design eco-synth eco-boundary eco-final eco-abstract eco-views eco-count eco-count-cases \
-  eco-clock-wires eco-clock-wires-cases eco-patch-cases eco-scan eco-top eco-top-views
+  eco-clock-wires eco-clock-wires-cases eco-patch-cases eco-scan eco-top eco-top-views eco-top-frozen
 
 # Design descriptions on the patched RTL, for the ECO's sign-off
 eco-design: eco-rtl
@@ -157,3 +157,15 @@ eco-top:
 
 eco-top-views:
 	$(call copy_views,$(ECO_TOP))
+
+# The ECO top's database against the base top's. Sign-off's frozen check
+# refuses a final layout that equals its start, and here nothing at the
+# top changes, so the stand-in asks for the same bytes, which keeps every
+# frozen item. ECO_TOP_DATABASE points it at another database.
+ECO_TOP_DATABASE ?= $(ECO_TOP)/6_final.odb
+eco-top-frozen:
+	@if cmp -s $(BASE_TOP)/6_final.odb $(ECO_TOP_DATABASE); then \
+	  echo "PASS eco-top-frozen: $(ECO_TOP_DATABASE) is the base top's $(BASE_TOP)/6_final.odb"; \
+	else \
+	  echo "FAIL eco-top-frozen: $(ECO_TOP_DATABASE) differs from $(BASE_TOP)/6_final.odb or is missing"; exit 1; \
+	fi

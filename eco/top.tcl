@@ -9,11 +9,14 @@ set_thread_count $::env(THREADS)
 
 read_db $out/6_final.odb
 read_both_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 foreach corner {SS FF} {
   read_spef -corner $corner $out/6_final_$corner.spef
 }
+
+# Constraints after the wires, so that the port budgets count from the
+# registers' mean arrival on them, as in sign-off
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 puts [format "ECO top: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 source flow/lib/report_timing.tcl
