@@ -121,14 +121,15 @@ slice.
 Results
 -------
 
-The ECO ran through on the slice rebuilt at this commit, which is the
-fifth pass's slice made again, and on copies of the fourth and fifth passes'
-routed slices before the patch script's faults were fixed
-(runs/sorter_slice/eco.rst).
+The table gives the ECO on earlier slices: copies of the fourth and fifth
+passes' routed slices before the patch script's faults were fixed, and the
+fifth pass's slice made again, with an earlier route step
+(runs/sorter_slice/eco.rst). The present stage's figures, on the slice
+rebuilt from an empty folder, are under Sign-off.
 
 ================================ ==================== ==================== ====================
-figure                           fourth pass's slice, fifth pass's slice,  slice of this
-                                 same-cycle decision  old patch            commit, fixed patch
+figure                           fourth pass's slice, fifth pass's slice,  fifth pass's slice
+                                 same-cycle decision  old patch            remade, fixed patch
 ================================ ==================== ==================== ====================
 cells added                      49                   83                   96
 cells removed                    18                   29                   7
@@ -184,11 +185,13 @@ stopped the route on pins without an access point
 Sign-off
 --------
 
-Neither revision is signed off. The base slice's last full run is the
-fifth pass's, open on routing, DRC, LVS, slack, clocks and electrical
-rules, and its release run at this commit fails on those. The ECO slice
-passes equivalence with the patched RTL and the frozen check, and misses
-setup by 488.1 ps with 196 checker markers and 15 shorts around the
-arbiter. The ECO top has not been built on it. The rows of
-signoff/pending under `sorter_slice_eco` and `wave_merger_eco` carry the
-figures.
+Neither revision is signed off. The ECO slice of this commit's stage, on
+the slice rebuilt from an empty folder, passes equivalence with the patched
+RTL, the frozen check and the 300-cell goal (103 counted), and every clock
+net keeps the base's wires. Its route stops at its cap with 690
+violations, and routing, DRC, LVS (70 shorts), slack (setup -264.8 ps, the
+base's own path), clocks, electrical rules and IR stay open. The ECO top's
+recorded run is on the views of the earlier ECO slice that held only the
+trunks. The rows of signoff/pending under `sorter_slice_eco` and
+`wave_merger_eco` carry the figures, and runs/sorter_slice/eco.rst the
+runs.

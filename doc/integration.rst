@@ -396,6 +396,7 @@ short:
   slices' quad pins and the reset hop into slice 0.
 - The assembler's routed design misses its utilization target, 57.8% placed
   against 54% +- 2 (rebuild at 54%).
-- The ECO revision's slice was built on the fifth pass's slice, with the
-  figures of :ref:`eco`, and the ECO top has not been built.
+- The ECO slice's route stops at its cap with 690 violations and 70
+  shorts, and the ECO top's recorded run is on the views of an earlier ECO
+  slice, since `make eco-top` stops on the present one's abstract.
 - Timing through the memories, power and IR drop are estimates.

@@ -56,6 +56,8 @@ held route (20)     slice     detailed     -501.3     n/a      -8.0   0         
 trunks whole (21)   slice     detailed     -488.1     n/a      -1.5   0          534   10,968
 trunks held (26)    slice     detailed     -687.4     n/a      -46.8  0          946   10,886
 sign-off run (6)    slice     final        -694.5     -105.5   -46.8  n/a        117   10,886
+clocks held (27)    slice     detailed     -264.8     n/a      -42.1  0          690   10,966
+sign-off run (6)    slice     final        -264.8     -101.6   -42.1  n/a        996   10,966
 repair on kept (24) slice     detailed     -477.5     n/a      -136.4 0          6     not kept
 sixth, GR (25)      slice     global route -58.0      n/a      0.5    0          n/a   10,906
 first route (25)    slice     detailed     -150.6     n/a      -13.5  0          779   10,906
@@ -149,9 +151,6 @@ sixth, final (17)   top       detailed     -84.0      n/a      -31.6  0         
 partial run (17)    top       final        -84.0      -1.93    -52.4  n/a        276   109,017
 make's top, GR (19) top       global route -18.8      n/a      n/a    0          n/a   108,891
 first route (19)    top       detailed     -96.8      n/a      -110.9 0          76    108,891
-rebuilt views, GR   top       global route -40.4      -0.20    -76.0  0          n/a   109,084
-first route (26)    top       detailed     -85.9      -5.74    -82.5  0          98    109,084
-final route (26)    top       detailed     -48.4      -2.58    -22.3  0          67    109,218
 final route (19)    top       detailed     -112.4     n/a      -29.2  0          122   109,012
 sign-off run (6)    top       final        -85.9      -2.97    -29.2  n/a        125   109,012
 seventh, GR (22)    top       global route -21.0      n/a      n/a    0          n/a   109,087
@@ -161,6 +160,13 @@ sign-off run (6)    top       final        -73.7      -2.88    -42.4  n/a       
 closing, try (23)   top       detailed     -81.7      n/a      -39.1  n/a        18    not kept
 closing ECO (23)    top       detailed     -19.4      n/a      -40.5  n/a        15    109,293
 sign-off run (6)    top       final        -19.4      -0.17    -33.5  n/a        17    109,293
+rebuilt views, GR   top       global route -40.4      -0.20    -76.0  0          n/a   109,084
+first route (26)    top       detailed     -85.9      -5.74    -82.5  0          98    109,084
+final route (26)    top       detailed     -48.4      -2.58    -22.3  0          67    109,218
+closing ECO (27)    top       detailed     -51.3      n/a      -15.6  0          7     not kept
+sign-off run (6)    top       final        -51.3      -0.59    -33.3  n/a        63    not kept
+SDC after SPEF (27) top       detailed     -54.7      n/a      -20.3  0          3     109,299
+sign-off run (6)    top       final        -54.7      -0.82    -20.5  n/a        22    109,299
 =================== ========= ============ ========== ======== ====== ========== ===== ==========
 
 (1) Two rip-up iterations; the full global route was stopped after 30
@@ -293,6 +299,14 @@ whose DRC is the checker's marker count. The ECO rows are the ECO stage on
 the rebuilt slice with its trunks held (commit 90ce08b), the stage's own
 figures on its extraction, and its sign-off run. The top's rows are make's
 top on the rebuilt partitions' final views, with the RTL of commit b4f666a.
+
+(27) The closing ECO on the rebuilt top's routed repair, first with the
+constraints read ahead of the routed wires and then, from commit 7aafc8a,
+after them; the stage's own figures on its extraction, and the sign-off
+run on each. The first sign-off run's hold is the one that the stage's
+order of reading hid. The slice's rows are the ECO stage of commit 4d854b4
+on the rebuilt slice, every clock net held and the signal nets laid again
+from a whole global route, and its sign-off run.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

@@ -21,13 +21,13 @@ sorter_slice_eco,die_area_um2,21471.1
 sorter_slice_eco,eco_cells_changed,101
 sorter_slice_eco,excepted_endpoints,0
 sorter_slice_eco,exceptions,2
-sorter_slice_eco,hold_slack_ns,-0.046826
+sorter_slice_eco,hold_slack_ns,-0.042131
 sorter_slice_eco,period_ns,0.943
-sorter_slice_eco,power_mw,40.8631
-sorter_slice_eco,setup_slack_ns,-0.694512
+sorter_slice_eco,power_mw,40.8277
+sorter_slice_eco,setup_slack_ns,-0.264808
 sorter_slice_eco,synth_cells,24703
 sorter_slice_eco,timed_endpoints,26918
-sorter_slice_eco,wire_length_um,460570
+sorter_slice_eco,wire_length_um,449426
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
 wave_assembler,cell_area_um2,8609.56
@@ -44,16 +44,31 @@ wave_assembler,timed_endpoints,53998
 wave_assembler,wire_length_um,683441
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
-wave_merger,cell_area_um2,1944.99
+wave_merger,cell_area_um2,1950.82
 wave_merger,core_area_um2,149859
 wave_merger,die_area_um2,160273
 wave_merger,excepted_endpoints,894
 wave_merger,exceptions,17
-wave_merger,hold_slack_ns,-0.044085
+wave_merger,hold_slack_ns,-0.020481
 wave_merger,max_delays_ns,0.943
 wave_merger,period_ns,0.943
-wave_merger,power_mw,211.195
-wave_merger,setup_slack_ns,-0.019429
-wave_merger,synth_cells,6057
+wave_merger,power_mw,211.511
+wave_merger,setup_slack_ns,-0.054738
+wave_merger,synth_cells,5951
 wave_merger,timed_endpoints,19240
-wave_merger,wire_length_um,559398
+wave_merger,wire_length_um,563096
+wave_merger_eco,bench_latency_cycles,10
+wave_merger_eco,bench_quads_per_kcycle,2000
+wave_merger_eco,cell_area_um2,1950.82
+wave_merger_eco,core_area_um2,149859
+wave_merger_eco,die_area_um2,160273
+wave_merger_eco,excepted_endpoints,894
+wave_merger_eco,exceptions,17
+wave_merger_eco,hold_slack_ns,-0.020481
+wave_merger_eco,max_delays_ns,0.943
+wave_merger_eco,period_ns,0.943
+wave_merger_eco,power_mw,211.655
+wave_merger_eco,setup_slack_ns,-0.638493
+wave_merger_eco,synth_cells,5951
+wave_merger_eco,timed_endpoints,19240
+wave_merger_eco,wire_length_um,563096

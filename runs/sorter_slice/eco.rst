@@ -374,3 +374,63 @@ pass, and routing (117 checker markers), IR (1.20%, as in the base), DRC
 (15 markers), LVS (5 shorts at the arbiter), slack, clocks and electrical
 stay open on their pending rows. Its first run, at 90ce08b, had failed on
 the IR miss and the record before both were written down.
+
+
+Every clock net held, signal nets laid again
+--------------------------------------------
+
+Two things kept the trunks-held route from converging. The incremental
+global route of the changed nets finished with congestion, and the
+detailed route started from the base's signal wires, which it reworked
+around the arbiter for 16 iterations without getting below 946. The base
+slice's own final route, which starts from empty signal nets after a whole
+global route, converged to 19. The stage now holds every clock net whose
+pins did not change (1,283 nets), takes the wires off every other net
+(30,567) and routes them from a whole global route, which ended with no
+overflow. No pin without an access point came up. The run (commit
+4d854b4's stage, six threads) took 3 h 47 min::
+
+    Clock nets held: 1283, signal nets laid again: 30567
+    iteration    0       1       2       3      4      5      6      7
+    violations   28,849  14,527  13,179  5,812  3,610  2,739  2,282  2,114
+    iteration    8       9       10      11     12     13     14     15     16
+    violations   1,932   1,656   1,176   935    837    770    747    736    690
+    After the ECO: setup -264.8 ps, hold -42.1 ps
+
+The route converged more slowly than the base's final route, which was
+at 766 after its fourth iteration where this one was at 5,812; whether
+the held clock wires cause that was not traced. Of the 690, 262 are
+end-of-line keep-outs, 239 shorts and 73 spacing markers, most of them
+around the arbiter (x = 100 to 110 um, y = 70 um) and below bank 2.
+The rst_n detour is gone, and the worst path is the base's own, the
+drain's active valid into the directory write gate enables (-264.8 ps
+against the base's -222.9 ps).
+
+scripts/clock_wires.tcl and scripts/eco_count.tcl on the base and the new
+ECO database::
+
+    PASS clock-wires verdict: 1286 clock nets, 1283 with the base's wires, 3 changed as
+    expected (clknet_leaf_21_clk_regs clknet_leaf_2_clk_regs clknet_leaf_4_clk_regs),
+    0 differing otherwise, 0 open
+    PASS eco-count: 103 cells added, moved or resized (at most 300), 8 removed
+
+==================================== ================== ==================
+figure                               trunks held        every clock net
+                                                        held, signal nets
+                                                        laid again
+==================================== ================== ==================
+route violations at the cap          946                690
+setup at SS, the stage's extraction  -687.4 ps          -264.8 ps
+hold, the stage's extraction         -46.8 ps           -42.1 ps
+clock nets not the base's            11 besides the 3   none besides the 3
+                                     new registers'     new registers'
+cells counted against 300            103                103
+stage time                           58 min, 4 threads  3 h 47 min, 6
+                                                        threads
+==================================== ================== ==================
+
+What failed or went unchecked: the route does not converge, and its 239
+shorts are still to be worked; the ECO's own paths were not looked at
+beyond the worst, which is the base's. The ECO top on these views was built
+by make eco-top, but its sign-off run is the one on the trunks-held ECO
+slice's views.
