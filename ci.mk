@@ -12,7 +12,7 @@ STEPS := $(LEVELS:%=function-%) \
   place-sorter_slice \
   early-sorter_slice early-wave_assembler early-wave_merger \
   floorplan-sorter_slice floorplan-top-layer-case floorplan-rotated-macro-case \
-  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults targets-cases
+  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults targets-cases abstract-within-cases
 
 # Each step keeps its log beside its result file, and a failure stops no other
 log = $(basename $@).log
@@ -97,3 +97,7 @@ $(CI)/scan-shift-faults.result: $(CI)/place-sorter_slice.result
 # The targets check on planted faults: SLVT share, a partition drop over its share, no IR report
 $(CI)/targets-cases.result: $(CI)/place-sorter_slice.result
 	@DATABASE=$(SLICE_PLACED) TARGETS_CASES_BUILD=$(CI)/targets-cases tests/cases/check_targets_cases.sh > $(log) 2>&1; $(verdict)
+
+# The abstract comparison of make eco-top on bad inputs
+$(CI)/abstract-within-cases.result:
+	@ABSTRACT_CASES_BUILD=$(CI)/abstract-within-cases tests/cases/abstract_within_cases.sh > $(log) 2>&1; $(verdict)

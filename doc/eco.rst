@@ -190,8 +190,9 @@ the slice rebuilt from an empty folder, passes equivalence with the patched
 RTL, the frozen check and the 300-cell goal (103 counted), and every clock
 net keeps the base's wires. Its route stops at its cap with 690
 violations, and routing, DRC, LVS (70 shorts), slack (setup -264.8 ps, the
-base's own path), clocks, electrical rules and IR stay open. The ECO top's
-recorded run is on the views of the earlier ECO slice that held only the
-trunks. The rows of signoff/pending under `sorter_slice_eco` and
+base's own path), clocks, electrical rules and IR stay open. The ECO top,
+the base top's layout linked to this slice's abstract, passes its frozen
+table, placement and clock tree among it, and stays open on routing, DRC,
+slack (setup -157.6 ps), clocks, electrical rules, IR and levels. The rows of signoff/pending under `sorter_slice_eco` and
 `wave_merger_eco` carry the figures, and runs/sorter_slice/eco.rst the
 runs.

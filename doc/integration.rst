@@ -360,11 +360,14 @@ eco/flow.mk builds the ECO revision. `make eco-views LEVEL=sorter_slice`
 synthesizes the patched RTL, runs the ECO script on the base slice's final
 database, then fill, netlist and GDS, and writes the slice's views into
 build/sorter_slice_eco/views/ with the base's names. `make eco-top` then
-takes the base top's final database as it stands, with the ECO slice's
-timing views and GDS in place of the base slice's, and writes its views
-into build/wave_merger_eco/views/. The ECO top's placement, clock tree and
-wires are the base top's, and the stage stops if the ECO slice's abstract
-differs from the base slice's, against which the base top was routed.
+reads the base top's final layout from its DEF against the ECO slice's
+abstract, takes the ECO slice's timing views and GDS in place of the base
+slice's, and writes its views into build/wave_merger_eco/views/. The ECO
+top's placement, clock tree and wires are the base top's. The base top was
+routed against the base slice's abstract, so the stage stops unless the
+ECO slice's abstract has the same size, pins and pin shapes and each of its
+obstructions lies inside one of the base's on the same layer
+(scripts/abstract_within.py, whose bad cases run in CI).
 The assembler is the same in both revisions, so its base views serve both.
 For the chip, the ECO revision's top views replace the base's, and a
 gate-level netlist of the whole block takes the ECO slice's netlist with
@@ -376,9 +379,8 @@ the same limits, a frozen table against the base's database and, for the
 slice, at most 300 cells added or moved. `make eco-count` lists the cells
 that the ECO added, moved and removed against the base slice, and
 `make eco-clock-wires` compares its clock wires with the base's. The ECO
-top's database is the base top's, byte for byte, and sign-off's frozen
-check does not compare a layout with itself, so `make eco-top-frozen`
-checks the bytes in its place.
+top's frozen table keeps the base top's placement and clock tree as well
+as its ports, pins, outline and logic.
 
 What is not signed off
 ----------------------
@@ -397,6 +399,6 @@ short:
 - The assembler's routed design misses its utilization target, 57.8% placed
   against 54% +- 2 (rebuild at 54%).
 - The ECO slice's route stops at its cap with 690 violations and 70
-  shorts, and the ECO top's recorded run is on the views of an earlier ECO
-  slice, since `make eco-top` stops on the present one's abstract.
+  shorts, and the ECO top on its views misses setup by 157.6 ps on the
+  reset hop into slice 0.
 - Timing through the memories, power and IR drop are estimates.

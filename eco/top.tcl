@@ -1,5 +1,5 @@
-# Timing of the ECO revision's top: the base top's routed database and
-# wires, with the ECO slice's timing views
+# Timing of the ECO revision's top: the base top's routed layout linked to
+# the ECO slice's abstract, with the ECO slice's timing views
 
 source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl

@@ -64,11 +64,11 @@ wave_merger_eco,core_area_um2,149859
 wave_merger_eco,die_area_um2,160273
 wave_merger_eco,excepted_endpoints,894
 wave_merger_eco,exceptions,17
-wave_merger_eco,hold_slack_ns,-0.020481
+wave_merger_eco,hold_slack_ns,-0.020181
 wave_merger_eco,max_delays_ns,0.943
 wave_merger_eco,period_ns,0.943
-wave_merger_eco,power_mw,211.655
-wave_merger_eco,setup_slack_ns,-0.638493
+wave_merger_eco,power_mw,211.5
+wave_merger_eco,setup_slack_ns,-0.15758
 wave_merger_eco,synth_cells,5951
 wave_merger_eco,timed_endpoints,19240
 wave_merger_eco,wire_length_um,563096

@@ -63,11 +63,10 @@ done
 check four-state env FOUR_STATE_BUILD=$work/four_state scripts/four_state.sh
 
 # The ECO revision: the slice's cells added and moved against the base, its
-# clock nets' wires against the base's, the ECO top's database against the
-# base top's, and scan shift through the slice's chains
+# clock nets' wires against the base's, and scan shift through the slice's
+# chains
 check eco-count make --no-print-directory eco-count LEVEL=sorter_slice
 check eco-clock-wires make --no-print-directory eco-clock-wires LEVEL=sorter_slice
-check eco-top-frozen make --no-print-directory eco-top-frozen
 check scan-shift-sorter_slice_eco env SCAN_SHIFT_BUILD=$work/scan_shift/sorter_slice_eco \
   scripts/scan_shift.sh sorter_slice build/sorter_slice_eco/6_final.odb
 

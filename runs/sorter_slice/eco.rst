@@ -434,3 +434,62 @@ shorts are still to be worked; the ECO's own paths were not looked at
 beyond the worst, which is the base's. The ECO top on these views was built
 by make eco-top, but its sign-off run is the one on the trunks-held ECO
 slice's views.
+
+
+The ECO top linked to the ECO slice's abstract
+----------------------------------------------
+
+`make eco-top` compared the two slice abstracts byte for byte and stopped
+on the slice above. Its abstract differs from the base's only in the extent
+of its obstructions, which end at y = 111.875 um on every layer where the
+base's end at 112.217 um, so every obstruction of the ECO slice lies inside
+the base's. The stage now asks exactly that, with scripts/abstract_within.py:
+the same size, pins and pin shapes, and each obstruction inside one of the
+base's on its layer. Its bad cases (a pin moved or gone, an obstruction
+grown or on a new layer, a polygon, a truncated block, a missing file) fail
+in CI, and on the two real abstracts it reads::
+
+    PASS abstract-within verdict: build/sorter_slice_eco/sorter_slice.lef has the base's
+    8930 lines of size and pins, and its 9 obstructions lie inside the base's
+
+The first sign-off run on the ECO top copied from the base top's database
+ended in SIGNOFF FAIL on macros: the layout carries the abstract it was made
+with, and the check found 9 differences from the ECO slice's LEF. Its
+frozen check stopped again on a layout equal to its start. The stage now
+reads the base top's DEF against the ECO slice's abstract (eco/relink.tcl),
+so the ECO top's database is linked to the LEF that it is judged with, and
+no longer equals the base's bytes. The frozen check then compares it with
+the base top, and the stand-in that asked for equal bytes is gone with its
+tool: row. The second run (recorded) ends in SIGNOFF OPEN::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+    setup/func/SS: -0.15758 ns, slice_reset_n[0]/QN to u_slice_0/rst_n; 73 of 8926 endpoints miss
+    hold/func/FF: -0.020181 ns, ray_quad[246] to u_ray_skid.entry_0[246]/D; 3 of 8920 endpoints miss
+    rule/M3.S.6: 196 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+================================ ==================== ==================== ====================
+figure                           trunks-held slice's  copied database,     linked to the ECO
+                                 views (7aafc8a)      this slice's views   slice's abstract
+================================ ==================== ==================== ====================
+verdict                          FAIL on frozen       FAIL on macros and   OPEN
+                                                      the record
+frozen                           stops on equal       stops on equal       7 of 7 pass
+                                 layouts              layouts
+setup at SS                      -638.5 ps            -157.8 ps            -157.6 ps
+hold at FF                       -20.5 ps             -20.5 ps             -20.2 ps
+DRC markers                      12                   228                  228
+================================ ==================== ==================== ====================
+
+The reset hop into slice 0 is the worst path as in the base top, now 103 ps
+worse, since the ECO slice's timing view asks 544 ps of setup at its rst_n
+pin where the base's asks 494 ps. The 218 DRC markers beyond the base top's
+10 lie inside the ECO slice's wires, as the slice's own run finds them. The
+flow's timing on the linked database reads -149.6 ps where the copied one
+read -157.8 ps, with the same capacitance on every net of the SPEF. Sign-off
+reads -157.8 and -157.6 ps, and the difference was not traced.
+
+What failed or went unchecked: levels stays open on both partitions' runs,
+IR on the tool: row (3.34% on the check's lumped load, as on the base top),
+and scripts/ir_top.tcl was not run on the ECO top.
