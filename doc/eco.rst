@@ -93,9 +93,11 @@ again.
    own wire set aside and its pins off it, and gets its pins and wire back
    afterwards. Every other net, the leaves of the new registers among them,
    loses its wires and is laid again by a whole global route and the
-   detailed route, which runs to the level's cap. Where the route stops at
-   a pin without an access point, that pin's net loses its wires and the
-   route starts again, at most twice. Fill, the netlist, the GDS and the
+   detailed route, which runs to the level's cap. The global router does
+   not count special nets that carry no supply, so blockages on the held
+   wires' metal keep their tracks for the global route alone. Where the
+   route stops at a pin without an access point, that pin's net loses its
+   wires and the route starts again, at most twice. Fill, the netlist, the GDS and the
    views follow as in the base flow.
 
 patch.py fails when an endpoint of the patched netlist differs from the
@@ -188,11 +190,11 @@ Sign-off
 Neither revision is signed off. The ECO slice of this commit's stage, on
 the slice rebuilt from an empty folder, passes equivalence with the patched
 RTL, the frozen check and the 300-cell goal (103 counted), and every clock
-net keeps the base's wires. Its route stops at its cap with 690
-violations, and routing, DRC, LVS (70 shorts), slack (setup -264.8 ps, the
-base's own path), clocks, electrical rules and IR stay open. The ECO top,
-the base top's layout linked to this slice's abstract, passes its frozen
-table, placement and clock tree among it, and stays open on routing, DRC,
-slack (setup -157.6 ps), clocks, electrical rules, IR and levels. The rows of signoff/pending under `sorter_slice_eco` and
-`wave_merger_eco` carry the figures, and runs/sorter_slice/eco.rst the
-runs.
+net keeps the base's wires. Its route stops at its cap with 176
+violations, and routing, DRC, LVS (29 shorts), slack (setup -362.0 ps),
+clocks, electrical rules and IR stay open. The ECO top, the base top's
+layout linked to this slice's abstract, passes its frozen table, placement
+and clock tree among it, and stays open on routing, DRC, slack, clocks,
+electrical rules, IR and levels. The rows of signoff/pending under
+`sorter_slice_eco` and `wave_merger_eco` carry the figures, and
+runs/sorter_slice/eco.rst the runs.

@@ -398,7 +398,7 @@ short:
   slices' quad pins and the reset hop into slice 0.
 - The assembler's routed design misses its utilization target, 57.8% placed
   against 54% +- 2 (rebuild at 54%).
-- The ECO slice's route stops at its cap with 690 violations and 70
-  shorts, and the ECO top on its views misses setup by 157.6 ps on the
-  reset hop into slice 0.
+- The ECO slice's route stops at its cap with 176 violations and 29
+  shorts, and the ECO top on its views misses setup on the reset hop into
+  slice 0.
 - Timing through the memories, power and IR drop are estimates.

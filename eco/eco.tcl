@@ -128,7 +128,6 @@ foreach inst [$block getInsts] {
 puts "Fill removed: $fill cells"
 
 # The patch, and its cells legalized with the rest locked
-global_route -start_incremental
 source $out/eco.patch.tcl
 global_connect
 set added [changed_cells]
@@ -160,11 +159,9 @@ set changed [changed_cells]
 legalize $changed {40 20}
 check_placement -verbose
 global_connect
-set rerouted [take_up_wires $changed]
-
+set changed_nets [take_up_wires $changed]
 puts "ECO: [llength $added] cells from the patch, [llength $changed] cells new or changed after repair,\
-  $rerouted nets to route"
-global_route -end_incremental -allow_congestion
+  $changed_nets nets whose pins or cells changed"
 
 # Every clock net that kept its pins keeps the base's wires through the
 # route, and every other net is laid again from a whole global route. From
@@ -182,7 +179,27 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock nets held: [llength $held], signal nets laid again: $cleared"
+
+# The global router leaves the held wires out of its capacity, since they
+# belong to special nets that are not supply nets, and its guides then laid
+# signal wires over them. Routed so, the base slice itself had 3,271
+# violations after five iterations, where its own final route had 279.
+# Blockages on the held wires' metal keep their tracks for the global route
+# and go before the detailed route, which sees the wires themselves.
+set blockages {}
+foreach entry $held {
+  foreach box [[lindex $entry 2] getWires] {
+    if {![$box isVia]} {
+      lappend blockages [odb::dbObstruction_create $block [$box getTechLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+puts "Blockages on held clock wires: [llength $blockages]"
 global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment] -verbose
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 route_with_retry $out/5_3_repair.drc.rpt $iterations

@@ -58,6 +58,11 @@ trunks held (26)    slice     detailed     -687.4     n/a      -46.8  0         
 sign-off run (6)    slice     final        -694.5     -105.5   -46.8  n/a        117   10,886
 clocks held (27)    slice     detailed     -264.8     n/a      -42.1  0          690   10,966
 sign-off run (6)    slice     final        -264.8     -101.6   -42.1  n/a        996   10,966
+held base (28)      slice     detailed     stopped    n/a      n/a    0          3,271 n/a
+held all (28)       slice     detailed     -674.0     n/a      -46.8  congested  235   not kept
+window 3 um (28)    slice     detailed     stopped    n/a      n/a    0          3,172 n/a
+clocks blocked (28) slice     detailed     -362.0     n/a      -41.4  0          176   10,966
+sign-off run (6)    slice     final        -362.0     -95.4    -41.4  n/a        498   10,966
 repair on kept (24) slice     detailed     -477.5     n/a      -136.4 0          6     not kept
 sixth, GR (25)      slice     global route -58.0      n/a      0.5    0          n/a   10,906
 first route (25)    slice     detailed     -150.6     n/a      -13.5  0          779   10,906
@@ -307,6 +312,15 @@ run on each. The first sign-off run's hold is the one that the stage's
 order of reading hid. The slice's rows are the ECO stage of commit 4d854b4
 on the rebuilt slice, every clock net held and the signal nets laid again
 from a whole global route, and its sign-off run.
+
+(28) Scratch runs and the ECO stage of the commit after f745c4a. "held
+base" (six threads) is the base slice routed with the stage's steps and
+no patch, stopped after five iterations. "held all" held every net that
+kept its pins and routed the 137 changed nets alone (four threads), and
+"window 3 um" (six threads) freed the signal nets of the cells within
+3 um of a changed one as well, stopped after six iterations. "clocks blocked" is the stage with blockages
+on the held clock wires for the global route (ten threads), and its
+sign-off run.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

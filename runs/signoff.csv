@@ -21,13 +21,13 @@ sorter_slice_eco,die_area_um2,21471.1
 sorter_slice_eco,eco_cells_changed,101
 sorter_slice_eco,excepted_endpoints,0
 sorter_slice_eco,exceptions,2
-sorter_slice_eco,hold_slack_ns,-0.042131
+sorter_slice_eco,hold_slack_ns,-0.041424
 sorter_slice_eco,period_ns,0.943
-sorter_slice_eco,power_mw,40.8277
-sorter_slice_eco,setup_slack_ns,-0.264808
+sorter_slice_eco,power_mw,40.81
+sorter_slice_eco,setup_slack_ns,-0.36201
 sorter_slice_eco,synth_cells,24703
 sorter_slice_eco,timed_endpoints,26918
-sorter_slice_eco,wire_length_um,449426
+sorter_slice_eco,wire_length_um,452750
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
 wave_assembler,cell_area_um2,8609.56
@@ -67,8 +67,8 @@ wave_merger_eco,exceptions,17
 wave_merger_eco,hold_slack_ns,-0.020181
 wave_merger_eco,max_delays_ns,0.943
 wave_merger_eco,period_ns,0.943
-wave_merger_eco,power_mw,211.5
-wave_merger_eco,setup_slack_ns,-0.15758
+wave_merger_eco,power_mw,211.43
+wave_merger_eco,setup_slack_ns,-0.15187
 wave_merger_eco,synth_cells,5951
 wave_merger_eco,timed_endpoints,19240
 wave_merger_eco,wire_length_um,563096

@@ -493,3 +493,110 @@ reads -157.8 and -157.6 ps, and the difference was not traced.
 What failed or went unchecked: levels stays open on both partitions' runs,
 IR on the tool: row (3.34% on the check's lumped load, as on the base top),
 and scripts/ir_top.tcl was not run on the ECO top.
+
+
+Held clock wires blocked for the global route
+---------------------------------------------
+
+Holding the clock wires, not the patch, kept the route from converging. We
+routed the base slice with the stage's own steps and no patch (every clock
+net held, every signal net laid again from a whole global route, five
+detailed iterations, six threads), and it fell no faster than the ECO had::
+
+    iteration                           0       1       2       3      4
+    base, its own final route           19,861  6,471   5,343   766    279
+    base, clock nets held               27,802  14,174  12,496  5,131  3,271
+    ECO, clock nets held (4d854b4)      28,849  14,527  13,179  5,812  3,610
+
+The global router's resources give the cause. With the clock nets held it
+offered the same capacity as the base's own route (M4 499,004 against
+499,008), though those nets' wires were no longer among its demand: a held
+net is special and carries no supply, and the router leaves such wires
+out. Its guides then laid signal wires over the clock wires, and the
+detailed route had to move them. The stage now puts a blockage on each
+held wire's metal (33,352 of them) for the global route alone and removes
+them before the detailed route, which sees the wires themselves::
+
+    Layer   Resource  Demand  (held, no blockages)   Resource  Demand  (blocked)
+    M3      615,354   230,447                        606,649   241,888
+    M4      499,004   212,422                        476,895   210,326
+    M5      471,579   69,269                         457,229   71,341
+
+The stage's run (ten threads, 1 h 35 min) converged much further::
+
+    iteration    0       1       2      3      4      5      6    7    8
+    violations   23,648  10,315  9,336  2,656  1,408  1,021  812  763  693
+    iteration    9    10   11   12   13   14   15   16
+    violations   655  426  283  255  206  201  179  176
+    After the ECO: setup -362.0 ps, hold -41.4 ps
+
+Of the 176, 74 are shorts, around the arbiter (x = 100 to 110 um, y = 70 to
+90 um), at x = 40 to 50 um, y = 70 um and below bank 2. The clock wires
+stay the base's, and the cell count is unchanged::
+
+    PASS clock-wires verdict: 1286 clock nets, 1283 with the base's wires, 3 changed as
+    expected (clknet_leaf_21_clk_regs clknet_leaf_2_clk_regs clknet_leaf_4_clk_regs),
+    0 differing otherwise, 0 open
+    PASS eco-count: 103 cells added, moved or resized (at most 300), 8 removed
+
+Setup got worse on one path. The drain's active valid now reaches
+u_drain.partial_mask[5] through a 52 fF net whose load takes 217.6 ps, and
+that path reads -362.0 ps; the directory write gate enables, the base's
+own worst paths, read -252.8 ps against -264.8 ps before.
+
+Two other ways were tried on scratch databases and not adopted. Holding
+every net that kept its pins and routing only the 137 changed nets ended
+at 235 violations in minutes, but a changed reset net went round the held
+wires and setup read -674.0 ps. Freeing also the signal nets of every cell
+within 3 um of a changed one (3,785 nets) fell from 16,169 to 3,172 in six
+iterations and was stopped.
+
+The ECO slice's sign-off run (recorded) ends in SIGNOFF OPEN. Equivalence,
+frozen and the 300-cell goal pass as before::
+
+    fail setup/func/SS: -0.36201 ns, u_drain.active_valid/QN to u_drain.partial_mask[5]/D
+    fail hold/func/FF: -0.041424 ns, u_banks.read_register[248]/QN to u_banks.read_register[208]/SI
+    fail shorts: 29 shorts: _01532_ to net5595 to u_banks.bank_data_1[154], ...
+    fail rules/Corner_Spacing/M3: 265, _00235_ and clknet_leaf_0_clk_regs at 101.943 80.399 um, ...
+    fail drop/VDD: 1.2609 % (at most 1), 8.83 mV at clkbuf_5_20__f_clk
+
+==================================== ================== ==================
+figure                               clock nets held    held and blocked
+                                     (4d854b4)          for the global
+                                                        route
+==================================== ================== ==================
+route violations at the cap          690                176
+checker markers                      996                498
+shorts at LVS                        70                 29
+DRC markers                          137                116
+setup at SS, sign-off                -264.8 ps          -362.0 ps
+hold at FF, sign-off                 -42.1 ps           -41.4 ps
+slew at SS                           0.49 ns, 410 pins  0.62 ns, 275 pins
+IR drop on VDD                       1.25%              1.26%
+clock nets not the base's            the 3 new leaves   the 3 new leaves
+stage time                           3 h 47 min, 6      1 h 35 min, 10
+                                     threads            threads
+==================================== ================== ==================
+
+The corner spacing markers stay: 299 of the 498 lie between signal wires
+and the held clock wires, which the detailed router takes as special wires
+and does not hold to the corner rule (264 before). The worst slew is on the
+same detoured nets beside the arbiter as the new worst setup path.
+
+`make eco-top` on this slice passes the abstract comparison, and the ECO
+top's sign-off run (recorded) ends in SIGNOFF OPEN with frozen and macros
+passing::
+
+    setup/func/SS: -0.15187 ns, slice_reset_n[0]/QN to u_slice_0/rst_n; 73 of 8926 endpoints miss
+    hold/func/FF: -0.020181 ns, ray_quad[246] to u_ray_skid.entry_0[246]/D; 3 of 8920 endpoints miss
+    rule/M3.S.6: 196, rule/M2.S.6: 17, rule/M4.AUX.3: 10, rule/M4.S.2: 6, rule/V4.S.1-2-3: 1
+
+The reset hop reads 5.7 ps better than on the earlier slice's views (537 ps
+of setup at rst_n against 544 ps). Its 230 DRC markers on the same 324
+windows are 2 more than on the earlier slice's, all but the base top's 10
+in the slice's wires.
+
+What failed or went unchecked: the route still ends at its cap, and the
+shorts and corner markers are not worked. No repair followed the route, so
+the new 52 fF net and its slew stand. The comparison with the base's own
+route rests on one diagnostic run of five iterations, on six threads.
