@@ -86,7 +86,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global_route route route_repair closing final views abstract abstracts signoff ci-place clean
+.PHONY: synth floorplan place cts global_route route route_repair closing final views abstract abstracts metal-check signoff ci-place clean
 
 synth:
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),yosys -c flow/synth.tcl)
@@ -129,6 +129,16 @@ final: closing $(PARTITION_GDS)
 	$(if $(PARTITION_GDS),$(call stage,$(BUILD)/6_final.gds,$(STREAM_OUT) $(PARTITION_GDS) flow/lib/merge_partitions.py,klayout -zz \
 	  -rd top_gds=$(STREAM_OUT) -rd partition_gds="$(PARTITION_GDS)" -rd out_gds=$(BUILD)/6_final.gds \
 	  -rd allow_empty=fakeram7_64x256 -r flow/lib/merge_partitions.py,$(BUILD)/6_final.merge.log))
+
+# Gaps and bends in the routing metal over a whole layout, by default the
+# level's GDS (METAL_GDS=build/sorter_slice_eco/6_final.gds for the ECO
+# slice). Sign-off's deck reads only some windows of a large die and passes
+# gaps at edges of 36 nm and less.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+METAL_GDS ?= $(BUILD)/6_final.gds
+metal-check:
+	$(KLAYOUT_PYTHON) scripts/metal_check.py $(METAL_GDS) $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  --report $(basename $(METAL_GDS)).metal.rpt | tee $(basename $(METAL_GDS)).metal.log
 
 # Timing model at each corner, SPEF and abstract LEF. The top places
 # against the SS view of a placed partition until its route is done.

@@ -7,12 +7,13 @@ JOBS ?= 3
 LEVELS := sorter_slice wave_assembler wave_merger
 SLICE_PLACED := build/sorter_slice/3_place.global.odb
 CHECK_FLOORPLAN := openroad -exit -no_init scripts/check_floorplan.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 STEPS := $(LEVELS:%=function-%) \
   place-sorter_slice \
   early-sorter_slice early-wave_assembler early-wave_merger \
   floorplan-sorter_slice floorplan-top-layer-case floorplan-rotated-macro-case \
-  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults targets-cases abstract-within-cases
+  four-state four-state-cases scan-shift-sorter_slice scan-shift-faults targets-cases abstract-within-cases metal-check-cases
 
 # Each step keeps its log beside its result file, and a failure stops no other
 log = $(basename $@).log
@@ -101,3 +102,7 @@ $(CI)/targets-cases.result: $(CI)/place-sorter_slice.result
 # The abstract comparison of make eco-top on bad inputs
 $(CI)/abstract-within-cases.result:
 	@ABSTRACT_CASES_BUILD=$(CI)/abstract-within-cases tests/cases/abstract_within_cases.sh > $(log) 2>&1; $(verdict)
+
+# The metal check on one clean layout and on faulty and unreadable ones
+$(CI)/metal-check-cases.result:
+	@METAL_CASES_BUILD=$(CI)/metal-check-cases $(KLAYOUT_PYTHON) tests/cases/metal_check_cases.py > $(log) 2>&1; $(verdict)

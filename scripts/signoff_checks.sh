@@ -70,6 +70,14 @@ check eco-clock-wires make --no-print-directory eco-clock-wires LEVEL=sorter_sli
 check scan-shift-sorter_slice_eco env SCAN_SHIFT_BUILD=$work/scan_shift/sorter_slice_eco \
   scripts/scan_shift.sh sorter_slice build/sorter_slice_eco/6_final.odb
 
+# Gaps and bends in the routing metal over each level's whole die, which
+# sign-off's deck reads on some windows and without the gaps at short edges
+python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
+for level in $levels sorter_slice_eco wave_merger_eco; do
+  check metal-$level "$python" scripts/metal_check.py build/$level/6_final.gds \
+    "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" --report $work/metal_$level.rpt
+done
+
 # Clock slew is measured by a script of its own only where the constraints
 # limit it, and they do not today
 if grep -q 'set_max_transition.*-clock_path' constraints/*.sdc; then
