@@ -201,8 +201,10 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
-route_with_retry $out/5_3_repair.drc.rpt $iterations
+# The route runs to 30 iterations, past the slice's own cap of 16. At 16
+# it stopped at 176 violations, still falling by a few each iteration,
+# with gaps under the minimum spacing in its wires around the arbiter.
+route_with_retry $out/5_3_repair.drc.rpt 30
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 release_clock_wires $held
 write_db $out/5_3_repair.odb
