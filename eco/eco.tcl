@@ -201,9 +201,8 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# The route runs to 30 iterations, past the slice's own cap of 16. At 16
-# it stopped at 176 violations, still falling by a few each iteration,
-# with gaps under the minimum spacing in its wires around the arbiter.
+# The route runs to 30 iterations, past the slice's own cap of 16, since
+# its violations around the arbiter still fall by a few an iteration there
 route_with_retry $out/5_3_repair.drc.rpt 30
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 release_clock_wires $held
