@@ -201,9 +201,9 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# The route runs to 30 iterations, past the slice's own cap of 16, since
+# The route runs to 20 iterations, past the slice's own cap of 16, since
 # its violations around the arbiter still fall by a few an iteration there
-route_with_retry $out/5_3_repair.drc.rpt 30
+route_with_retry $out/5_3_repair.drc.rpt 20
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 release_clock_wires $held
 write_db $out/5_3_repair.odb
