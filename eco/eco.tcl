@@ -201,9 +201,8 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
-# The route runs to 20 iterations, past the slice's own cap of 16, since
-# its violations around the arbiter still fall by a few an iteration there
-route_with_retry $out/5_3_repair.drc.rpt 20
+set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
+route_with_retry $out/5_3_repair.drc.rpt $iterations
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 release_clock_wires $held
 write_db $out/5_3_repair.odb
