@@ -16,8 +16,7 @@ class Unreadable(Exception):
     pass
 
 
-# Minimum spacing and the rectangles-only rule of each metal in the
-# technology LEF
+# Minimum spacing of each metal in the technology LEF
 def read_rules(path, layers):
     try:
         with open(path) as handle:
@@ -34,7 +33,7 @@ def read_rules(path, layers):
         spacing = re.search(r"^\s*SPACING\s+([0-9.]+)\s*;", body, re.M)
         if not spacing:
             raise Unreadable(f"{path}: layer {layer} has no plain SPACING")
-        rules[layer] = (float(spacing.group(1)), re.search(r"\bRECTONLY\b", body) is not None)
+        rules[layer] = float(spacing.group(1))
     return rules
 
 
@@ -90,14 +89,21 @@ def main():
     parser.add_argument("lef", help="technology LEF")
     parser.add_argument("--top", help="top cell, when the layout has several")
     parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7")
+    # The kit's bend rules name M4 and M5. On M3 the supply grid's vias
+    # leave shapes that are no rectangle in every row.
+    parser.add_argument("--bend-layers", default="M4,M5")
     parser.add_argument("--report", help="every marker, one a line")
     arguments = parser.parse_args()
 
     layers = arguments.layers.split(",")
+    bend_layers = arguments.bend_layers.split(",")
     unknown = [layer for layer in layers if layer not in GDS_NUMBERS]
+    unchecked = [layer for layer in bend_layers if layer not in layers]
     try:
         if unknown:
             raise Unreadable(f"no GDS layer for {', '.join(unknown)}")
+        if unchecked:
+            raise Unreadable(f"bend layers {', '.join(unchecked)} are not among the layers read")
         rules = read_rules(arguments.lef, layers)
         layout, top = read_layout(arguments.gds, arguments.top)
     except Unreadable as error:
@@ -107,7 +113,7 @@ def main():
     unit = layout.dbu
     markers = []
     for layer in layers:
-        spacing, rectangles_only = rules[layer]
+        spacing = rules[layer]
         region = metal(layout, top, layer)
         if region.is_empty():
             print(f"{layer}: no shapes")
@@ -122,7 +128,7 @@ def main():
         print(f"{layer}: {gaps.count()} gaps under {spacing * 1000:.0f} nm")
 
         # Shapes that are no rectangle
-        if rectangles_only:
+        if layer in bend_layers:
             bends = 0
             for polygon in region.each():
                 if polygon.is_box():

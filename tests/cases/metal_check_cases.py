@@ -92,6 +92,8 @@ def main():
     judge("missing_lef", code, output, 2, "metal check: unreadable input")
     code, output = run([clean, LEF, "--layers", "M2,M8"])
     judge("unknown_layer", code, output, 2, "no GDS layer for M8")
+    code, output = run([clean, LEF, "--layers", "M2,M3", "--bend-layers", "M4"])
+    judge("bend_layer_unread", code, output, 2, "bend layers M4 are not among the layers read")
     code, output = run([write("two_tops", CLEAN, ("first", "second")), LEF])
     judge("two_tops", code, output, 2, "2 top cells")
     code, output = run([clean, LEF, "--top", "other"])
