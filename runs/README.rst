@@ -58,6 +58,7 @@ trunks held (26)    slice     detailed     -687.4     n/a      -46.8  0         
 sign-off run (6)    slice     final        -694.5     -105.5   -46.8  n/a        117   10,886
 clocks held (27)    slice     detailed     -264.8     n/a      -42.1  0          690   10,966
 sign-off run (6)    slice     final        -264.8     -101.6   -42.1  n/a        996   10,966
+base again (29)     slice     detailed     -122.1     n/a      -2.9   0          119   10,954
 held base (28)      slice     detailed     stopped    n/a      n/a    0          3,271 n/a
 held all (28)       slice     detailed     -674.0     n/a      -46.8  congested  235   not kept
 window 3 um (28)    slice     detailed     stopped    n/a      n/a    0          3,172 n/a
@@ -118,6 +119,10 @@ rebuilt, GR (26)    assembler global route -77.6      n/a      n/a    2         
 first route (26)    assembler detailed     -130.5     -59.22   -10.6  0          155   11,704
 final route (26)    assembler detailed     -95.2      -28.87   -10.7  0          9     11,804
 sign-off run (6)    assembler final        -95.2      -31.18   -5.1   n/a        9     11,804
+first route (29)    assembler detailed     -136.0     n/a      -21.1  0          415   11,710
+final route (29)    assembler detailed     -97.3      n/a      -6.4   0          28    11,811
+closing ECO (29)    assembler detailed     -101.2     n/a      -2.3   0          4     11,811
+sign-off run (6)    assembler final        -102.2     -29.53   -0.4   n/a        21    11,811
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -321,6 +326,14 @@ kept its pins and routed the 137 changed nets alone (four threads), and
 3 um of a changed one as well, stopped after six iterations. "clocks blocked" is the stage with blockages
 on the held clock wires for the global route (ten threads), and its
 sign-off run.
+
+(29) Both partitions built again from an empty build folder at the
+commit after f2c9261, on seven threads each: the assembler with its clock
+pin as tall as the trunk wire and its new closing ECO, which lays the nets
+in the final route's violations again, and the slice with its flow
+unchanged, for the ECO slice. The slice's final route ended at 119
+violations where the rebuild at b7dce9c had 19; it had no sign-off run.
+In the assembler's sign-off row, DRC is the checker's marker count.
 
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the

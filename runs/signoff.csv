@@ -30,18 +30,18 @@ sorter_slice_eco,timed_endpoints,26918
 sorter_slice_eco,wire_length_um,452750
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
-wave_assembler,cell_area_um2,8609.56
+wave_assembler,cell_area_um2,8616.82
 wave_assembler,core_area_um2,20455.5
 wave_assembler,die_area_um2,21150.6
 wave_assembler,excepted_endpoints,0
 wave_assembler,exceptions,2
-wave_assembler,hold_slack_ns,-0.005063
+wave_assembler,hold_slack_ns,-0.000424
 wave_assembler,period_ns,0.943
-wave_assembler,power_mw,34.4743
-wave_assembler,setup_slack_ns,-0.095191
+wave_assembler,power_mw,34.4842
+wave_assembler,setup_slack_ns,-0.102238
 wave_assembler,synth_cells,35641
 wave_assembler,timed_endpoints,53998
-wave_assembler,wire_length_um,683441
+wave_assembler,wire_length_um,685388
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
 wave_merger,cell_area_um2,1950.82

@@ -751,3 +751,95 @@ run again. Its open items are the route's 9 markers with one short
 -95.2 ps and hold -5.1 ps at FF, clock slew 128.4 ps at TT at
 u_scheduler.grant[1], and slew up to 0.43 ns on 649 pins. IR drop reads
 0.35%, and the utilization that the sign-off command reads is 57.7%.
+
+
+Clock pin and closing ECO
+-------------------------
+
+A clean checkout's GDS broke three of the kit's rules that the sign-off
+deck had not shown, since it reads only some windows of the die and passes
+gaps at edges of 36 nm and less: M4 bent at the clk pin on the west edge
+(0.060, 115.536 um), M5 bent at the north skid memory's read data pins
+(34.920, 165.781 um), and two M3 edges there stood under 18 nm apart
+(34.497, 166.113 um). scripts/metal_check.py now measures gaps at any edge
+and bends on M4 and M5 over the whole die.
+
+The M4 bend was the trunk rule's 72 nm wire leaving a pin 24 nm tall. The
+clk pin is now as tall as the wire, so the two make one rectangle. The
+other two sat among the final route's last violations at the north skid
+memory, where thirty iterations end on the same few wires. The assembler
+now has a closing stage that takes up the wires of every net in the final
+route's violations and lays them again, and changes nothing else (no
+repair, no move).
+
+The rebuild from an empty folder on the taller pin routed worse than the
+one before it: the first route ended at 415 violations after eight
+iterations (155 before) and the routed repair's route at 28 after thirty
+(9 before), around the same memory and on a clock trunk at (22.6,
+144.8 um). The closing stage laid 20 nets again, and its route ended at 4::
+
+    first route      36,928 13,583 11,716 2,139 1,076 657 555 483 415
+    routed repair    39,200 13,759 12,841 ... 52 52 28 28 28
+    closing ECO      843 108 79 47 25 25 5 5 5 5 5 5 4 ... 4
+    Routed: setup -101.3 ps, hold 0.1 ps
+    After the closing ECO: setup -101.2 ps (was -101.3), hold -2.3 ps (was 0.1)
+
+Of the 4, three are Rect Only on delaynet_1_, a trunk-rule net between
+the register tree's delay buffers, whose M4 wire bends at (22.581,
+144.816 um), and one is M3 spacing between
+read_data[0] and the north skid memory's obstruction at (34.33, 166.0 um).
+The metal check on the final GDS finds that bend and nothing else; the
+memory is an empty cell in the GDS, so the check cannot see its
+obstruction::
+
+    M2: 0 gaps under 18 nm
+    M3: 0 gaps under 18 nm
+    M4: 0 gaps under 24 nm
+    M4: 1 shapes with bends
+    M5: 0 gaps under 24 nm
+    M5: 0 shapes with bends
+    M4 bend at (22.581, 144.816)
+    M4 bend at (22.581, 144.840)
+    FAIL metal check: 2 markers on M2, M3, M4, M5, M6, M7 of wave_assembler
+
+The sign-off run on it (recorded) ends in SIGNOFF FAIL on LVS alone, which
+finds no short and failed on its pending row (removed after the run; the
+run was not made again). DRC passes on its 48 windows, and on the 48 that
+`--seed 22` draws, which hold the first of the three places above. The
+checker finds 21 markers where the router counted 4: it holds trunk-rule
+nets to the LEF's spacing, and finds 11 M4 and 6 M5 spacing markers
+between those nets and their neighbours::
+
+    fail rules/Rect_Only/M4: 3 ... delaynet_1_ at 22.581 144.828 um, ...
+    fail rules/Metal_Spacing/M3: 1 ... inst:u_skid.u_skid_0.u_macro and u_skid.u_skid_0.read_data[0] at 34.337 166.023 um
+    fail setup/func/SS: -0.10224 ns (at least 0), drain3_valid to g_pin[3].u_gate.u_cell_29/ENA; 1107 of 26338 endpoints miss
+    fail hold/func/FF: -0.000424 ns (at least 0), drain0_data[416] to g_pin[0].beat[416]/D; 1 of 26338 endpoints miss
+    fail port_skew/func/SS/clk: 0.047166 ns (at most 0.04715), u_merge.read_entry[3]/CLK at 0.2338, mean 0.281
+    PASS  drc          3 of 3 items passed
+
+==================================== ====================== ======================
+figure                               rebuild (run again at  taller clock pin and
+                                     26c7915)               closing ECO
+==================================== ====================== ======================
+first route, violations              155                    415
+final route, violations              9 (cap)                28 (cap)
+closing ECO route, violations        no stage               4
+checker markers at sign-off          9                      21
+shorts at sign-off                   1                      0
+setup at SS, sign-off                -95.2 ps               -102.2 ps
+hold at FF, sign-off                 -5.1 ps                -0.4 ps
+slew at SS, sign-off                 0.43 ns, 649 pins      0.63 ns, 689 pins
+port register skew at SS             within its limit       47.17 ps, 1 register
+metal check on the GDS               not run; the three     1 M4 bend
+                                     places above
+==================================== ====================== ======================
+
+The merge slot gates' SE pins carry the worst slew (0.63 ns), on the scan
+enable's net, which the functional mode holds at 0 and the repairs leave
+alone; the closing stage here frees no input.
+
+What failed or went unchecked: the bend on delaynet_1_ and the spacing to
+the memory's obstruction stay. The closing stage lays each net once, and
+no second round was tried. The top was not built again on this
+assembler, whose clock pin differs from the one that the top's recorded
+layout reaches.
