@@ -600,3 +600,30 @@ What failed or went unchecked: the route still ends at its cap, and the
 shorts and corner markers are not worked. No repair followed the route, so
 the new 52 fF net and its slew stand. The comparison with the base's own
 route rests on one diagnostic run of five iterations, on six threads.
+
+
+Gaps at short edges
+-------------------
+
+A clean checkout's ECO slice GDS had gaps under 18 nm on M2 and M3 that
+sign-off's deck did not show, around the arbiter (109.0, 80.3 um), at
+(48.3, 78.4 um) and below bank 2 (109.6, 30.7 um). The deck reads some
+windows of the die and passes gaps at edges of 36 nm and less, and
+scripts/metal_check.py now measures such gaps over the whole die.
+
+The ECO stage was run again, unchanged, on the base slice built again at
+the commit after f2c9261 on seven threads, whose own final route ended at
+119 violations where the recorded base had 19. A route cap of 30, then 20,
+was set and taken back for the session's time. The route fell faster than
+the recorded one::
+
+    iteration    0       1      2      3      4      5    6    7    8
+    violations   22,358  9,482  8,208  2,333  1,235  772  652  531  462
+    iteration    9    10   11   12   13   14
+    violations   422  262  231  222  232  158
+
+What failed or went unchecked: the run had not ended when the session
+closed, so its GDS was neither streamed nor measured, and the reported
+gaps were not worked. The base slice's own GDS, measured, has 6 gaps and
+6 M4 bends (signoff/pending, row metal_check); two of its M2 gaps lie near
+the reported places at (47.9, 78.5 um).
