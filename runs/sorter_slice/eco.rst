@@ -625,5 +625,5 @@ the recorded one::
 What failed or went unchecked: the run had not ended when the session
 closed, so its GDS was neither streamed nor measured, and the reported
 gaps were not worked. The base slice's own GDS, measured, has 6 gaps and
-6 M4 bends (signoff/pending, row metal_check); two of its M2 gaps lie near
-the reported places at (47.9, 78.5 um).
+6 M4 bends (signoff/pending, row metal_check); one of its M2 gaps, at
+(47.9, 78.5 um), lies near the reported place at (48.3, 78.4 um).
