@@ -112,11 +112,13 @@ def main():
 
     unit = layout.dbu
     markers = []
+    empty = 0
     for layer in layers:
         spacing = rules[layer]
         region = metal(layout, top, layer)
         if region.is_empty():
             print(f"{layer}: no shapes")
+            empty += 1
             continue
 
         # Gaps under the minimum spacing, between any two edges however
@@ -137,6 +139,11 @@ def main():
                 for corner in inner_corners(polygon):
                     markers.append((layer, "bend", 0.0, corner.x * unit, corner.y * unit))
             print(f"{layer}: {bends} shapes with bends")
+
+    # A layout streamed without its metal would pass
+    if empty == len(layers):
+        print(f"FAIL metal check: unreadable input: no shapes on {', '.join(layers)} of {top.name}")
+        return 2
 
     # A corner's gap comes as two edge pairs at one place
     markers = sorted(set((layer, kind, round(distance, 5), round(x, 4), round(y, 4))

@@ -94,6 +94,8 @@ def main():
     judge("unknown_layer", code, output, 2, "no GDS layer for M8")
     code, output = run([clean, LEF, "--layers", "M2,M3", "--bend-layers", "M4"])
     judge("bend_layer_unread", code, output, 2, "bend layers M4 are not among the layers read")
+    code, output = run([write("no_metal", []), LEF])
+    judge("no_metal", code, output, 2, "no shapes on M2, M3, M4, M5, M6, M7")
     code, output = run([write("two_tops", CLEAN, ("first", "second")), LEF])
     judge("two_tops", code, output, 2, "2 top cells")
     code, output = run([clean, LEF, "--top", "other"])
