@@ -619,10 +619,10 @@ the recorded one::
 
     iteration    0       1      2      3      4      5    6    7    8
     violations   22,358  9,482  8,208  2,333  1,235  772  652  531  462
-    iteration    9    10   11   12   13   14
-    violations   422  262  231  222  232  158
+    iteration    9    10   11   12   13   14   15
+    violations   422  262  231  222  232  158  141
 
-What failed or went unchecked: the run had not ended when the session
+What failed or went unchecked: the run was stopped in its last iteration (141 at iteration 15) when the session
 closed, so its GDS was neither streamed nor measured, and the reported
 gaps were not worked. The base slice's own GDS, measured, has 6 gaps and
 6 M4 bends (signoff/pending, row metal_check); one of its M2 gaps, at
