@@ -622,8 +622,9 @@ the recorded one::
     iteration    9    10   11   12   13   14   15
     violations   422  262  231  222  232  158  141
 
-What failed or went unchecked: the run was stopped in its last iteration (141 at iteration 15) when the session
-closed, so its GDS was neither streamed nor measured, and the reported
+What failed or went unchecked: the run was stopped in its last iteration
+(141 at iteration 15) when the session closed, so its GDS was neither
+streamed nor measured, and the reported
 gaps were not worked. The base slice's own GDS, measured, has 6 gaps and
 6 M4 bends (signoff/pending, row metal_check); one of its M2 gaps, at
 (47.9, 78.5 um), lies near the reported place at (48.3, 78.4 um).
