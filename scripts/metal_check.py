@@ -89,9 +89,9 @@ def main():
     parser.add_argument("lef", help="technology LEF")
     parser.add_argument("--top", help="top cell, when the layout has several")
     parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7")
-    # The kit's bend rules name M4 and M5. On M3 the supply grid's vias
-    # leave shapes that are no rectangle in every row.
-    parser.add_argument("--bend-layers", default="M4,M5")
+    # The kit's deck has bend rules on M4 to M7 only. On M3 the supply
+    # grid's vias leave shapes that are no rectangle in every row.
+    parser.add_argument("--bend-layers", default="M4,M5,M6,M7")
     parser.add_argument("--report", help="every marker, one a line")
     arguments = parser.parse_args()
 

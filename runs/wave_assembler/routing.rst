@@ -761,8 +761,8 @@ deck had not shown, since it reads only some windows of the die and passes
 gaps at edges of 36 nm and less: M4 bent at the clk pin on the west edge
 (0.060, 115.536 um), M5 bent at the north skid memory's read data pins
 (34.920, 165.781 um), and two M3 edges there stood under 18 nm apart
-(34.497, 166.113 um). scripts/metal_check.py now measures gaps at any edge
-and bends on M4 and M5 over the whole die.
+(34.497, 166.113 um). scripts/metal_check.py measures gaps at any edge and
+bends over the whole die; in this run it judged bends on M4 and M5 only.
 
 The M4 bend was the trunk rule's 72 nm wire leaving a pin 24 nm tall. The
 clk pin is now as tall as the wire, so the two make one rectangle. The

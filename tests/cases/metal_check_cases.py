@@ -9,7 +9,7 @@ import klayout.db as db
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 LEF = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7_tech_1x_201209.lef")
 WORK = os.environ.get("METAL_CASES_BUILD", os.path.join(ROOT, "build/checks_scratch/metal_check"))
-NUMBERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50}
+NUMBERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
 # Rectangles in um as (layer, x1, y1, x2, y2), with pin shapes on datatype 251
@@ -54,6 +54,9 @@ CASES = [
     ("pin_bend", CLEAN + [("M4", 0.0, 4.036, 0.1, 4.060, "pin"), ("M4", 0.06, 4.012, 2.0, 4.084)], 1, "M4 bend at (0.060, 4.036)"),
     ("jog", CLEAN + [("M5", 5.0, 0.0, 5.024, 1.0), ("M5", 5.0, 1.0, 5.2, 1.024), ("M5", 5.176, 1.0, 5.2, 2.0)], 1, "M5 bend"),
     ("pin_to_wire_gap", CLEAN + [("M4", 3.0, 3.0, 3.1, 3.024, "pin"), ("M4", 3.11, 3.0, 4.0, 3.024)], 1, "M4 gap 10.0 nm"),
+    # L-shaped wires on the top's upper metals
+    ("bend_m6", CLEAN + [("M6", 0.0, 0.0, 2.0, 0.064), ("M6", 1.936, 0.0, 2.0, 1.0)], 1, "M6 bend at (1.936, 0.064)"),
+    ("bend_m7", CLEAN + [("M7", 0.0, 0.0, 2.0, 0.064), ("M7", 1.936, 0.0, 2.0, 1.0)], 1, "M7 bend at (1.936, 0.064)"),
 ]
 
 
