@@ -186,55 +186,25 @@ puts "Clock nets held: [llength $held], signal nets laid again: $cleared"
 # violations after five iterations, where its own final route had 279.
 # Blockages on the held wires' metal keep their tracks for the global route
 # and go before the detailed route, which sees the wires themselves.
-proc global_route_around {held} {
-  set block [ord::get_db_block]
-  set blockages {}
-  foreach entry $held {
-    foreach box [[lindex $entry 2] getWires] {
-      if {![$box isVia]} {
-        lappend blockages [odb::dbObstruction_create $block [$box getTechLayer] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
+set blockages {}
+foreach entry $held {
+  foreach box [[lindex $entry 2] getWires] {
+    if {![$box isVia]} {
+      lappend blockages [odb::dbObstruction_create $block [$box getTechLayer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  puts "Blockages on held clock wires: [llength $blockages]"
-  global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment] -verbose
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
+}
+puts "Blockages on held clock wires: [llength $blockages]"
+global_route -allow_congestion -congestion_iterations 20 {*}[layer_assignment] -verbose
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
-global_route_around $held
 set iterations [expr {[info exists repair_route_iterations] ? $repair_route_iterations : $route_iterations}]
 route_with_retry $out/5_3_repair.drc.rpt $iterations
 puts "Detailed route after the ECO: [drt::detailed_route_num_drvs] violations"
 release_clock_wires $held
-
-# The router takes the held wires as special wires and leaves the spacing
-# from signal wires to them out of its count, where the recorded run's
-# checker found 299 corner spacing markers. The checker, with the clock
-# nets joined again, names those signal nets, and they and the rest of its
-# markers' signal nets are laid again once around the held wires.
-drt::check_drc -output_file $out/eco.check.rpt
-set clocks [lmap net [clock_nets] {$net getName}]
-set file [open $out/eco.check.rpt]
-set relaid 0
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $clocks && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr relaid
-  }
-}
-close $file
-puts "Signal nets in the checker's markers laid again: $relaid"
-if {$relaid > 0} {
-  set held [hold_clock_wires all]
-  global_route_around $held
-  route_with_retry $out/5_3_repair.drc.rpt $iterations
-  puts "Detailed route after laying the checker's nets again: [drt::detailed_route_num_drvs] violations"
-  release_clock_wires $held
-}
 write_db $out/5_3_repair.odb
 
 # Reports on extracted wires, after the database is written: extraction
