@@ -58,25 +58,18 @@ eco-boundary: eco-synth
 ECO_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(ECO_DUMPS) eco/eco.tcl flow/lib/eco.tcl eco/dump.tcl eco/patch.py $(CONSTRAINTS) \
   flow/$(LEVEL)/routing.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
 
-# The checker's markers around the held clock wires, laid again in a
-# session of their own
-ECO_RELAY_INPUTS := $(ECO_OUT)/5_3_repair.odb eco/relay.tcl flow/lib/eco.tcl $(CONSTRAINTS) \
-  flow/$(LEVEL)/routing.tcl flow/lib/corners.tcl flow/lib/report_timing.tcl $(SETUP)
-
 eco: eco-boundary
 	@mkdir -p $(ECO_OUT)
 	$(call stage,$(ECO_OUT)/5_3_repair.odb,$(ECO_INPUTS),env BUILD=$(ECO_OUT) ECO_BASE=$(BUILD) \
 	  ECO_BOUNDARY=$(ECO_BOUNDARY) openroad -exit -no_init -threads $(THREADS) eco/eco.tcl,$(ECO_OUT)/eco.log)
-	$(call stage,$(ECO_OUT)/5_4_closing.odb,$(ECO_RELAY_INPUTS),env BUILD=$(ECO_OUT) \
-	  openroad -exit -no_init -threads $(THREADS) eco/relay.tcl,$(ECO_OUT)/relay.log)
 
 # Fill, final database, netlist and GDS, as the base flow's final stage
 ECO_STREAM_INPUTS := $(ECO_OUT)/6_final.def $(KIT)/KLayout/asap7.lyt $(STREAM_LEFS) $(STREAM_GDS) \
   $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
 
 eco-final: eco
-	$(call stage,$(ECO_OUT)/6_final.odb,$(ECO_OUT)/5_4_closing.odb flow/final.tcl $(SETUP),env \
-	  BUILD=$(ECO_OUT) ROUTED=5_4_closing openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
+	$(call stage,$(ECO_OUT)/6_final.odb,$(ECO_OUT)/5_3_repair.odb flow/final.tcl $(SETUP),env \
+	  BUILD=$(ECO_OUT) openroad -exit -no_init -threads $(THREADS) flow/final.tcl)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(ECO_OUT)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_OUT)
 	$(call stage,$(ECO_OUT)/6_final.gds,$(ECO_STREAM_INPUTS),env GDS_ALLOW_EMPTY="$(STREAM_EMPTY)" klayout -zz \
