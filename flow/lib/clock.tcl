@@ -71,9 +71,12 @@ proc hang_macro_clocks {macros lead} {
   }
 }
 
-# Triple width and double spacing on the trunks next to the root: the clock port's
-# net and the nets of the three buffer levels below it. With two levels, a
-# net of the third level in the routed slice had 87 ps of wire delay at SS.
+# Triple width and double spacing on the trunks next to the root: the nets
+# of the three buffer levels below the clock port. With two levels, a net of
+# the third level in the routed slice had 87 ps of wire delay at SS. The
+# port's own net keeps the minimum width of its pin, since M4 to M7 may not
+# bend, and a wide wire on a narrow pin, inside a partition or where the
+# top's wire meets it in the merged layout, is a bend.
 # With the rule on every net that drives no register leaf (75 nets in the
 # slice), the global router dropped it net by net while overflow remained
 # and started its rip-up iterations again each time, for over an hour.
@@ -86,7 +89,7 @@ proc protect_trunks {} {
       lappend level $net
     }
   }
-  set trunks $level
+  set trunks {}
   for {set depth 0} {$depth < 3} {incr depth} {
     set next {}
     foreach net $level {

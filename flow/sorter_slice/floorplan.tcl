@@ -149,7 +149,6 @@ for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
 }
 set_io_pin_constraint -group -order -pin_names $names
 
-# No pin on the three tracks either side of clk, whose wire at the top
-# carries the trunk rule's double width and spacing
+# No pin on the three tracks either side of clk
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
   -exclude left:[expr {$clock_y - 0.15}]-[expr {$clock_y + 0.17}]

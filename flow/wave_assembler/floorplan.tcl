@@ -101,12 +101,9 @@ source flow/lib/pins.tcl
 place_west_bus_pins drain2_data [expr {$middle_low + 0.5}] 2
 place_west_bus_pins drain1_data [expr {$middle + 0.6}] 2
 
-# The clock pin is as tall as the trunk rule's triple-width wire that
-# leaves it. At the minimum width of 24 nm the wire stood out of the pin by
-# 24 nm each side, and M4 may not bend.
 set clock_y [expr {floor($middle / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] \
-  -pin_size {0.1 0.072} -force_to_die_boundary
+  -pin_size {0.1 0.024} -force_to_die_boundary
 
 # Drain 0 and 3 data pins on every third track along the whole north and
 # south edges, which each band spans. Packed on every track into the 42 um
@@ -142,8 +139,7 @@ for {set index 0} {$index < [llength [get_ports scan_in*]]} {incr index} {
 }
 set_io_pin_constraint -group -order -pin_names $names
 
-# No pin on the three tracks either side of clk, whose wire here and at the
-# top carries the trunk rule's double width and spacing. With drain pins on
-# the next tracks, the final route kept violations at the clock pin.
+# No pin on the three tracks either side of clk. With drain pins on the
+# next tracks, the final route kept violations at the clock pin.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
   -exclude left:[expr {$clock_y - 0.15}]-[expr {$clock_y + 0.17}]
