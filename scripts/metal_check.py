@@ -55,13 +55,17 @@ def read_layout(path, top_name):
     return layout, top
 
 
-# Drawing and pin shapes together, merged, flat
+# Drawing and pin shapes together, merged, flat. The flow's GDS carries
+# net names as shape properties, and KLayout merges only shapes of equal
+# properties, so we drop them first: kept, a supply pad and the via arrays
+# on it stayed apart and read as a bend.
 def metal(layout, top, layer):
     region = db.Region()
     for datatype in (DRAWING, PIN):
         index = layout.find_layer(GDS_NUMBERS[layer], datatype)
         if index is not None:
             region.insert(top.begin_shapes_rec(index))
+    region.remove_properties()
     region.merge()
     return region
 

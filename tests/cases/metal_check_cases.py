@@ -12,14 +12,17 @@ WORK = os.environ.get("METAL_CASES_BUILD", os.path.join(ROOT, "build/checks_scra
 NUMBERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
-# Rectangles in um as (layer, x1, y1, x2, y2), with pin shapes on datatype 251
+# Rectangles in um as (layer, x1, y1, x2, y2), with pin shapes on datatype
+# 251 and a net name as property 1, as the flow's stream writes it
 def write(name, shapes, tops=("case_top",)):
     layout = db.Layout()
     layout.dbu = 0.00025
     cells = [layout.create_cell(top) for top in tops]
-    for layer, x1, y1, x2, y2, *pin in shapes:
-        index = layout.layer(NUMBERS[layer], 251 if pin else 0)
-        cells[0].shapes(index).insert(db.DBox(x1, y1, x2, y2))
+    for layer, x1, y1, x2, y2, *marks in shapes:
+        index = layout.layer(NUMBERS[layer], 251 if "pin" in marks else 0)
+        nets = [mark[4:] for mark in marks if mark.startswith("net:")]
+        properties = layout.properties_id([[1, nets[0]]]) if nets else 0
+        cells[0].shapes(index).insert(db.DBox(x1, y1, x2, y2), properties)
     path = os.path.join(WORK, name + ".gds")
     layout.write(path)
     return path
@@ -57,6 +60,12 @@ CASES = [
     # L-shaped wires on the top's upper metals
     ("bend_m6", CLEAN + [("M6", 0.0, 0.0, 2.0, 0.064), ("M6", 1.936, 0.0, 2.0, 1.0)], 1, "M6 bend at (1.936, 0.064)"),
     ("bend_m7", CLEAN + [("M7", 0.0, 0.0, 2.0, 0.064), ("M7", 1.936, 0.0, 2.0, 1.0)], 1, "M7 bend at (1.936, 0.064)"),
+    # A supply stack's M6 pad named by its net, and the pads of the via
+    # arrays above and below it, one wider and one taller, without a name
+    ("named_pad", CLEAN + [("M6", 7.875, 10.225, 8.085, 10.825, "net:VSS"), ("M6", 7.879, 10.225, 8.081, 10.825),
+                           ("M6", 7.875, 10.236, 8.085, 10.814)], 0, "metal check: 0 markers"),
+    ("gap_between_nets", CLEAN + [("M2", 3.0, 0.0, 3.5, 0.018, "net:a"), ("M2", 3.51, 0.0, 4.0, 0.018, "net:b")], 1,
+     "M2 gap 10.0 nm"),
 ]
 
 
