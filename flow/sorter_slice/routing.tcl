@@ -14,11 +14,13 @@ set route_threads 8
 # there and read -108.7 ps on the global route.
 set repair_vt_swap 0
 
-# Detailed route within 65 ps of setup at global route. Without the swaps
+# Detailed route within 70 ps of setup at global route. Without the swaps
 # the stage ended at -60.5 ps, on the directory write gate copies' enables
-# from the drain's active valid, 15 cells deep. The routed repair, which
-# swaps threshold voltages and times on the calibrated wires, takes them on.
-set route_setup_gate 65
+# from the drain's active valid, 15 cells deep, and at -66.8 ps on the same
+# register's path into the partial mask once the clock port's net kept the
+# minimum width. The routed repair, which swaps threshold voltages and
+# times on the calibrated wires, takes them on.
+set route_setup_gate 70
 
 # The first detailed route only lays wires for the extraction that the
 # repair times, so it stops after eight iterations. The final one, after the
