@@ -37,39 +37,6 @@ if {$source eq "3_place"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-# A pin as wide as the trunk wire behind it is written at its layer's
-# minimum width on its track. On the assembler's clk pin of 72 nm the top's
-# router found no access point (DRT-0073): a wire of minimum width leaving
-# it bends, and the layer takes rectangles only.
 if {$corner eq "SS"} {
-  set block [ord::get_db_block]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set width [$layer getWidth]
-        set trim [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[$layer getDirection] eq "HORIZONTAL" && [$box getDY] > $width} {
-          set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-          lset trim 1 [expr {$middle - $width / 2}]
-          lset trim 3 [expr {$middle + $width / 2}]
-        } elseif {[$layer getDirection] eq "VERTICAL" && [$box getDX] > $width} {
-          set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-          lset trim 0 [expr {$middle - $width / 2}]
-          lset trim 2 [expr {$middle + $width / 2}]
-        } else {
-          continue
-        }
-        set trimmed [odb::dbBPin_create $bterm]
-        odb::dbBox_create $trimmed $layer {*}$trim
-        $trimmed setPlacementStatus [$bpin getPlacementStatus]
-        odb::dbBPin_destroy $bpin
-        puts "Pin [$bterm getName] written at [$layer getName]'s minimum width"
-      }
-    }
-  }
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
