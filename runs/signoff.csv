@@ -1,18 +1,18 @@
 name,figure,value
 sorter_slice,bench_latency_cycles,10
 sorter_slice,bench_quads_per_kcycle,2000
-sorter_slice,cell_area_um2,4650.89
+sorter_slice,cell_area_um2,4666.69
 sorter_slice,core_area_um2,20820.2
 sorter_slice,die_area_um2,21471.1
 sorter_slice,excepted_endpoints,0
 sorter_slice,exceptions,2
-sorter_slice,hold_slack_ns,-0.046758
+sorter_slice,hold_slack_ns,-0.002619
 sorter_slice,period_ns,0.943
-sorter_slice,power_mw,40.8269
-sorter_slice,setup_slack_ns,-0.22295
+sorter_slice,power_mw,40.7292
+sorter_slice,setup_slack_ns,-0.167435
 sorter_slice,synth_cells,24618
 sorter_slice,timed_endpoints,26902
-sorter_slice,wire_length_um,455161
+sorter_slice,wire_length_um,444970
 sorter_slice_eco,bench_latency_cycles,10
 sorter_slice_eco,bench_quads_per_kcycle,2000
 sorter_slice_eco,cell_area_um2,4661.68
