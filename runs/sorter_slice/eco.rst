@@ -628,3 +628,86 @@ streamed nor measured, and the reported
 gaps were not worked. The base slice's own GDS, measured, has 6 gaps and
 6 M4 bends (signoff/pending, row metal_check); one of its M2 gaps, at
 (47.9, 78.5 um), lies near the reported place at (48.3, 78.4 um).
+
+
+End blockages on held clock wires
+---------------------------------
+
+The ECO route holds the base's clock wires as special wires, and we took
+the reported gaps for places where the router kept no end or corner
+spacing to them. Commit d265fe3 made each held wire and via pad on M2 to
+M5 a blockage through the detailed route, lengthened at both ends by its
+layer's minimum spacing, so that a signal wire closer than that would
+count as a short in the router's own count.
+
+We ran the ECO stage twice on the slice built at f9f9ebe, each on four
+threads beside the other: once as it stood at 904a724 (before the
+blockages) and once with them (d265fe3, as in the tree at f9f9ebe). Both
+held the same 1,284 clock nets, laid the same 30,664 signal nets again
+and changed the same 98 cells. The blockages added 81,472 obstructions
+to the detailed route, which then converged more slowly::
+
+    iteration         0       1       2      3      4      5      6    7    8
+    before            22,825  10,547  8,589  2,704  1,389  1,012  837  739  679
+    with blockages    26,839  11,477  10,466 3,435  2,142  1,431  1,216 907 828
+    iteration         9    10   11   12   13   14   15   16
+    before            592  385  354  333  296  275  258  234
+    with blockages    737  443  388  357  340  313  305  303
+
+The whole-die metal check, as scripts/signoff_checks.sh runs it on the
+ECO slice's GDS, fails on both::
+
+    before           M2: 8 gaps under 18 nm, M3: 6, M4: 3 gaps under 24 nm, 5 shapes with bends, M5: 1 gap
+                     FAIL metal check: 28 markers on M2, M3, M4, M5, M6, M7 of sorter_slice
+    with blockages   M2: 8 gaps under 18 nm, M3: 8, M4: 2 gaps under 24 nm, 5 shapes with bends
+                     FAIL metal check: 28 markers on M2, M3, M4, M5, M6, M7 of sorter_slice
+
+The cause is another one. Every gap in both layouts lies inside a
+violation that the router itself reported at the end of its route, most
+of them Metal Spacing or end-of-line markers between two signal nets and
+four between a signal net and a supply rail, beside bank 0 (48.1 to 49.5,
+78.5 to 81.0 um), around the arbiter (107.8 to 109.9, 78.4 to 80.9 um)
+and at the west edges of banks 1 and 2 (62.0 to 62.9, 28.4 to 31.3 um
+and 109.5 to 109.6, 30.9 to 31.1 um). In the run before, no such
+violation involves a clock net; with the blockages, one M4 gap (62.861,
+31.056 um) lies in a short between u_banks.bank_data_1[104] and the
+clock net ``delaynet_1_``. The gaps are the route's own unfinished
+violations, left at its cap of sixteen iterations, and the blockages only
+made that route harder. The five M4 bends are the base's trunk-rule
+wires, held as they are.
+
+Nor did the blockages keep signal wires off the held wires' corners. The
+sign-off checker's routing and DRC groups, run alone on the layout with
+them (no sign-off), read more corner spacing markers at the held clock
+wires than the full run on the layout without them::
+
+    without   542 checker markers, 291 corner spacing at held clock wires, 68 shorts
+              105 DRC markers on the deck's 48 windows, 81 of them M3.S.6
+    with      628 checker markers, 327 corner spacing at held clock wires, 104 shorts
+              135 DRC markers on the same windows, 116 of them M3.S.6
+
+So the blockages went out of the stage again, and eco/end_blockages.tcl
+keeps them outside the build. The delivered ECO slice is the run without
+them, which this commit's stage repeats, since its script is the one of
+904a724 again. None of the six places reported on the layout of fcc2187
+has a gap in it, because every signal wire there was laid anew, but
+fourteen other gaps under 18 nm on M2 and M3 stand near them.
+
+==================================== ================== ==================
+figure                               before (delivered) with blockages
+==================================== ================== ==================
+route violations at the cap          234                303
+setup at SS, stage's extraction      -440.8 ps          -443.6 ps
+hold, stage's extraction             -5.7 ps            -5.3 ps
+metal check markers                  28                 28
+sign-off checker markers, shorts     542, 68            628, 104
+DRC markers on the deck's windows    105                135
+M2 and M3 gaps under 18 nm           14                 16
+stage time on four threads           1 h 47 min         2 h 11 min
+==================================== ================== ==================
+
+What failed or went unchecked: the gaps stay, listed with their widths and
+places in signoff/pending (row metal_check). The route that leaves them
+was not taken further, since a second ECO layout run did not fit in the
+session. The ECO top was not built on this slice, since no base top has
+been built on the new partitions.
