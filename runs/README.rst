@@ -71,6 +71,13 @@ rebuilt, GR (26)    slice     global route -58.0      -7.97    0.5    0         
 first route (26)    slice     detailed     -150.1     -61.91   -13.6  0          768   10,906
 final route (26)    slice     detailed     -222.9     -83.02   -46.8  0          19    10,955
 sign-off run (6)    slice     final        -222.9     -83.58   -46.8  n/a        19    10,955
+end blockages (30)  slice     detailed     -443.6     n/a      -5.3   0          303   10,981
+ECO stage (30)      slice     detailed     -440.8     n/a      -5.7   0          234   10,981
+sign-off run (6)    slice     final        -440.8     -192.7   -5.7   n/a        542   10,981
+port net, GR (30)   slice     global route -66.8      n/a      -18.7  0          n/a   10,920
+first route (30)    slice     detailed     -160.0     n/a      -37.3  0          742   10,920
+final route (30)    slice     detailed     -167.4     n/a      -0.7   0          96    10,971
+sign-off run (6)    slice     final        -167.4     -42.30   -2.6   n/a        99    10,971
 55 um wide          assembler placed       -366.1     -149.1   n/a    not kept   n/a   not kept
 1:3.9               assembler placed       -197.0     -86.8    n/a    21,831     n/a   10,173
 1:2.6               assembler placed       -149.5     -35.8    n/a    7,700      n/a   10,137
@@ -123,6 +130,11 @@ first route (29)    assembler detailed     -136.0     n/a      -21.1  0         
 final route (29)    assembler detailed     -97.3      n/a      -6.4   0          28    11,811
 closing ECO (29)    assembler detailed     -101.2     n/a      -2.3   0          4     11,811
 sign-off run (6)    assembler final        -102.2     -29.53   -0.4   n/a        21    11,811
+port net, GR (30)   assembler global route -56.3      n/a      -15.5  0          n/a   11,702
+first route (30)    assembler detailed     -128.6     n/a      -18.3  0          76    11,702
+final route (30)    assembler detailed     -90.1      n/a      -1.3   0          12    11,802
+closing tried (30)  assembler detailed     -95.3      n/a      0.5    0          146   11,802
+sign-off run (6)    assembler final        -94.7      -22.91   0.5    n/a        12    11,802
 first top           top       detailed     stopped    stopped  n/a    n/a        n/a   n/a
 wider detailed      top       placed       -251.5     -12.6    n/a    115,832    n/a   115,304
 chains in strips    top       placed       -119.0     -2.06    n/a    115,594    n/a   115,355
@@ -335,6 +347,17 @@ unchanged, for the ECO slice. The slice's final route ended at 119
 violations where the rebuild at b7dce9c had 19; it had no sign-off run.
 In the assembler's sign-off row, DRC is the checker's marker count.
 
+(30) Both partitions built again from an empty build folder at commit
+f9f9ebe, on seven threads each, with the clock port's net at minimum
+width. The assembler's final stage takes its routed repair, since its
+closing ECO, tried with the trunk-rule net left alone, ended at 146
+violations; that row is the stage's own figures on its extraction. The
+ECO rows are the ECO stage on this slice, on four threads: "end
+blockages" with the held clock wires as blockages through the detailed
+route (commit d265fe3), and "ECO stage" without them (the script of
+904a724, which is this commit's), the delivered one, with its sign-off
+run. DRC in the sign-off rows is the checker's marker count.
+
 From "chained mux" on, global route holds back 10% of M2 and M3 and 5%
 above, with twenty rip-up iterations and repair on its own wires; the
 assembler's quick figure uses ten iterations. "first detailed" was stopped
@@ -350,7 +373,8 @@ records).
 The last row of each level is the current flow. The pictures are in the
 level's folder: layout.png shows the routed layout where the level has one
 and the placement density before that, and congestion.png the quick global
-route of the last placement.
+route of the last placement. The ECO slice's routed layout is
+sorter_slice/eco_layout.png.
 
 Closure items
 -------------

@@ -15,33 +15,33 @@ sorter_slice,timed_endpoints,26902
 sorter_slice,wire_length_um,444970
 sorter_slice_eco,bench_latency_cycles,10
 sorter_slice_eco,bench_quads_per_kcycle,2000
-sorter_slice_eco,cell_area_um2,4661.68
+sorter_slice_eco,cell_area_um2,4676.9
 sorter_slice_eco,core_area_um2,20820.2
 sorter_slice_eco,die_area_um2,21471.1
-sorter_slice_eco,eco_cells_changed,101
+sorter_slice_eco,eco_cells_changed,98
 sorter_slice_eco,excepted_endpoints,0
 sorter_slice_eco,exceptions,2
-sorter_slice_eco,hold_slack_ns,-0.041424
+sorter_slice_eco,hold_slack_ns,-0.005669
 sorter_slice_eco,period_ns,0.943
-sorter_slice_eco,power_mw,40.81
-sorter_slice_eco,setup_slack_ns,-0.36201
+sorter_slice_eco,power_mw,40.7226
+sorter_slice_eco,setup_slack_ns,-0.440782
 sorter_slice_eco,synth_cells,24703
 sorter_slice_eco,timed_endpoints,26918
-sorter_slice_eco,wire_length_um,452750
+sorter_slice_eco,wire_length_um,449334
 wave_assembler,bench_latency_cycles,10
 wave_assembler,bench_quads_per_kcycle,2000
-wave_assembler,cell_area_um2,8616.82
+wave_assembler,cell_area_um2,8607.74
 wave_assembler,core_area_um2,20455.5
 wave_assembler,die_area_um2,21150.6
 wave_assembler,excepted_endpoints,0
 wave_assembler,exceptions,2
-wave_assembler,hold_slack_ns,-0.000424
+wave_assembler,hold_slack_ns,0.000537
 wave_assembler,period_ns,0.943
-wave_assembler,power_mw,34.4842
-wave_assembler,setup_slack_ns,-0.102238
+wave_assembler,power_mw,34.4802
+wave_assembler,setup_slack_ns,-0.094743
 wave_assembler,synth_cells,35641
 wave_assembler,timed_endpoints,53998
-wave_assembler,wire_length_um,685388
+wave_assembler,wire_length_um,683206
 wave_merger,bench_latency_cycles,10
 wave_merger,bench_quads_per_kcycle,2000
 wave_merger,cell_area_um2,1950.82
