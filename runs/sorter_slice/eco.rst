@@ -693,6 +693,13 @@ them, which this commit's stage repeats, since its script is the one of
 has a gap in it, because every signal wire there was laid anew, but
 fourteen other gaps under 18 nm on M2 and M3 stand near them.
 
+On the delivered ECO slice, scripts/eco_count.tcl counts 99 cells
+added, moved or resized against 300 (8 removed), scripts/clock_wires.tcl
+finds 1,284 of 1,286 clock nets with the base's wires and the other two
+changed only where the patch added registers, and the scan shift passes
+on all 12 chains. Its sign-off run (recorded) ends in SIGNOFF OPEN, with
+equivalence and the frozen check passing.
+
 ==================================== ================== ==================
 figure                               before (delivered) with blockages
 ==================================== ================== ==================
