@@ -71,62 +71,55 @@ puts "Trunk rule taken off $plain clock nets"
 # Nets that the router left in a violation are laid again
 puts "Nets in the route's violations: [touch_violations $out/5_3_repair.drc.rpt] more"
 
-# Moves and repairs, unless the level's settings leave them out for a
-# closing that only lays the route's violations again
-if {![info exists closing_repairs]} {
-  set closing_repairs 1
+# Moves, where the level's settings give them
+set moved {}
+if {[info procs closing_moves] ne ""} {
+  set moved [closing_moves]
 }
-if {$closing_repairs} {
-  # The level's own moves, where its settings give them
-  set moved {}
-  if {[info procs closing_moves] ne ""} {
-    set moved [closing_moves]
-  }
-  puts "Cells the level moves: [llength $moved]"
+puts "Cells the level moves: [llength $moved]"
 
-  # Slew and capacitance with the level's held inputs free, then setup and
-  # hold
-  foreach port $closing_free_inputs {
-    unset_case_analysis [get_ports $port]
-  }
-  set_dont_use $dont_use
-  repair_electrical
-  foreach port $closing_free_inputs {
-    set_case_analysis 0 [get_ports $port]
-  }
-  repair_timing -setup -skip_gate_cloning -setup_margin 20
-  unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
-  repair_timing -hold -hold_margin 5
-
-  # The hold repair leaves some endpoints short within its margin
-  # (RSZ-0064), on the top's ray skid entries behind their port buffers,
-  # whose setup has hundreds of ps to spare. Each endpoint within 10 ps gets
-  # a delay cell of its own at its pin, a round at a time: on the first try,
-  # with none short on estimates, the route left ray_quad[247] 28 ps short.
-  proc hold_endpoints {} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] {
-      lappend pins [get_full_name [get_property $path endpoint]]
-    }
-    return [lsort -unique $pins]
-  }
-  set delayed 0
-  for {set round 0} {$round < 3} {incr round} {
-    set pins [hold_endpoints]
-    if {[llength $pins] == 0} {
-      break
-    }
-    foreach pin $pins {
-      if {[get_pins -quiet $pin] eq "" || [get_property [get_pins $pin] slack_max] < 150} {
-        continue
-      }
-      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
-        -buffer_name closing_hold_$delayed -net_name closing_hold_${delayed}_net
-      incr delayed
-    }
-  }
-  puts "Delay cells at hold endpoints: $delayed, [llength [hold_endpoints]] endpoints still within 10 ps"
+# Slew and capacitance with the level's held inputs free, then setup and
+# hold
+foreach port $closing_free_inputs {
+  unset_case_analysis [get_ports $port]
 }
+set_dont_use $dont_use
+repair_electrical
+foreach port $closing_free_inputs {
+  set_case_analysis 0 [get_ports $port]
+}
+repair_timing -setup -skip_gate_cloning -setup_margin 20
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+
+# The hold repair leaves some endpoints short within its margin
+# (RSZ-0064), on the top's ray skid entries behind their port buffers,
+# whose setup has hundreds of ps to spare. Each endpoint within 10 ps gets
+# a delay cell of its own at its pin, a round at a time: on the first try,
+# with none short on estimates, the route left ray_quad[247] 28 ps short.
+proc hold_endpoints {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 10] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [hold_endpoints]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    if {[get_pins -quiet $pin] eq "" || [get_property [get_pins $pin] slack_max] < 150} {
+      continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name closing_hold_$delayed -net_name closing_hold_${delayed}_net
+    incr delayed
+  }
+}
+puts "Delay cells at hold endpoints: $delayed, [llength [hold_endpoints]] endpoints still within 10 ps"
 
 set changed [changed_cells]
 legalize $changed {100 70}
